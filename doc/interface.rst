@@ -78,7 +78,7 @@ Top-level ports
    * - ``scan_in[5:0]``, ``scan_out[5:0]``
      - in, out
      - per chain
-     - scan chains (section "Scan")
+     - scan chains (section "Scan chains")
 
 In functional operation ``scan_en`` and ``test_mode`` are low.
 
@@ -152,7 +152,7 @@ The ring carries frames of bytes at one byte per ``ring_clk`` cycle. ``ring_in_f
      - status
      - 0 in a request; in the answer bit 0 done, bit 1 error
 
-The node passes every frame through with a delay of exactly 10 ``ring_clk`` cycles, byte for byte, including the frame flag. ``ring_out_data`` is 0 while ``ring_out_frame`` is low. A frame of seven or more bytes whose byte 0 is 0x21 is answered in place: the node starts the register access once byte 5 has arrived, puts the read data into bytes 2 to 5 of a read, and sets byte 6 to the status. Bytes after the seventh pass unchanged. A shorter frame, or one for another node, passes unchanged.
+The node passes every frame through with a delay of exactly 10 ``ring_clk`` cycles, byte for byte, including the frame flag. ``ring_out_data`` is 0 while ``ring_out_frame`` is low. A frame of seven or more bytes whose byte 0 is 0x21 is answered in place: the node starts the register access once byte 6 has arrived, puts the read data into bytes 2 to 5 of a read, and sets byte 6 to the status. Bytes after the seventh pass unchanged. A shorter frame, or one for another node, passes unchanged.
 
 Every frame addressed to the node gets exactly one answer, ten cycles after it arrived:
 
@@ -165,7 +165,7 @@ Every frame addressed to the node gets exactly one answer, ten cycles after it a
    * - 0x01 done
      - the access was made (read data valid, or the write took effect)
    * - 0x02 error
-     - the access was not made: the core is in reset or was reset during the access, the previous access to this node has not finished, the core did not answer before byte 2 of the answer left the node, the address is not a register, the register is read-only, or the write was refused (table of registers)
+     - the access was not made: the core is in reset or was reset during the access, the previous access to this node has not finished, the core did not answer before byte 2 of the answer left the node, the address is not a register, the register is read-only, or the write was refused (table of registers). A write that the core answered too late may still take effect, which can happen only with ``clk`` far below its frequency
 
 Bytes 2 to 5 of a read answered with error are passed unchanged. A ring reset clears the node: frames in flight are lost, ``ring_out_frame`` stays low, and after the reset the node ignores ``ring_in`` until it has seen ``ring_in_frame`` low for one cycle, so a frame cut by the reset is never parsed. A core reset alone leaves the ring forwarding. Every access that meets a core reset is answered with error. An access is never made twice.
 
@@ -189,35 +189,35 @@ Registers are in the core clock domain and are reset by ``rst_n``.
    * - 0x01
      - ``CONTROL``
      - W
-     - bit 0: start a scan (writing 0 does nothing); reads as error
+     - bit 0 ``start``: start a scan (writing 0 does nothing); reads as error
    * - 0x02
      - ``STATUS``
      - R
-     - bit 0 load armed, 1 start pending, 2 scan running (dispatch to the last weight word), 3 map loaded, 4 ranges loaded, 5 poses loaded, 6 directions loaded; ``[27:16]`` words left in the armed load
+     - bit 0 ``armed``, 1 ``pending``, 2 ``running`` (scan start to the last weight word), 3 ``map_loaded``, 4 ``ranges_loaded``, 5 ``poses_loaded``, 6 ``directions_loaded``; ``[27:16]`` ``remaining``, words left in the armed load
    * - 0x03
      - ``LOAD``
      - RW
-     - ``[11:0]`` count (1 to 2,048), ``[23:12]`` base, ``[25:24]`` type; a write arms the load
+     - ``[11:0]`` ``count`` (1 to 2,048), ``[23:12]`` ``base``, ``[25:24]`` ``type``; a write arms the load
    * - 0x04
      - ``PARTICLES``
      - RW
-     - ``[8:0]`` particle count P, 1 to 256 (reset 1)
+     - ``[8:0]`` ``count``, particles P, 1 to 256 (reset 1)
    * - 0x05
      - ``BEAMS``
      - RW
-     - ``[9:0]`` beam count B, 1 to 512 (reset 1)
+     - ``[9:0]`` ``count``, beams B, 1 to 512 (reset 1)
    * - 0x06
      - ``BEAM_ANGLE``
      - RW
-     - ``[15:0]`` angle of beam 0, ``[31:16]`` angle increment between beams
+     - ``[15:0]`` ``start``, angle of beam 0; ``[31:16]`` ``increment``, angle between beams
    * - 0x07
      - ``MAX_RANGE``
      - RW
-     - ``[9:0]`` maximum range in quarter cells (reset 1,023)
+     - ``[9:0]`` ``range``, maximum range in quarter cells (reset 1,023)
    * - 0x08
      - ``ERROR``
      - R, W1C
-     - bit 0 refused command, 1 type mismatch, 2 start dropped; writing 1 clears a bit
+     - bit 0 ``refused``, 1 ``type_mismatch``, 2 ``start_dropped``; writing 1 clears a bit
 
 Unused bits read as 0 and are ignored on write. A refused write changes nothing, sets ``ERROR.refused`` and is answered with error. Refused are:
 
@@ -225,7 +225,7 @@ Unused bits read as 0 and are ignored on write. A refused write changes nothing,
 - ``CONTROL`` start while a start is pending or a scan is running;
 - ``PARTICLES`` and ``BEAMS`` outside their ranges, and writes of ``PARTICLES``, ``BEAMS``, ``BEAM_ANGLE`` and ``MAX_RANGE`` while a start is pending or a scan is running.
 
-The loaded flags of ``STATUS`` are cleared by a core reset, since a core reset leaves every SRAM's content undefined. A flag is set when a load of its type ends (for type 3, a load that ends at or below address 255 sets the directions flag). A start waits, pending, until no load is armed and every map write has reached the partitions. The scan then begins if all four flags are set. Otherwise the start is dropped and ``ERROR.start_dropped`` is set.
+The loaded flags of ``STATUS`` are cleared by a core reset, since a core reset leaves every SRAM's content undefined. A flag is set when a load of its type ends (for type 3, a load that writes an address below 256 sets the directions flag). A flag says that a load ended, not that every address was written. The likelihood table is cleared to 0 by a core reset. A start waits, pending, until no load is armed and every map write has reached the partitions. The scan then begins if all four flags are set. Otherwise the start is dropped and ``ERROR.start_dropped`` is set.
 
 Scan
 ----
@@ -286,7 +286,7 @@ Outcomes where requests meet inside a partition:
 - A full result queue: a finished job keeps its result and holds its lane context until the queue takes it. Nothing is lost, and throughput falls.
 - ``result_ready`` low holds ``result_valid`` and ``result_data``.
 
-Scan
-----
+Scan chains
+-----------
 
 Full scan, with chains kept within one clock domain. In the shift mode ``scan_en`` and ``test_mode`` are high. A partition has two chains, ``scan_in[c]`` to ``scan_out[c]``. At the top, chain j for j = 0 to 3 runs through partition j (``u_partition_nw``, ``u_partition_sw``, ``u_partition_ne``, ``u_partition_se``), its chain 0 and then its chain 1. Chain 4 holds the top's own ``clk`` flip-flops and chain 5 its ``ring_clk`` flip-flops. Chain lengths are given by the netlist and reported by the scan check.

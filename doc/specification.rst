@@ -69,7 +69,10 @@ The top holds the loader, the dispatcher, the scorer and the ring node, together
      - Takes one result a cycle from the four result ports, indexes the likelihood table, adds the entry to the particle's log-weight in the two-port SRAM, and streams the log-weights out after the last write.
    * - ``ring_node``
      - top
-     - Forwards ring frames in the ``ring_clk`` domain, and serves register accesses through a request and acknowledge handshake into the core domain, where the registers are held.
+     - Forwards ring frames in the ``ring_clk`` domain, and passes register accesses through a request and acknowledge handshake into the core domain.
+   * - ``control_registers``
+     - top
+     - Holds the registers in the core domain, checks and refuses writes, and runs the sequence that starts and ends each scan.
    * - ``trace_lane`` (4)
      - partition
      - Six-stage barrel with one beam context in each stage. Each context traces one job.
@@ -79,16 +82,22 @@ The top holds the loader, the dispatcher, the scorer and the ring node, together
    * - ``map_bank`` (4)
      - partition
      - SRAM wrapper, read-data capture register, and one byte select per lane, placed beside the SRAM pins.
-   * - slot allocator, result queue, map write path
+   * - ``slot_allocator``
      - partition
-     - The allocator places each accepted job in a free context and drives ``dispatch_ready``. The result queue collects results, which finish out of order, for the result port. The map write path writes map words into the banks and latches setting words.
+     - Holds accepted jobs, places each in a free context and drives ``dispatch_ready``.
+   * - ``result_queue``
+     - partition
+     - Collects results from the lanes, which finish out of order, and drives the result port.
+   * - ``map_write_path``
+     - partition
+     - Takes map-write words, writes map words into their bank and latches setting words.
 
-A partition has ``LANES`` lanes, four in this design. Five remain allowed if the throughput model shows more bank conflicts than we expect (section Throughput). Every lane and context is the same, so a partition holds 24 contexts and the engine 96.
+A partition has ``LANES`` lanes, four in this design. Five remain allowed if the throughput model shows more bank conflicts than we expect (section Throughput). Each lane has six contexts, so a partition holds 24 and the engine 96.
 
 Beam dispatcher
 ~~~~~~~~~~~~~~~
 
-Jobs leave in the order of section Scan of the interface note, particle by particle and beam by beam. The pose is read once per particle, the ranges SRAM once every two beams, and the direction table once per job, so each spine SRAM is read at most once a cycle and no load can meet a read because ``LOAD`` is refused during a scan. Before the first job the dispatcher sends the setting word with ``MAX_RANGE`` to all four partitions. It dispatches only once every partition has accepted that word and four more cycles have passed, so every job sees the new maximum range.
+Jobs leave in the order that the interface note gives for a scan, particle by particle and beam by beam. The pose is read once per particle, the ranges SRAM once every two beams, and the direction table once per job, so each spine SRAM is read at most once a cycle and no load can meet a read because ``LOAD`` is refused during a scan. Before the first job the dispatcher sends the setting word with ``MAX_RANGE`` to all four partitions. It dispatches only once every partition has accepted that word and four more cycles have passed, so every job sees the new maximum range.
 
 The direction rule of section Function is one table read, a swap and two negations, selected by the quadrant:
 
@@ -117,7 +126,7 @@ The direction rule of section Function is one table read, a swap and two negatio
      - -c
      - swap, negate dy
 
-Saturation follows the negation, so only +2,048 is changed (to +2,047), and -2,048 passes. The measured range is saturated to 1,023 in the same stage. The choice among partitions whose ``dispatch_ready`` is high does not change any result.
+Saturation to -2,048 to +2,047 follows the negation, so a table value of 2,048 gives +2,047 or -2,048 by its sign. The measured range is saturated to 1,023 in the same stage. The choice among partitions whose ``dispatch_ready`` is high does not change any result.
 
 Step recurrence
 ~~~~~~~~~~~~~~~
@@ -165,14 +174,14 @@ Each bank takes at most one access a cycle. Its arbiter decides as follows:
 Result queue
 ~~~~~~~~~~~~
 
-The barrel cannot stall, so a finished context never drops its result. If the result queue is full when a context reaches stage 6 with a result, the context keeps the result, stays busy and offers it again on its next turn. It is released to the allocator only once its result is in the queue. A context that waits in this way costs lane turns but loses nothing.
+The barrel cannot stall, so a finished context never drops its result. If the result queue cannot take the result when a context reaches stage 6 with it, the context keeps the result, stays busy and offers it again on its next turn. It is released to the allocator only once its result is in the queue. A context that waits in this way costs lane turns but loses nothing.
 
 Scorer
 ~~~~~~
 
 The scorer takes one result a cycle from the four result ports in a rotating order. It forms the table index of section Function, reads the particle's log-weight from one port of the two-port SRAM, adds the sign-extended entry and writes the sum back through the other port. Results arrive out of order, and results of one particle often follow each other closely. The SRAM gives no defined data when a read meets a write to the same word, so the base of each addition is chosen as follows:
 
-#. The sum of the youngest result of the same particle still in the scorer's pipeline.
+#. The sum formed for the youngest earlier result of the same particle that is still in the scorer's pipeline.
 #. Otherwise the write of the same particle that retires on the edge of this read.
 #. Otherwise 0, if the particle's first-hit flag shows no earlier result in this scan.
 #. Otherwise the SRAM read data.
@@ -182,9 +191,9 @@ Read data is never used when a write to the same word is in flight. The 256 firs
 Ring node
 ~~~~~~~~~
 
-The ``ring_clk`` half of the node holds the ten-cycle delay line, the frame parser and the pending access. The core half holds the registers. Only a request level and an acknowledge level cross between them, each through a ``sync_cell``. The address, write data and read data are held in registers without reset, and they stay unchanged from the request until the acknowledge, so a reset of either domain never changes a word while the other domain captures it.
+The ``ring_clk`` half of the node holds the ten-cycle delay line, the frame parser and the pending access. The core half hands each access to ``control_registers``. Only a request level and an acknowledge level cross between them, each through a ``sync_cell``. The address, write data and read data are held in registers without reset, and they stay unchanged from the request until the acknowledge, so a reset of either domain never changes a word while the other domain captures it.
 
-The node raises its request on the edge after byte 5 of a frame, and byte 2 of the answer leaves ten cycles after byte 2 of the frame arrived. The acknowledge must therefore reach the first synchronizer flop within four ring cycles (160 ns) of the request. The core needs up to three ``clk`` cycles for the request synchronizer and two for the access, about 45 ns, so the window has a margin of more than 100 ns at 118 MHz. An access whose acknowledge misses the window is answered with error, and the handshake stays busy until the acknowledge arrives. A write answered in this way may still take effect. This can happen only with ``clk`` far below its functional frequency or stopped.
+The node raises its request on the edge after byte 6 of a frame has arrived, so a frame cut short never starts an access. Byte 2 of the answer leaves ten cycles after byte 2 of the frame arrived, so the acknowledge must reach the first synchronizer flop within three ring cycles (120 ns) of the request. The core needs up to three ``clk`` cycles for the request synchronizer and two for the access, about 45 ns, which leaves a margin of about 75 ns at 118 MHz. An access whose acknowledge misses the window is answered with error, and the handshake stays busy until the acknowledge arrives. A write answered in this way may still take effect. This can happen only with ``clk`` far below its functional frequency or stopped.
 
 Memories
 --------
@@ -346,12 +355,12 @@ What a reset of one domain alone does:
      - ``load_ready``, ``weight_valid`` and the partitions' ready and valid outputs are low until two ``clk`` cycles after release.
      - After release the node ignores ``ring_in`` until ``ring_in_frame`` has been low for one cycle.
 
-The SRAM contents are undefined because the request registers drive the address and enable pins through logic only. An asynchronous clear can move them inside the SRAM's setup or hold window (hold reaches 1.12 ns at slow) and disturb a stored word. The scan start rules of the interface note (section Registers) then apply as written. A start after a core reset is dropped with ``ERROR.start_dropped`` until the map, ranges, poses and directions have each been loaded again.
+The SRAM contents are undefined because the request registers drive the address and enable pins through logic only. An asynchronous clear can move them inside the SRAM's setup or hold window (hold reaches 1.12 ns at slow) and disturb a stored word. With the loaded flags cleared, the start rule of the interface note (section Registers) drops every start after a core reset, and sets ``ERROR.start_dropped``, until the map, ranges, poses and directions have each been loaded again.
 
 Reset length and release
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each reset must be held low for at least 160 ns, which is four ``ring_clk`` periods. The slower domain sets the length. A core reset reaches the ring half through two synchronizer flops, which takes up to three ``ring_clk`` edges, and the clear takes one more. Four periods therefore make sure that the ring half has dropped its request before the core reset ends, so the core never sees a stale request after release. A ring reset reaches the core half in the same way within four ``clk`` cycles, about 35 ns. The resets may be released in either order and at any time.
+Each reset must be held low for at least 160 ns, which is four ``ring_clk`` periods. The slower domain sets the length. A core reset reaches the ring half through two synchronizer flops, which takes up to three ``ring_clk`` edges, and the clear takes one more. Four periods therefore make sure that the ring half has dropped its request before the core reset ends, so the core never sees a stale request after release. A ring reset reaches the core half in the same way within four ``clk`` cycles, about 35 ns. Both clocks must run while a reset is held, because each clear acts on the other domain's clock. The resets may be released in either order and at any time.
 
 After the release of ``rst_n``, the node answers with error until it sees the release through its synchronizer, at most three ``ring_clk`` cycles later. The core's own ``reset_sync`` has released two ``clk`` cycles after ``rst_n`` rose, so the first request after that is served normally.
 
@@ -385,7 +394,7 @@ We time two modes, ``func`` and ``shift``.
      - 1
      - the scan chains, by case analysis
 
-Every flop is a scan flop, and the chains follow section Scan of the interface note. Each chain stays within one clock domain, so the ``ring_clk`` flops form chain 5 alone. Partition chains are ports of the partition's RTL, and the top joins them in the order given there. Clock gates are ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with the test enable (``SCE``) on ``test_mode``, so every gate is open during scan test.
+Every flop is a scan flop, and the chains are joined as the interface note gives in its last section. Each chain stays within one clock domain, so the ``ring_clk`` flops form chain 5 alone. Partition chains are ports of the partition's RTL, and the top joins them in the order given there. Clock gates are ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with the test enable (``SCE``) on ``test_mode``, so every gate is open during scan test.
 
 The chain lengths of the first scan insertion are given in the run record of that run.
 
@@ -553,7 +562,7 @@ Address and data setup of the SRAMs are negative, but ``A_MEN`` and ``A_WEN`` ne
 Partition ports
 ~~~~~~~~~~~~~~~
 
-Every partition port is registered on both sides. The budgets split the period roughly in half, and the min side carries the allowed mismatch between the clocks of the two levels' port registers, 0.3 ns, which is half the planned spread.
+Every partition port is registered on both sides, so each side gets half the period, 4.24 ns in ``func`` and 20 ns in ``shift``, counted from the mean clock arrival at the port registers. The min side carries the mismatch between the clocks of the two levels. On paper the partition's registers (1.3 ns of trunk and 2.2 ns inside) and the top's own (3.5 ns) meet, but the plan allows a spread of 0.6 ns over all sinks of both levels.
 
 .. list-table::
    :header-rows: 1
@@ -563,19 +572,19 @@ Every partition port is registered on both sides. The budgets split the period r
      - value
      - reason
    * - input delay, max
-     - 4.1 ns
-     - the top's clock-to-output and spine wire. The partition keeps 8.47 - 0.25 - 4.1 = 4.12 ns.
+     - 4.24 ns
+     - half the period. The partition keeps 8.47 - 0.25 - 4.24 = 3.98 ns from the pin to its register.
    * - output delay, max
-     - 4.1 ns
-     - the top's wire and setup. The partition keeps 4.12 ns from its clock.
+     - 4.24 ns
+     - half the period. The partition keeps 3.98 ns from its clock to the pin.
    * - input delay, min
-     - -0.3 ns
-     - data may change 0.3 ns before the partition's mean clock arrival
+     - -0.5 ns
+     - an input can launch 0.6 ns early, less the outside register's clock-to-output of about 0.1 ns at fast
    * - output delay, min
-     - -0.3 ns
-     - outputs must hold 0.3 ns past the partition's mean clock arrival
+     - -0.6 ns
+     - an output must stay stable 0.6 ns after the edge for a register clocked that late outside
 
-The min budgets take no credit for the other level's clock-to-output or wire, so each level meets hold alone, and flat timing across both levels shows the real margin. One constraint set must hold in all four placements. The partition is one design with one pin placement, so its constraints do not depend on its orientation, and flat timing checks each placement.
+The min budgets take no credit for the wire between the levels, so each level meets hold alone, and flat timing across both levels shows the real margin. One constraint set must hold in all four placements. The partition is one design with one pin placement, so its constraints do not depend on its orientation, and flat timing checks each placement.
 
 External ports
 ~~~~~~~~~~~~~~
@@ -640,6 +649,6 @@ The workload scores 64 particles against 360 beams on the test map, about 12 ste
    * - limit
      - 30,000
 
-Four lanes that each request one of four banks at random find, on average, 4 x (1 - 0.75^4) = 2.73 distinct banks, so about 32 % of the requests are denied when no two share a word, and merges bring this down to about 30 %. A job then holds its context for about 12 x 6 / 0.7 = 103 cycles. One job a cycle would need about 103 contexts against the 96 we have, so the lanes and not the dispatcher set the rate, at about 0.93 jobs a cycle. The scorer, at one result a cycle, is then about 93 % busy, and contexts that wait for a full result queue cost turns as well. The reference model must confirm these figures with the real arbitration and queue rule. If it shows more loss, we merge requests more widely or set ``LANES`` to 5. The model's figures are given in the run record of the model's workload run.
+Four lanes that each request one of four banks at random find, on average, 4 x (1 - 0.75^4) = 2.73 distinct banks, so about 32 % of the requests are denied when no two share a word, and merges bring this down to about 30 %. A job then holds its context for about 12 x 6 / 0.7 = 103 cycles. One job a cycle would need about 103 contexts against the 96 we have, so the lanes and not the dispatcher set the rate, at about 0.93 jobs a cycle. The scorer, at one result a cycle, is then about 93 % busy, and contexts that wait for a full result queue cost turns as well. The reference model's cycle estimate, with the planned dispatch, arbitration and queues (Reference model, section Throughput estimate), gives 27,746 cycles at ``LANES`` = 4, with 32.8 % of requests denied and the lanes stepping in 64.6 % of their turns. The workload has 280,441 steps (12.17 a beam), and the estimate counts each of the scan's two ring writes at 150 cycles. The margin is therefore about 7 % rather than the 15 % derived above. If the RTL shows more loss, we merge requests more widely or set ``LANES`` to 5, which the same estimate puts at 25,610 cycles.
 
 The workload run of the top testbench prints ``FIGURE cycles N``, counted from the start of the scan's loads to the last weight transfer, and ``FIGURE steps N``. It must count at least 253,440 steps, 11 a beam on average, so that the test map is as hard as planned. The measured figures are given in the run record of the workload run.
