@@ -18,3 +18,13 @@ vars = { MODE = "func" }
 name = "shift"
 sdc = ["constraints/raycast_partition.sdc"]
 vars = { MODE = "shift" }
+
+# Port budgets of the partition, counted from the mean clock arrival at its port registers.
+# Both sides are registered, so each side gets about half of the period; the negative minimum
+# carries the allowed clock mismatch between the top's and the partition's port registers.
+[[timing.port]]
+name = "*"
+input_ns = [-0.5, 4.2]
+output_ns = [-0.6, 4.2]
+driver = "sg13g2_buf_4"
+load_ff = 20

@@ -1,0 +1,83 @@
+if {![info exists MODE]} {
+    set MODE $::env(MODE)
+}
+if {$MODE ni {func shift}} {
+    error "MODE is $MODE, not func or shift"
+}
+
+# CLK
+# Scan shift runs at the ring's 25 MHz.
+set clock_period [dict get {func 8.47 shift 40.0} $MODE]
+create_clock -name clk -period $clock_period [get_ports clk]
+set_clock_uncertainty -setup 0.25 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# OCV
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -late 1.05 -net_delay
+
+# TEST MODES
+if {$MODE eq "func"} {
+    # Both test ports are held low in functional operation. The shift paths are timed, and get their
+    # hold repair, in the shift mode.
+    set_case_analysis 0 [get_ports scan_en]
+    # See the case analysis above.
+    set_case_analysis 0 [get_ports test_mode]
+} else {
+    # Shift mode holds the chains in shift, with every clock gate open and the internal resets off.
+    set_case_analysis 1 [get_ports scan_en]
+    # See the case analysis above.
+    set_case_analysis 1 [get_ports test_mode]
+}
+
+# PORT DRIVERS AND LOADS
+set_max_fanout 8 [current_design]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.02 [all_outputs]
+
+# PORT BUDGETS
+# Both sides of every port are registered, so each side gets half the period (4.24 ns in func, 20 ns in
+# shift), counted from the mean clock arrival at the port registers here.
+# Hold carries the clock mismatch between the levels. The partition's flops (1.3 ns of top trunk plus
+# 2.2 ns inside) and the top's own flops (3.5 ns) meet on paper, but the plan allows a spread of 0.6 ns
+# over all sinks of both levels. An input can therefore launch 0.6 ns early, less the outside register's
+# 0.1 ns clock-to-output at fast (-0.5 ns), and an output must hold 0.6 ns past the edge here for a
+# register that is clocked that late.
+set port_max_delay [expr {$clock_period / 2}]
+set input_min_delay -0.5
+set output_min_delay -0.6
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+proc port_budget {inputs outputs} {
+    global outside port_max_delay input_min_delay output_min_delay
+    set_input_delay {*}$outside -max $port_max_delay [get_ports $inputs]
+    set_input_delay {*}$outside -min $input_min_delay [get_ports $inputs]
+    set_output_delay {*}$outside -max $port_max_delay [get_ports $outputs]
+    set_output_delay {*}$outside -min $output_min_delay [get_ports $outputs]
+}
+
+# DISPATCH
+port_budget {dispatch_valid dispatch_data[*]} dispatch_ready
+
+# RESULT
+port_budget result_ready {result_valid result_data[*]}
+
+# MAP WRITE
+port_budget {map_write_valid map_write_data[*]} map_write_ready
+
+# SCAN CHAINS
+port_budget {scan_in[*]} {scan_out[*]}
+
+# RESET
+# rst_n comes from the top's reset synchronizer, whose clock has no fixed phase to this level's tree
+# until both levels are timed flat, so it is taken as an asynchronous input. Its wire and buffer delay
+# is bounded under one period, so that every flop here leaves reset in the same cycle.
+set_input_delay -clock clk 0.0 [get_ports rst_n]
+# Removal is not checked, because the release comes two cycles after the synchronizer's input rises and
+# the first cycle after it carries no transfer (ready and valid outputs stay low).
+set_false_path -hold -from [get_ports rst_n]
+# The bound on the reset tree, as above.
+set_max_delay 8.0 -ignore_clock_latency -from [get_ports rst_n]
