@@ -33,3 +33,36 @@ vars = { MODE = "func" }
 name = "shift"
 sdc = ["constraints/raycast_top.sdc"]
 vars = { MODE = "shift" }
+
+# Port budgets that the specification's limits leave open: the scan ports in both modes, and the
+# stream and ring ports in the shift mode. The scan ports take the stream budgets in func, and
+# half of the 40 ns shift period in shift; the other ports keep their func budgets in shift.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 3.8]
+output_ns = [0.0, 3.4]
+
+[[timing.port]]
+name = "load_*"
+modes = ["shift"]
+input_ns = [0.0, 3.8]
+output_ns = [0.0, 3.4]
+
+[[timing.port]]
+name = "weight_*"
+modes = ["shift"]
+input_ns = [0.0, 3.8]
+output_ns = [0.0, 3.4]
+
+[[timing.port]]
+name = "ring_*"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
