@@ -39,7 +39,8 @@ if {[llength $clock_gates]} {
     set_dont_touch $clock_gates
 }
 
-synthesize -effort high
+# The stages guide the equivalence proof of the netlists that the flow writes from this one.
+synthesize -effort high -stages $out_dir/stages
 
 # RESULTS
 write_netlist $out_dir/synth.v

@@ -2,6 +2,8 @@ SYNTHESIS_TOOL := gatesyn
 LAYOUT_TOOL := laypnr
 PICTURE_TOOL := openroad
 
+include tools/eqcheck.mk
+
 # $(call synthesize,LOG): runs tools/synth.tcl on the variables that the recipe sets.
 synthesize = $(SYNTHESIS_TOOL) tools/synth.tcl > $(1) 2>&1
 
