@@ -3,6 +3,7 @@ LAYOUT_TOOL := laypnr
 PICTURE_TOOL := openroad
 
 include tools/eqcheck.mk
+include tools/simulator.mk
 
 # $(call synthesize,LOG): runs tools/synth.tcl on the variables that the recipe sets.
 synthesize = $(SYNTHESIS_TOOL) tools/synth.tcl > $(1) 2>&1
