@@ -9,7 +9,7 @@ THREADS ?= 4
 export THREADS
 
 .DEFAULT_GOAL := all
-all: partition-abstract partition-picture
+all: partition-abstract partition-final partition-picture
 .PHONY: all
 
 # KIT
@@ -22,6 +22,7 @@ export STDCELL_SLOW_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.li
 export STDCELL_TYP_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 export STDCELL_FAST_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 export SIGNOFF_SDC_DIR := /opt/signoff
+PYTHON_EXE ?= python3
 KIT_FILES := $(TECH_LEF) $(STDCELL_LEF) $(STDCELL_SLOW_LIB) $(STDCELL_TYP_LIB) $(STDCELL_FAST_LIB) \
 	$(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/make_tracks.tcl
 
@@ -60,7 +61,6 @@ PARTITION_VIEWS := $(call sram_lefs,$(PARTITION_SRAMS)) $(foreach c,slow_1p08V_1
 PARTITION_ENV := $(call macro_views,$(call sram_lefs,$(PARTITION_SRAMS)),$(call sram_libs,$(PARTITION_SRAMS),slow_1p08V_125C),\
 	$(call sram_libs,$(PARTITION_SRAMS),typ_1p20V_25C),$(call sram_libs,$(PARTITION_SRAMS),fast_1p32V_m55C))
 PARTITION_INPUTS := $(KIT_FILES) $(PARTITION_VIEWS) $(PARTITION_FLOW)/views.tcl
-ABSTRACT_SOURCE ?= place
 
 $(P)/synth/inputs.sha256: FORCE
 	$(call stamp,$(PARTITION_RTL) $(PARTITION_SDC) tools/synth.tcl $(PARTITION_INPUTS))
@@ -92,8 +92,51 @@ $(P)/place/placed.odb: $(P)/place/inputs.sha256
 
 $(P)/place/global.odb $(P)/place/placed.def: $(P)/place/placed.odb
 
-# The abstract can be written from an earlier stage (ABSTRACT_SOURCE=floorplan), since the top's
-# floorplan needs the outline and pins first.
+# Clock tree, routing and the final views time both modes at slow and fast.
+PARTITION_SCENES := $(PARTITION_FLOW)/scenes.tcl $(PARTITION_FLOW)/reports.tcl
+
+$(P)/cts/inputs.sha256: $(P)/place/placed.odb FORCE
+	$(call stamp,$< $(PARTITION_SDC) $(PARTITION_FLOW)/cts.tcl $(PARTITION_SCENES) $(PARTITION_INPUTS))
+
+$(P)/cts/cts.odb: $(P)/cts/inputs.sha256
+	$(PARTITION_ENV) STAGE_DIR=$(@D) STAGE_INPUT=$(P)/place/placed.odb SDC_FILE=$(PARTITION_SDC) \
+	$(call layout,$(PARTITION_FLOW)/cts.tcl,$(@D)/cts.log)
+
+# Detailed routing takes 8 threads, the rest of the stage THREADS.
+ROUTE_THREADS ?= 8
+
+$(P)/route/inputs.sha256: $(P)/cts/cts.odb FORCE
+	$(call stamp,$< $(PARTITION_SDC) $(PARTITION_FLOW)/route.tcl $(PARTITION_SCENES) $(PARTITION_INPUTS))
+
+$(P)/route/route.odb: $(P)/route/inputs.sha256
+	mkdir -p $(@D)/global
+	$(PARTITION_ENV) ROUTE_THREADS=$(ROUTE_THREADS) STAGE_DIR=$(@D) STAGE_INPUT=$(P)/cts/cts.odb SDC_FILE=$(PARTITION_SDC) \
+	$(call layout,$(PARTITION_FLOW)/route.tcl,$(@D)/route.log)
+
+$(P)/final/inputs.sha256: $(P)/route/route.odb FORCE
+	$(call stamp,$< $(PARTITION_SDC) $(PARTITION_FLOW)/final.tcl $(PARTITION_SCENES) $(PARTITION_INPUTS))
+
+$(P)/final/final.odb: $(P)/final/inputs.sha256
+	$(PARTITION_ENV) STAGE_DIR=$(@D) STAGE_INPUT=$(P)/route/route.odb SDC_FILE=$(PARTITION_SDC) \
+	$(call layout,$(PARTITION_FLOW)/final.tcl,$(@D)/final.log)
+
+$(P)/final/final.def $(P)/final/final.v: $(P)/final/final.odb
+
+# GDS
+# KLayout streams the DEF with the kit's cell and SRAM layouts.
+PARTITION_CELL_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	$(foreach m,$(PARTITION_SRAMS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(m).gds)
+
+$(P)/final/gds.sha256: $(P)/final/final.odb FORCE
+	$(call stamp,$(P)/final/final.def $(PARTITION_FLOW)/merge_gds.py $(PARTITION_CELL_GDS) $(PARTITION_INPUTS))
+
+$(P)/final/final.gds: $(P)/final/gds.sha256
+	$(PARTITION_ENV) CELL_GDS="$(PARTITION_CELL_GDS)" $(PYTHON_EXE) $(PARTITION_FLOW)/merge_gds.py \
+	    $(P)/final/final.def $(PLATFORM_DIR)/sg13g2.map $@ > $(P)/final/gds.log 2>&1
+
+# The abstract is written from the routed layout. An earlier stage can stand in for it
+# (ABSTRACT_SOURCE=place or floorplan), since the top's floorplan needs the outline and pins first.
+ABSTRACT_SOURCE ?= final
 ABSTRACT_INPUT := $(P)/$(ABSTRACT_SOURCE)/$(if $(filter place,$(ABSTRACT_SOURCE)),placed,$(ABSTRACT_SOURCE)).odb
 
 $(P)/abstract/inputs.sha256: $(ABSTRACT_INPUT) FORCE
@@ -105,7 +148,7 @@ PARTITION_ABSTRACT := $(P)/abstract/raycast_partition.lef $(foreach c,slow typ f
 # into every view.
 $(PARTITION_ABSTRACT) &: $(P)/abstract/inputs.sha256
 	for corner in slow typ fast; do \
-	    $(PARTITION_ENV) CORNER=$$corner STAGE_DIR=$(@D) STAGE_INPUT=$(ABSTRACT_INPUT) SDC_FILE=$(PARTITION_SDC) \
+	    $(PARTITION_ENV) CORNER=$$corner ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) STAGE_DIR=$(@D) STAGE_INPUT=$(ABSTRACT_INPUT) SDC_FILE=$(PARTITION_SDC) \
 	    $(call layout,$(PARTITION_FLOW)/abstract.tcl,$(@D)/abstract_$$corner.log) || exit 1; \
 	done
 
@@ -143,23 +186,39 @@ runs/raycast_partition_place.png: $(P)/place/picture.sha256
 	$(PARTITION_ENV) STAGE_INPUT=$(P)/place/placed.def PICTURE=$@ \
 	$(call picture,$(PARTITION_FLOW)/picture.tcl,$(P)/place/picture.log)
 
+$(P)/final/picture.sha256: $(P)/final/final.odb FORCE
+	$(call stamp,$(P)/final/final.def $(PARTITION_FLOW)/picture.tcl $(PARTITION_INPUTS))
+
+runs/raycast_partition.png: $(P)/final/picture.sha256
+	$(PARTITION_ENV) STAGE_INPUT=$(P)/final/final.def PICTURE=$@ \
+	$(call picture,$(PARTITION_FLOW)/picture.tcl,$(P)/final/picture.log)
+
 partition-synth: $(P)/synth/synth.v
 partition-floorplan: $(P)/floorplan/floorplan.odb
 partition-pdn: $(P)/pdn/pdn.odb
 partition-place: $(P)/place/placed.odb
+partition-cts: $(P)/cts/cts.odb
+partition-route: $(P)/route/route.odb
+partition-final: $(P)/final/final.odb $(P)/final/final.gds
 partition-abstract: $(PARTITION_ABSTRACT)
-partition-picture: runs/raycast_partition_place.png
+partition-picture: runs/raycast_partition_place.png runs/raycast_partition.png
+
+# SIGN-OFF
+# One whole run at a time on the machine; the timing groups alone take minutes.
+partition-signoff: $(P)/final/final.gds
+	signoff run signoff/raycast_partition.toml --out build/signoff_p/full
+
+partition-timing: $(P)/final/final.gds
+	signoff run signoff/raycast_partition.toml --only slack,electrical --out build/signoff_p/timing
 
 partition-early: $(P)/place/placed.odb
 	signoff run signoff/raycast_partition.toml --early $(P)/place/placed.def --out build/flow_p/early
 
-ci: ci-flow partition-early
-
 clean-partition:
 	rm -rf $(P)
 
-.PHONY: ci clean-partition ci-flow partition-synth partition-floorplan partition-pdn partition-place partition-abstract \
-	partition-picture partition-early
+.PHONY: clean-partition ci-flow partition-synth partition-floorplan partition-pdn partition-place partition-cts \
+	partition-route partition-final partition-abstract partition-picture partition-early partition-signoff partition-timing
 
 # TOP
 # The top reads the partition through its abstract: the LEF and one Liberty view per corner.
@@ -222,11 +281,331 @@ runs/raycast_top_place.png: $(T)/place/picture.sha256
 	$(TOP_ENV) STAGE_INPUT=$(T)/place/placed.def PICTURE=$@ \
 	$(call picture,$(TOP_FLOW)/picture.tcl,$(T)/place/picture.log)
 
+# Clock tree, routing and the final views time both modes at slow and fast.
+TOP_SCENES := $(TOP_FLOW)/scenes.tcl $(TOP_FLOW)/reports.tcl
+
+$(T)/cts/inputs.sha256: $(T)/place/placed.odb FORCE
+	$(call stamp,$< $(TOP_SDC) $(TOP_FLOW)/cts.tcl $(TOP_SCENES) $(TOP_INPUTS))
+
+$(T)/cts/cts.odb: $(T)/cts/inputs.sha256
+	$(TOP_ENV) STAGE_DIR=$(@D) STAGE_INPUT=$(T)/place/placed.odb SDC_FILE=$(TOP_SDC) \
+	$(call layout,$(TOP_FLOW)/cts.tcl,$(@D)/cts.log)
+
+$(T)/route/inputs.sha256: $(T)/cts/cts.odb FORCE
+	$(call stamp,$< $(TOP_SDC) $(TOP_FLOW)/route.tcl $(TOP_SCENES) $(TOP_INPUTS))
+
+$(T)/route/route.odb: $(T)/route/inputs.sha256
+	$(TOP_ENV) ROUTE_THREADS=$(ROUTE_THREADS) STAGE_DIR=$(@D) STAGE_INPUT=$(T)/cts/cts.odb SDC_FILE=$(TOP_SDC) \
+	$(call layout,$(TOP_FLOW)/route.tcl,$(@D)/route.log)
+
+$(T)/final/inputs.sha256: $(T)/route/route.odb FORCE
+	$(call stamp,$< $(TOP_SDC) $(TOP_FLOW)/final.tcl $(TOP_SCENES) $(TOP_INPUTS))
+
+$(T)/final/final.odb: $(T)/final/inputs.sha256
+	$(TOP_ENV) STAGE_DIR=$(@D) STAGE_INPUT=$(T)/route/route.odb SDC_FILE=$(TOP_SDC) \
+	$(call layout,$(TOP_FLOW)/final.tcl,$(@D)/final.log)
+
+$(T)/final/final.def $(T)/final/final.v: $(T)/final/final.odb
+
+# The top's GDS takes the kit's cells and spine memories, and the partition's own GDS.
+TOP_CELL_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	$(foreach m,$(TOP_SRAMS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(m).gds)
+TOP_BLOCK_GDS := $(P)/final/final.gds
+
+$(T)/final/gds.sha256: $(T)/final/final.odb $(TOP_BLOCK_GDS) FORCE
+	$(call stamp,$(T)/final/final.def $(TOP_FLOW)/merge_gds.py $(TOP_CELL_GDS) $(TOP_BLOCK_GDS) $(TOP_INPUTS))
+
+$(T)/final/final.gds: $(T)/final/gds.sha256
+	$(TOP_ENV) CELL_GDS="$(TOP_CELL_GDS)" BLOCK_GDS="$(TOP_BLOCK_GDS)" $(PYTHON_EXE) $(TOP_FLOW)/merge_gds.py \
+	    $(T)/final/final.def $(PLATFORM_DIR)/sg13g2.map $@ > $(T)/final/gds.log 2>&1
+
+$(T)/final/picture.sha256: $(T)/final/final.odb FORCE
+	$(call stamp,$(T)/final/final.def $(TOP_FLOW)/picture.tcl $(TOP_INPUTS))
+
+runs/raycast_top.png: $(T)/final/picture.sha256
+	$(TOP_ENV) STAGE_INPUT=$(T)/final/final.def PICTURE=$@ \
+	$(call picture,$(TOP_FLOW)/picture.tcl,$(T)/final/picture.log)
+
 top-synth: $(T)/synth/synth.v
 top-floorplan: $(T)/floorplan/floorplan.odb
 top-pdn: $(T)/pdn/pdn.odb
 top-place: $(T)/place/placed.odb
 top-congestion: $(T)/congestion/congestion.rpt
-top-picture: runs/raycast_top_place.png
+top-cts: $(T)/cts/cts.odb
+top-route: $(T)/route/route.odb
+top-final: $(T)/final/final.odb $(T)/final/final.gds
+top-picture: runs/raycast_top_place.png runs/raycast_top.png
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-congestion top-picture
+# One whole sign-off at a time on the machine; the timing groups alone take minutes.
+top-timing: $(T)/final/final.gds
+	signoff run signoff/raycast_top.toml --only slack,electrical,clocks --out build/signoff_t/timing
+
+top-signoff: $(T)/final/final.gds
+	signoff run signoff/raycast_top.toml --out build/signoff_t/full
+
+.PHONY: top-synth top-floorplan top-pdn top-place top-congestion top-cts top-route top-final top-picture \
+	top-timing top-signoff
+
+# CI
+# Every step runs and is counted as passed or failed, and a failed step doesn't stop the ones after
+# it. CI places the top on the partition's abstract from placement, because routing the partition
+# doesn't fit in the time of a CI run.
+CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+CI_OUT := build/ci
+CI_ABSTRACT_SOURCE := place
+CI_MAKE = $(MAKE) --no-print-directory
+
+# $(call ci_step,NAME,COMMAND): runs one step, keeps its output in $(CI_OUT)/NAME.log and its
+# verdict and time in $(CI_OUT)/steps.txt.
+ci_step = start=$$(date +%s); echo "ci: step $(1)"; \
+	if { $(2); } 2>&1 | tee $(CI_OUT)/$(1).log; then verdict=pass; else verdict=fail; fi; \
+	echo "$(1) $$verdict $$(( $$(date +%s) - start )) s" | tee -a $(CI_OUT)/steps.txt
+
+ci:
+	@mkdir -p $(CI_OUT)
+	@rm -f $(CI_OUT)/steps.txt
+	@$(call ci_step,model_tests,python3 model/test_raycast_model.py)
+	@$(call ci_step,model_cases,python3 model/make_cases.py --check)
+	@$(call ci_step,partition_function,$(CI_MAKE) ci-partition-function)
+	@$(call ci_step,top_function,$(CI_MAKE) ci-top-function)
+	@$(call ci_step,partition_flow,$(CI_MAKE) ci-flow)
+	@$(call ci_step,partition_eqcheck,$(CI_MAKE) partition-eqcheck)
+	@$(call ci_step,partition_floorplan,$(CI_MAKE) partition-floorplan-check)
+	@$(call ci_step,partition_floorplan_self_test,$(CI_MAKE) partition-floorplan-self-test)
+	@$(call ci_step,partition_early,$(CI_MAKE) partition-early)
+	@$(call ci_step,top_early,$(CI_MAKE) ABSTRACT_SOURCE=$(CI_ABSTRACT_SOURCE) top-early)
+	@$(call ci_step,top_floorplan,$(CI_MAKE) ABSTRACT_SOURCE=$(CI_ABSTRACT_SOURCE) top-floorplan-check)
+	@$(call ci_step,top_floorplan_self_test,$(CI_MAKE) ABSTRACT_SOURCE=$(CI_ABSTRACT_SOURCE) top-floorplan-self-test)
+	@echo; cat $(CI_OUT)/steps.txt
+	@passed=$$(grep -c ' pass ' $(CI_OUT)/steps.txt || true); failed=$$(grep -c ' fail ' $(CI_OUT)/steps.txt || true); \
+	echo "$$passed passed, $$failed failed"; [ "$$failed" -eq 0 ]
+
+# FUNCTION
+# The verdict must be PARTIAL or PASS; OPEN would mean that a pending row hides a failure.
+ci-partition-function ci-top-function: ci-%-function:
+	@mkdir -p $(CI_OUT)
+	signoff run signoff/raycast_$*.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/$*_function \
+	    2>&1 | tee $(CI_OUT)/$*_function.txt
+	@grep '^SIGNOFF ' $(CI_OUT)/$*_function.txt | tail -n 1 | grep -q -E '^SIGNOFF (PARTIAL|PASS)( |$$)'
+
+# EQUIVALENCE
+# The placed netlist has its scan chains stitched, so the proof holds scan_en low and leaves the
+# scan outputs out of both designs.
+PARTITION_EQ_NETLIST ?= $(P)/place/placed.v
+PARTITION_EQ_LIBS := $(STDCELL_SLOW_LIB) $(call sram_libs,$(PARTITION_SRAMS),slow_1p08V_125C)
+PARTITION_EQ_OPTIONS := --clock clk --reset rst_n=0 --constant scan_en=0 --remove-port scan_out
+
+partition-eqcheck: $(P)/place/placed.odb
+	$(call equivalence,raycast_partition,$(PARTITION_RTL),$(PARTITION_EQ_NETLIST),$(P)/synth/stages,$(PARTITION_EQ_LIBS),build/eq/raycast_partition,$(PARTITION_EQ_OPTIONS))
+
+# FLOORPLAN CHECKS
+FLOORPLAN_CHECK := python3 scripts/check_floorplan.py
+PARTITION_CHECK_VIEWS = $(addprefix --lef ,$(TECH_LEF) $(STDCELL_LEF) $(call sram_lefs,$(PARTITION_SRAMS)))
+TOP_CHECK_VIEWS = $(addprefix --lef ,$(TECH_LEF) $(STDCELL_LEF) $(call sram_lefs,$(TOP_SRAMS)) $(P)/abstract/raycast_partition.lef)
+
+partition-floorplan-check: $(P)/place/placed.odb
+	$(FLOORPLAN_CHECK) --level raycast_partition --def $(P)/place/placed.def $(PARTITION_CHECK_VIEWS) --flow $(PARTITION_FLOW)
+
+partition-floorplan-self-test: $(P)/place/placed.odb
+	$(FLOORPLAN_CHECK) --self-test --level raycast_partition --def $(P)/place/placed.def $(PARTITION_CHECK_VIEWS) --flow $(PARTITION_FLOW)
+
+top-floorplan-check: $(T)/place/placed.odb
+	$(FLOORPLAN_CHECK) --level raycast_top --def $(T)/place/placed.def $(TOP_CHECK_VIEWS) --flow $(TOP_FLOW)
+
+top-floorplan-self-test: $(T)/place/placed.odb
+	$(FLOORPLAN_CHECK) --self-test --level raycast_top --def $(T)/place/placed.def $(TOP_CHECK_VIEWS) --flow $(TOP_FLOW)
+
+# EARLY SIGN-OFF
+top-early: $(T)/place/placed.odb
+	signoff run signoff/raycast_top.toml --early $(T)/place/placed.def --out $(CI_OUT)/top_early
+
+.PHONY: ci ci-partition-function ci-top-function partition-eqcheck partition-floorplan-check \
+	partition-floorplan-self-test top-floorplan-check top-floorplan-self-test top-early
+
+# OWN CHECKS
+# Checks of what sign-off does not measure. They read the layouts that exist and never rebuild one,
+# and each fails when a file that it needs is missing.
+OWN := build/own
+OWN_THREADS ?= 3
+OWN_SRAMS := $(PARTITION_SRAMS) $(TOP_SRAMS)
+SEED ?= 1
+own-% partition-scan-sim top-scan-sim four-state-sim flat-timing clock-latency partition-clock-latency hold-share \
+	region-utilization targets: THREADS = $(OWN_THREADS)
+
+# $(call own_need,FILES): fails, naming the first file that is missing.
+own_need = @for file in $(1); do test -f $$file || { echo "$@: no $$file"; exit 1; }; done
+
+# SCAN SHIFT
+# The placed netlist until the routed one exists. Cells are modelled from their Liberty function, which
+# leaves out the clock gate, so that one has a model of its own. SRAMs are empty boxes, since no chain
+# passes them.
+PARTITION_SCAN_NETLIST ?= $(firstword $(wildcard $(P)/final/final.v) $(P)/place/placed.v)
+TOP_SCAN_NETLIST ?= $(firstword $(wildcard $(T)/final/final.v) $(T)/place/placed.v)
+OWN_MODEL_LIBS := $(call sram_libs,$(OWN_SRAMS),typ_1p20V_25C)
+
+$(OWN)/models/cells.v: $(STDCELL_TYP_LIB) $(OWN_MODEL_LIBS)
+	mkdir -p $(@D)
+	yosys -q -l $(@D)/models.log -p "read_liberty -ignore_miss_func $(STDCELL_TYP_LIB); write_verilog -noattr $(@D)/cells.new.v; \
+	    design -reset; read_liberty -lib $(OWN_MODEL_LIBS); write_verilog -noattr -blackboxes $(@D)/macros.v"
+	mv $(@D)/cells.new.v $@
+
+# $(call scan_shift,LEVEL,DEFINES,NETLISTS,FOLDER): traces the chains, then shifts a pattern through each.
+define scan_shift
+	$(call own_need,$(3))
+	@mkdir -p $(4)
+	python3 scripts/scan_chains.py --top raycast_$(1) $(addprefix --netlist ,$(3)) --plusargs $(4)/lengths.txt
+	$(call verilate,scan_shift_tb,$(2) tests/scan_shift_tb.sv tests/models/sg13g2_slgcp_1.v $(OWN)/models/cells.v \
+	    $(OWN)/models/macros.v $(3),$(4)/obj,$(4)/build.log)
+	$(4)/obj/simulation $$(cat $(4)/lengths.txt) $(call verilated_run,$(SEED)) > $(4)/shift.log 2>&1; \
+	    status=$$?; grep -E '^(chain|scan shift)' $(4)/shift.log; exit $$status
+	@grep -q '^scan shift: [0-9]* passed, 0 failed$$' $(4)/shift.log
+endef
+
+PARTITION_SCAN_DIR ?= $(OWN)/scan_partition
+
+partition-scan-sim: $(OWN)/models/cells.v
+	$(call scan_shift,partition,,$(PARTITION_SCAN_NETLIST),$(PARTITION_SCAN_DIR))
+
+top-scan-sim: $(OWN)/models/cells.v
+	$(call scan_shift,top,+define+LEVEL_TOP,$(TOP_SCAN_NETLIST) $(PARTITION_SCAN_NETLIST),$(OWN)/scan_top)
+
+# Broken copies of the partition netlist: a flop whose scan enable is tied low must fail the shift, and a
+# flop whose scan input is tied low must fail the trace.
+own-scan-self-test: $(OWN)/models/cells.v
+	$(call own_need,$(PARTITION_SCAN_NETLIST))
+	@mkdir -p $(OWN)/scan_broken
+	for how in enable data; do \
+	    python3 scripts/scan_chains.py --top raycast_partition --netlist $(PARTITION_SCAN_NETLIST) --break $$how \
+	        --output $(OWN)/scan_broken/$$how.v || exit 1; \
+	    if $(MAKE) --no-print-directory partition-scan-sim PARTITION_SCAN_NETLIST=$(OWN)/scan_broken/$$how.v \
+	        PARTITION_SCAN_DIR=$(OWN)/scan_broken/$$how > $(OWN)/scan_broken/$$how.log 2>&1; then echo "$@: the netlist with a broken scan $$how passed"; exit 1; fi; \
+	    grep -E '^chain [0-9] fail' $(OWN)/scan_broken/$$how.log || { echo "$@: no chain failed with a broken scan $$how"; exit 1; }; \
+	done
+
+# FOUR-STATE RESET
+# The top's RTL with the kit's SRAM and clock gate models, from X through both resets.
+SRAM_MODEL_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+CELL_MODEL_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+FOUR_STATE_RTL ?= $(call design_files,designs/raycast_top.json)
+FOUR_STATE_MODELS := $(foreach m,$(OWN_SRAMS),$(SRAM_MODEL_DIR)/$(m).v) $(SRAM_MODEL_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(SRAM_MODEL_DIR)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $(CELL_MODEL_DIR)/sg13g2_udp.v
+FOUR_STATE_DIR ?= $(OWN)/four_state
+
+four-state-sim:
+	$(call own_need,$(FOUR_STATE_RTL) $(FOUR_STATE_MODELS) $(CELL_MODEL_DIR)/sg13g2_stdcell.v tests/four_state_tb.sv)
+	@mkdir -p $(FOUR_STATE_DIR)
+	printf '%s\n' $(FOUR_STATE_RTL) $(FOUR_STATE_MODELS) tests/four_state_tb.sv "-v $(CELL_MODEL_DIR)/sg13g2_stdcell.v" \
+	    > $(FOUR_STATE_DIR)/files.f
+	$(call simulate,four_state_tb,$(FOUR_STATE_DIR)/files.f,$(SEED),$(FOUR_STATE_DIR)/sim.log); \
+	    status=$$?; grep -E ' (pass|fail):|^four-state' $(FOUR_STATE_DIR)/sim.log; exit $$status
+	@grep -q '^four-state: [0-9]* passed, 0 failed$$' $(FOUR_STATE_DIR)/sim.log
+
+# A copy of the result queue whose valid output is left out of its reset must fail.
+own-four-state-self-test:
+	@mkdir -p $(OWN)/four_state_broken
+	sed "/^ *result_valid <= 1'b0;/d" rtl/result_queue.v > $(OWN)/four_state_broken/result_queue.v
+	@! cmp -s rtl/result_queue.v $(OWN)/four_state_broken/result_queue.v || { echo "$@: no reset of result_valid to remove"; exit 1; }
+	if $(MAKE) --no-print-directory four-state-sim FOUR_STATE_DIR=$(OWN)/four_state_broken/run \
+	    FOUR_STATE_RTL="$(subst rtl/result_queue.v,$(OWN)/four_state_broken/result_queue.v,$(FOUR_STATE_RTL))" \
+	    > $(OWN)/four_state_broken/make.log 2>&1; then echo "$@: the broken reset passed"; exit 1; fi
+	grep 'result_valid fail' $(OWN)/four_state_broken/make.log
+
+# FLAT TIMING AND CLOCK LATENCY
+# Both levels from their routed netlists, each with its extracted parasitics at slow and fast: sign-off's
+# extraction of the same layout where there is one, else the flow's own.
+own_timing_env = LEVEL=$(1) SDC_FILE=$(2) REPORT_DIR=$(3) \
+	MACRO_SLOW_LIBS="$(call sram_libs,$(OWN_SRAMS),slow_1p08V_125C)" MACRO_FAST_LIBS="$(call sram_libs,$(OWN_SRAMS),fast_1p32V_m55C)"
+
+# $(call own_parasitics,LEVEL_FOLDER,PREFIX): exports PREFIX_NETLIST, PREFIX_SPEF_SLOW and _FAST, or fails.
+# A netlist is taken from the same run as its parasitics, so that the net names agree.
+own_parasitics = slow=$$(python3 scripts/level_parasitics.py --def $(1)/final/final.def --corner slow) && \
+	fast=$$(python3 scripts/level_parasitics.py --def $(1)/final/final.def --corner fast) && set -- $$slow $$fast && \
+	{ [ "$$1" = "$$3" ] || { echo "$@: the slow and fast parasitics of $(1) come from different runs"; false; }; } && \
+	export $(2)_NETLIST=$$1 $(2)_SPEF_SLOW=$$2 $(2)_SPEF_FAST=$$4
+
+# $(call own_timing,LEVEL,SDC,SCRIPT,FOLDER,REPORT,EXTRA): runs one timing script on the routed levels.
+define own_timing
+	@mkdir -p $(4)
+	$(call own_parasitics,$(P),PARTITION) && $(if $(filter top,$(1)),$(call own_parasitics,$(T),TOP) &&) \
+	    $(6) $(call own_timing_env,raycast_$(1),$(2),$(4)) $(call layout,$(3),$(4)/run.log); \
+	    status=$$?; cat $(4)/$(5) || { tail -n 5 $(4)/run.log; exit 1; }; exit $$status
+endef
+
+FLAT_TIMING_DIR ?= $(OWN)/flat_timing
+FLAT_SDC ?= $(TOP_SDC)
+
+flat-timing:
+	$(call own_need,$(P)/final/final.v $(P)/final/final.def $(T)/final/final.v $(T)/final/final.def)
+	$(call own_timing,top,$(FLAT_SDC),scripts/flat_timing.tcl,$(FLAT_TIMING_DIR),flat_timing.rpt,)
+	@grep -q '^flat timing: [0-9]* passed, 0 failed$$' $(FLAT_TIMING_DIR)/flat_timing.rpt
+
+# A core clock of half the period must fail setup.
+own-flat-timing-self-test:
+	@mkdir -p $(OWN)/flat_broken
+	sed 's/func 8.47 shift 40.0/func 4.2 shift 40.0/' $(TOP_SDC) > $(OWN)/flat_broken/fast_clock.sdc
+	@! cmp -s $(TOP_SDC) $(OWN)/flat_broken/fast_clock.sdc || { echo "$@: no functional period to shorten"; exit 1; }
+	if $(MAKE) --no-print-directory flat-timing FLAT_SDC=$(OWN)/flat_broken/fast_clock.sdc FLAT_TIMING_DIR=$(OWN)/flat_broken/run \
+	    > $(OWN)/flat_broken/make.log 2>&1; then echo "$@: a 4.2 ns clock passed"; exit 1; fi
+	grep '^check setup func_slow fail' $(OWN)/flat_broken/run/flat_timing.rpt
+
+CLOCK_LATENCY_DIR ?= $(OWN)/clock_latency
+LIMIT_SCALE ?= 1.0
+
+clock-latency:
+	$(call own_need,$(P)/final/final.v $(P)/final/final.def $(T)/final/final.v $(T)/final/final.def)
+	$(call own_timing,top,$(TOP_SDC),scripts/clock_latency.tcl,$(CLOCK_LATENCY_DIR),clock_latency.rpt,\
+	    LIMIT_SCALE=$(LIMIT_SCALE) LATENCY_RECORD=$(if $(filter 1.0,$(LIMIT_SCALE)),runs/clock_latency.rst))
+	@grep -q '^clock latency: [0-9]* passed, 0 failed$$' $(CLOCK_LATENCY_DIR)/clock_latency.rpt
+
+partition-clock-latency:
+	$(call own_need,$(P)/final/final.v $(P)/final/final.def)
+	$(call own_timing,partition,$(PARTITION_SDC),scripts/clock_latency.tcl,$(OWN)/partition_clock_latency,clock_latency.rpt,\
+	    LIMIT_SCALE=$(LIMIT_SCALE))
+	@grep -q '^clock latency: [0-9]* passed, 0 failed$$' $(OWN)/partition_clock_latency/clock_latency.rpt
+
+# Limits at a third must fail.
+own-clock-latency-self-test:
+	if $(MAKE) --no-print-directory partition-clock-latency LIMIT_SCALE=0.3 > $(OWN)/clock_latency_scaled.log 2>&1; then \
+	    echo "$@: latency passed limits at a third"; exit 1; fi
+	grep 'insertion fail' $(OWN)/clock_latency_scaled.log
+
+# HOLD BUFFERS
+HOLD_SHARE = python3 scripts/hold_share.py
+
+hold-share:
+	@mkdir -p $(OWN)/hold_share
+	$(HOLD_SHARE) --level raycast_partition --def $(P)/final/final.def $(PARTITION_CHECK_VIEWS) | tee $(OWN)/hold_share/raycast_partition.txt
+	$(HOLD_SHARE) --level raycast_top --def $(T)/final/final.def $(TOP_CHECK_VIEWS) | tee $(OWN)/hold_share/raycast_top.txt
+
+own-hold-share-self-test:
+	if $(HOLD_SHARE) --level raycast_partition --def $(P)/final/final.def $(PARTITION_CHECK_VIEWS) --limit 1; then \
+	    echo "$@: the share passed a limit of 1 %"; exit 1; fi
+
+# REGION UTILIZATION
+# The floorplan check reads the routed layouts here, and only its utilization line is held to account.
+region-utilization:
+	@mkdir -p $(OWN)/utilization
+	$(FLOORPLAN_CHECK) --level raycast_partition --def $(P)/final/final.def $(PARTITION_CHECK_VIEWS) --flow $(PARTITION_FLOW) \
+	    > $(OWN)/utilization/raycast_partition.txt; \
+	    $(FLOORPLAN_CHECK) --level raycast_top --def $(T)/final/final.def $(TOP_CHECK_VIEWS) --flow $(TOP_FLOW) \
+	    > $(OWN)/utilization/raycast_top.txt; true
+	@grep -H '^check utilization' $(OWN)/utilization/*.txt
+	@for level in raycast_partition raycast_top; do \
+	    grep -q '^check utilization pass' $(OWN)/utilization/$$level.txt || { echo "$@: $$level utilization failed or did not run"; exit 1; }; \
+	done
+
+# TARGETS
+# Each check runs even when another fails, and the table says which figure is missing.
+targets:
+	-$(MAKE) --no-print-directory flat-timing
+	-$(MAKE) --no-print-directory clock-latency
+	-$(MAKE) --no-print-directory hold-share
+	python3 scripts/targets.py --flat-timing $(FLAT_TIMING_DIR)/flat_timing.rpt --clock-latency $(CLOCK_LATENCY_DIR)/clock_latency.rpt \
+	    --hold-share $(OWN)/hold_share/raycast_partition.txt --hold-share $(OWN)/hold_share/raycast_top.txt \
+	    --bench-logs 'build/signoff_*/*/bench/run.test=workload*.log' --output runs/targets.rst
+
+own-self-test: own-scan-self-test own-four-state-self-test own-flat-timing-self-test own-clock-latency-self-test own-hold-share-self-test
+
+.PHONY: partition-scan-sim top-scan-sim four-state-sim flat-timing clock-latency partition-clock-latency hold-share \
+	region-utilization targets own-self-test own-scan-self-test own-four-state-self-test own-flat-timing-self-test \
+	own-clock-latency-self-test own-hold-share-self-test

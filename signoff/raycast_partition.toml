@@ -28,3 +28,20 @@ input_ns = [-0.5, 4.2]
 output_ns = [-0.6, 4.2]
 driver = "sg13g2_buf_4"
 load_ff = 20
+
+[[allow]]
+what = "constant_output"
+names = ["result_data[30]", "result_data[31]"]
+reason = "the two top bits of the result format are zero by the interface note"
+
+# The partition's rst_n comes from the top's reset synchronizer, released on clk.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+reason = "rst_n is the top's core reset, asserted asynchronously and released on clk by the top's reset synchronizer"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped after the floorplan and stitched after global placement"

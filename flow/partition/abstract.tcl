@@ -15,12 +15,50 @@ set sdc_out [open $view_sdc w]
 puts $sdc_out [join $kept "\n"]
 close $sdc_out
 
+# A routed source is timed with its clock tree and extracted wires, an earlier one by estimates.
+set routed [expr {$::env(ABSTRACT_SOURCE) eq "final"}]
+set ::clock_tree_built $routed
 set MODE func
 read_sdc $view_sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {$routed} {
+    extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+} else {
+    estimate_parasitics -placement
+}
 
 write_timing_model -library_name raycast_partition_$corner $::env(STAGE_DIR)/raycast_partition_$corner.lib
-if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $::env(STAGE_DIR)/raycast_partition.lef
+if {$corner ne "slow"} {
+    exit
+}
+
+# ABSTRACT
+# From a routed source the abstract states each pin's gate and diffusion area and its own wire's
+# antenna area, so that the top's antenna check and repair see what the pin connects to. Without
+# them the top would need a diode at every pin of the block.
+write_abstract_lef -bloat_occupied_layers $::env(STAGE_DIR)/raycast_partition.lef
+if {!$routed} {
+    exit
+}
+set in [open $::env(STAGE_DIR)/raycast_partition.lef]
+set pin ""
+set bare {}
+foreach line [split [read $in] "\n"] {
+    if {[regexp {^\s+PIN\s+(\S+)} $line -> pin]} {
+        set signal 0
+        set stated 0
+    } elseif {[regexp {^\s+USE SIGNAL} $line]} {
+        set signal 1
+    } elseif {[regexp {^\s+ANTENNA(GATE|DIFF)AREA} $line]} {
+        set stated 1
+    } elseif {$pin ne "" && [string trim $line] eq "END $pin"} {
+        if {$signal && !$stated} {
+            lappend bare $pin
+        }
+        set pin ""
+    }
+}
+close $in
+if {[llength $bare]} {
+    error "the abstract states no antenna area on [llength $bare] signal pins: [lrange $bare 0 9]"
 }

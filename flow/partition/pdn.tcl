@@ -14,13 +14,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # The TopMetal1 straps are the block's supply pins, so the top feeds them from TopMetal2.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-# Each Metal5 strap lies on a rail of its own net (rows are 3.78 um, VSS on the even boundaries), so
-# the rails' via stacks to TopMetal1 never pass through a strap of the other net.
-add_pdn_stripe -grid core -layer Metal5 -width 1.8 -spacing 1.98 -pitch 60.48 -offset 15.12 -starts_with GROUND
+# The rails join TopMetal1 where it crosses them. Metal5 straps run only over the banks: along the
+# rails they would need vias over the whole width of the core, which wall off Metal2 to Metal4.
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -spacing 2.0 -pitch 50.4 -offset 10.0 -extend_to_boundary
-add_pdn_connect -grid core -layers {Metal1 Metal5}
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
-add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # MAP BANKS
 # The banks' VDD! pins reach only 39 um into the periphery and VDDARRAY! covers the array, so the

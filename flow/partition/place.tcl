@@ -11,9 +11,10 @@ set block [ord::get_db_block]
 
 # READ CAPTURE REGIONS
 # The read stage leaves 0.77 ns for wire and skew, so the flops that capture a bank's read data are
-# held in a 40 um strip just outside its keep-out, along its pin edge.
+# held in a strip of six rows just outside its keep-out, along its pin edge. The regions are closed to
+# other cells, and at 40 um they left the bands a quarter full while the inner strip went over 65 %.
 set halo 10.0
-set strip 40.0
+set strip 22.68
 set dbu [$block getDbUnitsPerMicron]
 foreach bank [$block getInsts] {
     if {![string match RM_IHPSG13_1P_512x64* [[$bank getMaster] getName]]} continue
@@ -46,6 +47,18 @@ foreach bank [$block getInsts] {
     puts "place: [llength [lsort -unique $capture]] capture flops of [$bank getName] in $name"
 }
 
+# LANE ROWS
+# The rows between the two bank pairs are kept free of cells. Filled with lane logic, they ran every
+# wire between it and the strip through the 130 um gap, which overflowed Metal3 and Metal5 at the
+# strip's edge, and cells there that feed both bands wired round the banks. They carry the wires
+# between the bands and the strip instead.
+set banks [lsort -integer -index 0 [lmap bank [$block getInsts] {
+    if {![string match RM_IHPSG13_1P_512x64* [[$bank getMaster] getName]]} continue
+    list [[$bank getBBox] yMin] [$bank getBBox]
+}]]
+odb::dbBlockage_create $block [expr {[[lindex $banks 1 1] xMin] - int($halo * $dbu)}] \
+    [[lindex $banks 1 1] yMax] [[$block getCoreArea] xMax] [[lindex $banks 2 1] yMin]
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density 0.65 -random_seed 1
 
@@ -54,6 +67,11 @@ set scan_chains {{clk scan_in[0] scan_out[0]} {clk scan_in[1] scan_out[1]}}
 set scan_sync_first_stages {*stage_first*}
 source [file dirname [info script]]/../scan_stitch.tcl
 write_db $::env(STAGE_DIR)/global.odb
+
+# PORT BUFFERS
+# Every port that switches gets a buffer of its own, which later repairs keep.
+set_opt_config -keep_port_buffers 1
+buffer_ports
 
 # DETAILED PLACEMENT
 estimate_parasitics -placement
@@ -120,10 +138,6 @@ close $capture_report
 # UTILIZATION BY REGION
 # Cell area over the row area left after the keep-outs, in the inner strip, the two bands between
 # facing banks and the lane rows between the pairs.
-set banks [lsort -integer -index 0 [lmap bank [$block getInsts] {
-    if {![string match RM_IHPSG13_1P_512x64* [[$bank getMaster] getName]]} continue
-    list [[$bank getBBox] yMin] [$bank getBBox]
-}]]
 set core [$block getCoreArea]
 set west [expr {[[lindex $banks 0 1] xMin] - int($halo * $dbu)}]
 set regions [list \

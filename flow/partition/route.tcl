@@ -1,0 +1,43 @@
+source [file dirname [info script]]/scenes.tcl
+source [file dirname [info script]]/reports.tcl
+set ::clock_tree_built 1
+read_modes
+set reports $::env(STAGE_DIR)
+
+# GLOBAL ROUTE
+# Metal2 carries the cells' pin access and is held lightly loaded, which speeds up detailed routing.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+global_route -congestion_report_file $reports/congestion.rpt -guide_file $reports/route.guide
+estimate_parasitics -global_routing
+stage_reports $reports/global
+
+# ANTENNAS
+repair_antennas sg13g2_antennanp -ratio_margin 10
+detailed_placement
+check_placement -verbose
+
+# FILL
+# Plain fill cells only, placed before detailed routing. The decap cells break Metal1 spacing.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+
+# DETAILED ROUTE
+set_thread_count $::env(ROUTE_THREADS)
+detailed_route -output_drc $reports/route_drc.rpt
+
+# ROUTED REPAIR
+# Extraction moves the banks' clock pins later than the tree's estimate, which eats the hold margin
+# at their data pins, so hold is repaired again on extracted wires, with the routing rerun each round.
+set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+repair_routed_timing -hold_margin 0.05 \
+    -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules] \
+    -route_args [list -output_drc $reports/route_drc.rpt]
+set_thread_count $::env(THREADS)
+check_antennas -report_file $reports/antenna.rpt
+check_wiring
+
+write_db $reports/route.odb
+write_def $reports/route.def

@@ -1,0 +1,83 @@
+Runs
+====
+
+Slacks are at slow for setup and the worst of slow and fast for hold, in ns. Flow figures come from
+the flow's own reports, sign-off figures from ``signoff run``. Area is the die, then the standard
+cell area without fill.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 9 7 9 12 7 14
+
+   * - run
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+   * - partition, ``LANES`` = 4, plan outline, first placement
+     - placement
+     - 0 (worst +0.435, ideal clock)
+     - 0
+     - not repaired
+     -
+     -
+     - 1,220.16 x 1,149.12 um, 285,296 um2 (41.1 %)
+   * - partition, ``LANES`` = 4, 52 % outline, Metal5 straps on the rails (:doc:`raycast_partition_route`)
+     - global route, failed
+     - 0 (+0.078 after the tree)
+     - 0
+     - +0.100
+     - about 19,000 tracks on 12,600 gcell edges
+     -
+     - 1,114.08 x 1,149.12 um
+   * - partition, ``LANES`` = 4, grid mended, lane rows empty, east channel (:doc:`raycast_partition_route`)
+     - GDS, whole sign-off (FAIL)
+     - 0 (+0.486; sign-off +0.457)
+     - 0
+     - +0.082 (sign-off +0.053)
+     - 0
+     - 0
+     - 1,161.12 x 1,149.12 um, 328,795 um2
+   * - partition, ``LANES`` = 5, port buffers, 40 um capture regions (:doc:`raycast_partition_route`)
+     - GDS, whole sign-off (FAIL), strip over 65 %
+     - 0 (+0.836; sign-off +0.776)
+     - 0
+     - +0.076 (sign-off +0.049)
+     - 0
+     - 0
+     - 1,271.52 x 1,149.12 um, 396,365 um2
+   * - partition, ``LANES`` = 5, 22.68 um capture regions (:doc:`raycast_partition_route`)
+     - GDS, sign-off slack, electrical and clocks
+     - 0 (+0.535; sign-off +0.466)
+     - 0
+     - +0.085 (sign-off +0.085)
+     - 0
+     - 0
+     - 1,271.52 x 1,149.12 um, 398,890 um2
+   * - top, partition abstract at ``LANES`` = 5, spine rows up to the partitions (:doc:`raycast_top_route`)
+     - detailed route
+     - 0 (+0.871)
+     - 0
+     - +0.105
+     - 0 (67 gcell edges over the adjusted capacity)
+     - 648
+     - 2,964.00 x 2,388.48 um, 306,430 um2
+   * - top, rows clear of the partitions, diodes at the partition pins (:doc:`raycast_top_route`)
+     - GDS, sign-off slack, electrical, clocks and antenna
+     - 0 (+1.060; sign-off +0.987)
+     - 0
+     - +0.103 (sign-off +0.088)
+     - 0 (28 edges over the adjusted capacity)
+     - 0
+     - 2,964.00 x 2,388.48 um, 310,887 um2
+   * - top, new partition abstract, port buffers kept (:doc:`raycast_top_route`)
+     - GDS, whole sign-off
+     - 0 (+0.776; sign-off +0.721)
+     - 0
+     - +0.100 (sign-off +0.078)
+     - 0 (8 edges over the adjusted capacity)
+     - 0
+     - 2,964.00 x 2,388.48 um, 311,785 um2
