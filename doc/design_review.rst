@@ -1,7 +1,9 @@
 Design review
 =============
 
-The plan was reviewed before design work, with only the requirements and the plan as input. The review worked concrete cases through the plan and recomputed its budgets, and it kept only faults that it could show with a failing case. A second review of the plan added six cases (S1 to S6). Every finding led to a fix, which now stands in the specification and the interface note. None of the tests or runs below has run yet, so each is marked planned.
+The plan was reviewed before design work, with only the requirements and the plan as input. The review worked concrete cases through the plan and recomputed its budgets, and it kept only faults that it could show with a failing case. A second review of the plan added six cases (S1 to S6). Every finding led to a fix, which now stands in the specification and the interface note.
+
+The last column names the runs that cover each finding. A bench run is named by its ``+test`` argument (for example, top bench, run numerics). Every bench run named here passed in the last sign-off bench check of its level. Flow and sign-off runs are cited by their run record. The floorplan checks ran on layouts older than the last run records.
 
 .. list-table::
    :header-rows: 1
@@ -16,104 +18,154 @@ The plan was reviewed before design work, with only the requirements and the pla
      - Lanes 0 and 1 read cells 8k + 4 and 8k + 5 of one word in one cycle. The merged read has one byte select per bank, so both lanes get byte 4 and a beam passes through a wall.
      - serious
      - One byte select per lane at each bank, with each lane's offset carried by its grant (specification, section Units).
-     - Partition bench, merged reads at every pair of offsets against the model (planned).
+     - Partition bench, run merge (every pair of offsets, also against map writes). Top bench, run numerics (merged reads of one word).
    * - P2
      - With 16-bit fields the job needs 88 bits and the result 40, against 70 and 32 port bits.
      - serious
      - Fixed formats of 70 and 32 bits (interface note, section Partition ports).
-     - Model and benches use the formats. Top bench, range and direction at the field limits (planned).
+     - Model and benches use the formats. Top bench, run numerics (positions, ranges and directions at the field limits).
    * - P3
      - The log-weights SRAM holds X after reset, and no load writes it, so the first scan adds to X and later scans add to old sums.
      - serious
      - A first-hit flag per particle, cleared at scan start, starts each particle's sum from 0.
-     - Top bench, first scan after reset and two scans back to back with new poses (planned).
+     - Top bench, run numerics (first scan after reset, then two scans with new poses).
    * - P4
      - The maximum range lives in the top and no partition port carries it, so a beam into open space runs to the map edge.
      - minor
      - Setting words on the map-write port, latched in every partition.
-     - Top bench, maximum range shorter than the free path (planned).
+     - Top bench, run numerics (maximum range 1,023, 40, 1 and 0). Partition bench, runs backpressure and map_write (short maximum range, setting words at other addresses).
    * - P5
      - The core is in reset while the ring reads a core register, so the access is never acknowledged. A short core reset during a write makes the core repeat it after release.
      - serious
      - The node answers every access once, with error while the core is in reset. An interrupted access is dropped and never replayed. Both resets last at least 160 ns. Refined by S1 and S4.
-     - Top bench, each reset alone in every cycle of the handshake, both at 160 ns from a random state, access in the first cycle after each reset (planned).
+     - Top bench, runs reset_core_sweep and reset_ring_sweep (each reset alone over every cycle of the handshake, and in mid-scan), run reset_random with seeds 1 and 2 (both resets at 160 ns from a random state, and accesses in the first cycles after each reset).
    * - P6
      - Results p, q, p (or p, idle, p) reach the scorer. The second p reads on the edge where the first p's write lands, which the two-port SRAM does not define, and the first p has left the pipeline.
      - serious
      - The retiring write joins the forwarding compare, youngest first. Read data is never used on a collision. The weight stream starts after the last write.
-     - Top bench, sequences p,q,p and p,-,p and p,p,p, scans of 1 and 256 particles (planned).
+     - Top bench, run scorer (one particle with 512 and 360 beams, two particles of very different beam lengths, scans of 1 and 256 particles). The sequences come from the beam lengths and are not forced cycle by cycle.
    * - P7
      - Four lanes finish while the result queue has one free entry. The barrel cannot stall, so three results are lost.
      - serious
      - A finished context keeps its result, stays busy and retries on its next turn.
-     - Partition bench, ``result_ready`` low for long stretches and at random. Model counts the lost turns (planned).
+     - Partition bench, run cases and run backpressure with seeds 1 and 2 (``result_ready`` low for long stretches and at random). Top bench, run backpressure with seed 3. The model's throughput estimate counts the lost turns (Reference model, section Throughput estimate).
    * - P8
      - A core reset at map word 1,000 clears the counters, so word 1,001 is written as word 0.
      - minor
      - Loads are armed over the ring. ``load_ready`` is low unless a load is armed, and a core reset disarms it.
-     - Top bench, core reset during a load, then a new load (planned).
+     - Top bench, run midload (map load cut at about word 1,000, pose words offered with no load armed, pose load cut at about word 30).
    * - P9
      - About 140 ports must cross a 40 um channel on Metal3 and Metal5, where only 94 pins fit at two-track spacing.
      - serious
      - A west channel of about 70 um with rows for port buffers and repeaters, and pins at minimum spacing.
-     - Top global route with no overflow in the channel. CI floorplan check of pin sides (planned).
+     - Top global route, no gcell edge over its capacity in the channel (run record "Top: first routed runs", section "Global route"). Floorplan check of the top (138 pins on the west edge).
    * - P10
      - Bands of 170 um between the bank pairs hold few cells, so the inner strip runs near 70 % while the partition averages 52 %.
      - serious
-     - Bands of about 120 um sized for routing, lanes in the rows between the pairs, density reported per region.
-     - Partition placement density and congestion maps. CI floorplan check per region (planned).
+     - Bands of about 120 um sized for routing, lanes in the rows between the pairs, density reported per region. The lane rows later lost their cells (C4).
+     - Partition placement density per region (run record "Partition: first routed runs", sections "Global route" and "Capture regions"). Floorplan check of the partition per region.
    * - P11
      - Counted from the clock port, the 3.4 ns output budget misses by about 0.12 ns after 3.5 ns of insertion, clock-to-output and the wire to the west edge.
      - serious
      - IO budgets count from the mean clock arrival at the port registers. Output registers at the spine end of the west channel.
-     - Sign-off constraint check and port slack at both corners (planned).
+     - Sign-off slack of the top at both corners, +0.721 ns setup and +0.078 ns hold (run record "Top: first routed runs", section "Results").
    * - P12
      - A flop spread of 0.6 ns plus an SRAM lead of 0.3 ns gives 0.9 ns, over the 0.8 ns target.
      - minor
      - The 0.6 ns plan covers every sink, the SRAM lead included.
-     - Clock latency report per sink group at both levels (planned).
+     - Clock arrival per sink group at both levels, 0.35 ns over every sink at slow (run record "Top: first routed runs", section "Clock tree").
    * - P13
      - The kit's SRAM reads in up to 6.73 ns and needs 1.38 / 0.64 ns address hold, not the figures first assumed. Scan flop setup is 0.38 ns, and the enables have positive setup.
      - minor
      - Budgets from the worst Liberty values. Read margin 0.77 ns, SRAM clock transition at most 0.2 ns, enable setup counted in stage 2.
-     - Placed timing of the read stage and SRAM hold at both corners (planned).
+     - Routed read stage at +0.88 ns at slow, bank clock transition 0.09 ns, and SRAM hold repaired on extracted wires at both corners (run record "Partition: first routed runs", sections "Hold after routing", "Capture regions" and "Results").
    * - P14
      - The rotated SRAMs' Metal4 supply pins run parallel to the straps meant to cross them.
      - minor
      - Feed them from the spine's TopMetal1 straps through via stacks to Metal4.
-     - Sign-off power grid and IR checks of the top (planned).
+     - Whole sign-off of the last top run, with its power grid and IR checks (table "Runs"). The run record gives no drop figure for the top.
    * - P15
      - If the west channel's rows count as the top's region, the top falls to about 47 % utilization.
      - minor
      - The top's own region is the spine. The channel holds buffers and repeaters only and is reported apart.
-     - Utilization script at both levels (planned).
+     - Top placement, spine rows at 51.7 % and the west channel's 180 buffers and repeaters at 1.9 %, reported apart (run record "Top: first routed runs").
    * - S1
      - A ring reset alone clears the ring half asynchronously just before a ``clk`` edge while the core samples a ``LOAD`` write. Some count bits load and the armed flag can go metastable. Simulation and static timing both pass.
      - serious
-     - Each half of the handshake is reset asynchronously only by its own reset and clears synchronously on the other's synchronized reset. Address and data cross in registers without reset.
-     - Sign-off clock-domain crossing check. Top bench, ring reset in every cycle of a ``LOAD`` write with the count checked (planned).
+     - Handled. Each half of the handshake is reset asynchronously only by its own reset and clears synchronously on the other domain's reset, which it takes through a ``sync_cell``. Address and data cross in registers without reset (specification, section Ring handshake under reset).
+     - Top bench, run reset_ring_sweep (ring reset over every cycle of a ``LOAD`` write, with the armed flag checked against the answer). Sign-off clock-domain crossing check of the top. Metastability itself is not simulated.
    * - S2
      - No beam angle or heading unit is defined. A table indexed over a full turn gives only 256 directions, so a 360-beam scan repeats directions, and cos = +1.0 wraps to -1.0 in 12 bits.
      - serious
-     - Binary-angle heading, ``BEAM_ANGLE`` start and increment, one quadrant in 256 entries (1,024 directions) with swap and negate, +2,048 saturated to +2,047.
-     - Model and top bench, 360-beam scan with distinct directions, quadrant edges and saturation (planned).
+     - Handled. Binary-angle heading, ``BEAM_ANGLE`` start and increment, one quadrant in 256 entries (1,024 directions) with swap and negate, and saturation of +2,048 to +2,047 (specification, sections Beam job and Beam dispatcher).
+     - Top bench, run numerics (headings at the quadrant edges, full-scale steps that stop short of a wall only with +2,047, wrapping beam angles) and run workload (360 beams at one degree, weights against the model).
    * - S3
      - A start written while the fabric stalls an armed range load scores the rest against old ranges. Arming poses during a scan, or a start while the weight stream waits, also corrupts results.
      - serious
-     - A start waits until no load is armed and every map write has reached the partitions. ``LOAD``, start and scan settings are refused while a start is pending or a scan runs, up to the last weight word.
-     - Top bench, start during a stalled load, arm during a scan, start while ``weight_ready`` is low (planned).
+     - Handled. A start waits, pending, until no load is armed and every map write has reached the partitions. ``LOAD``, start and the scan settings are refused while a start is pending or a scan runs, up to the last weight word (interface note, section Registers).
+     - Top bench, run errors (start pending behind a stalled range load, writes refused while it is pending), run backpressure (start, settings and ``LOAD`` refused while the weight stream waits) and run workload (start written while the pose load is armed).
    * - S4
      - A ring access waiting for the core when ``rst_n`` falls is dropped, and a request raised before the reset flag reaches the ring domain is lost, so the host gets no answer.
      - serious
-     - The pending access is held in the ring half, reset only by ``ring_rst_n``. Every frame to the node gets exactly one answer ten cycles after it arrived, with error if the core was reset during the access.
-     - Top bench, core reset in every cycle of an access, answer count checked (planned).
+     - Handled. The pending access is held in the ring half, reset only by ``ring_rst_n``. Every frame to the node gets exactly one answer ten cycles after it arrived, with error if the core was reset during the access (interface note, section Register ring).
+     - Top bench, run reset_core_sweep (core reset over every cycle of reads and writes, answers counted, no access made twice) and run reset_random with seeds 1 and 2 (accesses around the end of a core reset).
    * - S5
      - A core reset during a scan moves bank address and enables inside the SRAM hold window, which can corrupt stored words, while the host expects the map to survive.
      - serious
-     - A core reset leaves every SRAM undefined and clears the loaded flags. A start is dropped until map, ranges, poses and directions are loaded again.
-     - Top bench, core reset during a scan, start dropped, reload and scan (planned).
+     - Handled. A core reset leaves every SRAM undefined, clears the four loaded flags and the likelihood table, and every start is dropped with ``ERROR.start_dropped`` until the map, ranges, poses and directions are loaded again (interface note, section Registers).
+     - Top bench, run errors (core reset, start dropped, reload and scan), runs reset_core_sweep and midload (reload and scan after a reset in mid-scan and mid-load). The simulator's SRAM models keep their contents, so the corruption itself is not shown.
    * - S6
      - The likelihood index of (expected, measured) and the expected range of a beam without a hit are not defined, so table contents and RTL can disagree.
      - serious
-     - Index from the signed difference in whole cells, clamped to 63 entries, with entry 63 for readings at maximum range. Expected range t for a hit and ``MAX_RANGE`` otherwise. The stop reason is not scored.
-     - Model and top bench, every stop reason and both index limits (planned).
+     - Handled. The index is the signed difference in whole cells, clamped to -31 to 31 and offset by 31, with entry 63 for readings at maximum range. The expected range is t for a hit and ``MAX_RANGE`` otherwise, and the stop reason is not scored (specification, sections Trace and Score).
+     - Top bench, run numerics (measured ranges from 0 to 65,535, maximum ranges down to 0, beams that hit, reach maximum range and leave the map). Unit tests of the model.
+
+Changes after the plan review
+-----------------------------
+
+The first routed runs changed the plan in the points below, so they were worked through in the same way. Each row gives the case that failed, or would have failed, with the plan as written. The specification lists the changes in section Changes from the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - With the real arbitration and queues, four lanes lose 32.8 % of their requests to bank conflicts, and the cycle estimate gives 27,746 cycles, 7 % under the 30,000 limit instead of the planned 15 %. A few percent more loss in the RTL misses the target.
+     - minor
+     - ``LANES`` = 5, inside the accepted range of 4 to 5. The estimate gives 25,610 cycles.
+     - Top bench, run workload, 25,224 cycles for 280,441 steps (specification, section Throughput).
+   * - C2
+     - The plan's outline of 1,220 x 1,150 um, sized from 17,000 cells, placed the synthesized partition at 41.1 % at four lanes (table "Runs"), far under 52 %.
+     - minor
+     - The width follows from the netlist's area for 52 %, which gives 1,271.52 x 1,149.12 um at five lanes.
+     - Partition placement at 51.9 % (run record "Partition: first routed runs", section "Results").
+   * - C3
+     - Metal5 straps along the rails of their own net put a via stack under the whole strap. The stacks wall off Metal2 and Metal4 every 60 um, and global routing overflows by about 19,000 tracks on 12,600 gcell edges.
+     - serious
+     - The rails join the grid only under the TopMetal1 straps, and Metal5 straps run only over the banks, where they still cross the banks' Metal4 supply pins.
+     - Partition global route (run record "Partition: first routed runs", section "Global route"). Sign-off drop of 0.05 % in the partition (same record, section "Sign-off").
+   * - C4
+     - Lanes placed in the 130 um rows between the bank pairs send every wire to the rest of their lane through that gap. Global routing overflows by 7,117 tracks on 1,250 gcell edges, and by 921 with the rows held at 10 % density.
+     - serious
+     - A placement blockage keeps the lane rows for wires only. The lanes sit in the inner strip, which the floorplan check holds to 65 %.
+     - Partition global route with no overflow (run record "Partition: first routed runs", section "Global route"). Strip at 63.7 % (same record, section "Capture regions").
+   * - C5
+     - Wires between the two bands go round the banks, which close Metal2 and Metal4, and the 10 um margin east of the banks has too few vertical tracks. At 28.8 um, 340 tracks are still short.
+     - serious
+     - An east margin of 39.84 um, kept as a plain channel.
+     - Partition global route with no overflow (run record "Partition: first routed runs", section "Global route").
+   * - C6
+     - Capture regions of 40 um are closed to other cells, so the bands stay a quarter full and the inner strip reaches 69.2 %, over the 65 % of the floorplan check.
+     - minor
+     - Regions of 22.68 um beside each bank's pins. The farthest capture flop is 67 um from its pin against the plan's 50 um, and the read stage keeps +0.88 ns at slow.
+     - Partition placement and routed read stage (run record "Partition: first routed runs", section "Capture regions"). Floorplan check of the partition per region.
+   * - C7
+     - The top's placed cells take about 0.30 mm2, not 0.26 mm2. A 350 um spine leaves about 0.51 mm2 of rows, which puts the spine near 59 %.
+     - minor
+     - A spine of 380.64 um (793 sites) and a die of 2,964.00 x 2,388.48 um (1.24 : 1), derived in the specification (section Sizes).
+     - Top placement, spine rows at 51.7 % (run record "Top: first routed runs"). Floorplan check of the top.

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The engine is delivered as one hard block, ``raycast_top``, which contains four placed instances of the hardened ``raycast_partition``. The outline is planned at about 2,830 x 2,390 um, with every port and both clocks on the west edge. The ports, registers and their rules are given in the interface note, and the budgets behind the figures below in the specification.
+The engine is delivered as one hard block, ``raycast_top``, which contains four placed instances of the hardened ``raycast_partition``. The outline is 2,964.00 x 2,388.48 um, with every port and both clocks on the west edge. The ports, registers and their rules are given in the interface note, and the budgets behind the figures below in the specification.
 
 Clocks
 ------
@@ -82,7 +82,26 @@ The command byte is 0x80 plus the register address for a write, and the register
 Scan
 ----
 
-The engine has full scan with six chains on ``scan_in[5:0]`` and ``scan_out[5:0]``. Chains 0 to 4 are clocked by ``clk`` and chain 5 by ``ring_clk``, so both clocks must pulse during shift, at 25 MHz. ``scan_en`` and ``test_mode`` are held high in shift. ``test_mode`` opens every clock gate and holds the internal resets inactive, so the SoC's test controller sets the state of every flop through the chains. The chain lengths are reported by the scan check of each netlist.
+The engine has full scan with six chains on ``scan_in[5:0]`` and ``scan_out[5:0]``. Chains 0 to 4 are clocked by ``clk`` and chain 5 by ``ring_clk``, so both clocks must pulse during shift, at 25 MHz. ``scan_en`` and ``test_mode`` are held high in shift. ``test_mode`` opens every clock gate and holds the internal resets inactive, so the SoC's test controller sets the state of every flop through the chains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - chain
+     - clock
+     - flops
+   * - 0 to 3
+     - ``clk``
+     - 3,955 each, through ``u_partition_nw``, ``u_partition_sw``, ``u_partition_ne`` and ``u_partition_se`` in that order
+   * - 4
+     - ``clk``
+     - 3,338
+   * - 5
+     - ``ring_clk``
+     - 230
+
+These are the lengths that the scan shift simulation traced in netlists older than the last layouts, and the chains must be traced again on the delivered netlist.
 
 Power
 -----
@@ -92,14 +111,14 @@ The engine is fed at the ends of its TopMetal2 straps on the west and east edges
 Views
 -----
 
-The Makefile builds the hand-off views of ``raycast_top``:
+The hand-off views of ``raycast_top`` are these:
 
 - GDS, LEF, and Liberty at the slow, typical and fast corners
 - the netlist, SPEF and SDC
 - the abstract views of ``raycast_partition`` (LEF, Liberty at three corners, GDS), which are needed to read the top's netlist and for flat timing across both levels
 - the port budgets of the partition and a clock latency report for each sink group.
 
-Every Liberty figure that rests on an abstract or typical-only SRAM model is an estimate. The status of each sign-off check is given in the README.
+The Makefile builds the top's GDS, netlist and SPEF, the partition's views and the clock latency report, and the port budgets stand in the partition's sign-off configuration. The top's own LEF, Liberty and SDC views have no make target yet. Every Liberty figure that rests on an abstract or typical-only SRAM model is an estimate. The status of each sign-off check is given in the README.
 
 Host sequence
 -------------
@@ -123,7 +142,7 @@ For each scan:
 #. Take the P words of the weight stream. ``STATUS`` bit 2 (scan running) falls after the last word, and only then can the next scan's loads be armed.
 #. Read ``ERROR`` and clear any bit that is set. A set ``start_dropped`` means that one of the four loaded flags was clear.
 
-The direction and likelihood tables are loaded as two separate loads, because the directions flag is set only by a type 3 load that ends at or below address 255.
+The directions flag is set by a type 3 load that writes any address below 256, so one load of all 272 table words also sets it. A load of the likelihood entries alone (base 256) leaves the flag as it was.
 
 Table contents
 --------------

@@ -1,7 +1,7 @@
 Specification
 =============
 
-Euclase-RCE scores particle poses against a laser scan for the localization of a warehouse robot. For every particle and beam it traces the beam through a 128 x 128 distance map by sphere tracing, looks up the log-likelihood of the measured range given the traced one, and adds it to the particle's log-weight. It is built in IHP SG13G2 at 118 MHz (8.47 ns) as two levels. The hardened partition ``raycast_partition`` holds four trace lanes and a full replica of the map, and is placed four times. The top ``raycast_top`` holds the loader, the beam dispatcher, the scorer, the register ring node and the spine SRAMs. Ports and registers are given in the interface note.
+Euclase-RCE scores particle poses against a laser scan for the localization of a warehouse robot. For every particle and beam it traces the beam through a 128 x 128 distance map by sphere tracing, looks up the log-likelihood of the measured range given the traced one, and adds it to the particle's log-weight. It is built in IHP SG13G2 at 118 MHz (8.47 ns) as two levels. The hardened partition ``raycast_partition`` holds five trace lanes and a full replica of the map, and is placed four times. The top ``raycast_top`` holds the loader, the beam dispatcher, the scorer, the register ring node and the spine SRAMs. Ports and registers are given in the interface note.
 
 Function
 --------
@@ -73,7 +73,7 @@ The top holds the loader, the dispatcher, the scorer and the ring node, together
    * - ``control_registers``
      - top
      - Holds the registers in the core domain, checks and refuses writes, and runs the sequence that starts and ends each scan.
-   * - ``trace_lane`` (4)
+   * - ``trace_lane`` (5)
      - partition
      - Six-stage barrel with one beam context in each stage. Each context traces one job.
    * - ``bank_crossbar``
@@ -92,7 +92,7 @@ The top holds the loader, the dispatcher, the scorer and the ring node, together
      - partition
      - Takes map-write words, writes map words into their bank and latches setting words.
 
-A partition has ``LANES`` lanes, four in this design. Five remain allowed if the throughput model shows more bank conflicts than we expect (section Throughput). Each lane has six contexts, so a partition holds 24 and the engine 96.
+A partition has ``LANES`` lanes, five in this design. The plan had four, with five allowed if the throughput fell short. At four lanes the partition synthesized to 11,459 cells against the 17,000 of the plan, and the cycle estimate left only about 7 % under the limit, so we took the fifth lane for throughput (section Throughput). Each lane has six contexts, so a partition holds 30 and the engine 120.
 
 Beam dispatcher
 ~~~~~~~~~~~~~~~
@@ -396,7 +396,34 @@ We time two modes, ``func`` and ``shift``.
 
 Every flop is a scan flop, and the chains are joined as the interface note gives in its last section. Each chain stays within one clock domain, so the ``ring_clk`` flops form chain 5 alone. Partition chains are ports of the partition's RTL, and the top joins them in the order given there. Clock gates are ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with the test enable (``SCE``) on ``test_mode``, so every gate is open during scan test.
 
-The chain lengths of the first scan insertion are given in the run record of that run.
+The chains as the scan shift simulation traced them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - level
+     - chain
+     - clock
+     - flops
+   * - partition
+     - 0, 1
+     - ``clk``
+     - 1,977 and 1,978
+   * - top
+     - 0 to 3
+     - ``clk``
+     - 3,955 each, through one partition's chains 0 and 1
+   * - top
+     - 4
+     - ``clk``
+     - 3,338, the top's own flops
+   * - top
+     - 5
+     - ``ring_clk``
+     - 230
+
+The same run shifted a pattern through all six chains of the top. Run on the partition alone, it passed chain 0 and failed chain 1, and that failure is still open. Both runs read netlists older than the last layouts in the run records.
 
 Floorplan
 ---------
@@ -406,11 +433,11 @@ The die holds the four partitions in two columns on either side of a vertical sp
 Sizes
 ~~~~~
 
-Each region is sized at 52 % cell utilization (cell area over the core less the macro keep-outs), with about 22 um2 a cell on average, scan flops included. Macros count with a 10 um keep-out on every side.
+Each region is sized for 52 % cell utilization (cell area over the rows left beside the macro keep-outs). Macros count with a 10 um keep-out on every side. The plan sized the regions from cell counts (17,000 in a partition and 12,000 in the spine, at about 22 um2 a cell). The outlines are now sized from the synthesized netlists, and the figures below are those of the last routed runs (run records "Partition: first routed runs" and "Top: first routed runs", and the table "Runs").
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 12 14 20 38
+   :widths: 14 20 16 20 30
 
    * - region
      - cells
@@ -418,22 +445,31 @@ Each region is sized at 52 % cell utilization (cell area over the core less the 
      - macros with keep-out
      - outline
    * - partition
-     - 17,000
-     - 0.375 mm2
+     - 14,168 synthesized
+     - 0.399 mm2 routed
      - 0.680 mm2 (4 x 804.5 x 211.3 um)
-     - 0.721 + 0.680 = 1.40 mm2, about 1,220 x 1,150 um
+     - 1,271.52 x 1,149.12 um
    * - spine
-     - 12,000
-     - 0.26 mm2
+     - 12,389 routed, the west channel's included
+     - about 0.30 mm2
      - 0.32 mm2
-     - 0.50 + 0.32 = 0.82 mm2, 350 um wide over the full height (0.84 mm2)
+     - 380.64 um wide, rows over 2,368.32 um
    * - die
-     - 80,000
      -
      -
-     - 2 x 1,220 + 350 + 40 = 2,830 um wide, 2 x 1,150 + 70 + 20 = 2,390 um high (1.18 : 1)
+     -
+     - 2,964.00 x 2,388.48 um (1.24 : 1)
 
-The spine's macros with keep-out are 2 x 436.6 x 138.8 um (ranges and directions), 616.5 x 138.8 um (poses) and 722.8 x 157.0 um (log-weights). The cell utilization of the spine's free area is 0.26 / (0.84 - 0.32), about 50 %.
+The partition's height is 304 rows (1,149.12 um), for two facing bank pairs with their 120 um bands and the lane rows between them (section Inside the partition). Its width follows from the netlist. The floorplan takes the netlist's cell area with every flop at its scan flop's area, adds 7 % for the port and repair buffers of placement, as the first placement showed, and divides by 0.52. In the last run at ``LANES`` = 5 the floorplan stage took 349,247 um2 from the netlist and asked 718,642 um2 of rows. The bank column (784.48 um, its keep-out and one site) keeps 234,386 um2 of rows in the bands and lane rows, so the inner strip takes the rest over the 1,134 um core and is 427 um wide. With 20 sites at the west edge and the east margin of 39.84 um the die is 9.60 + 427.12 + 794.96 + 39.84 = 1,271.52 um wide. At ``LANES`` = 4 the same rule gave 1,161.12 um.
+
+The spine's macros with keep-out are 2 x 436.6 x 138.8 um (ranges and directions), 616.5 x 138.8 um (poses) and 722.8 x 157.0 um (log-weights), 0.32 mm2 in all. The top's placed cells take about 0.30 mm2, which at 52 % need 0.58 mm2 of rows. The spine's rows run over the full height less 10.08 um at each end (2,368.32 um), so the spine needs (0.58 + 0.32) mm2 / 2,368 um, about 380 um, and is set at 793 sites (380.64 um). The plan's 350 um spine was sized for 0.26 mm2 of cells and would leave only about 0.51 mm2 of rows. At placement the spine's rows were 51.7 % full (run record "Top: first routed runs").
+
+The die follows from the partition and the spine:
+
+- width 2 x 1,271.52 + 380.64 + 2 x 20.16 = 2,964.00 um, with 20.16 um margins on the west and east edges
+- height 2 x 1,149.12 + 70.08 + 2 x 10.08 = 2,388.48 um, with the 70.08 um west channel between the western pair and 10.08 um margins at the north and south edges
+
+The eastern pair sits 30.24 um apart about the die's centre line, so 30 um remain beyond it at the north and south edges. Every one of these margins and gaps is a plain channel.
 
 Placement
 ~~~~~~~~~
@@ -460,19 +496,25 @@ Placement
 
 Every partition's 192 ports therefore face the spine and lie on its inner edge at the end nearest the die centre. The four port groups and the four partition clock pins meet in the middle of the spine, where the top logic and the clock root are placed.
 
-The spine SRAMs are placed R90 or R270. Unrotated, the 702.83 um two-port SRAM would set a spine of about 760 um, or 1.8 mm2 over the full height for 0.6 mm2 of content, far under 52 %. The poses and direction SRAMs sit as a facing pair at the north end of the spine, and the ranges and log-weights SRAMs as a pair at the south end. The pins of each pair face a shared channel of capture flops, about 90 um wide at the north end and 75 um at the south end between the keep-outs. If pin access or DRC fails on a rotated SRAM at the first global route, we fall back to an unrotated 760 um spine and list the top region's utilization as missed, with this derivation as the cause.
+The spine SRAMs are placed R90 or R270. Unrotated, the 702.83 um two-port SRAM would set a spine of about 760 um, or 1.8 mm2 over the full height for 0.6 mm2 of content, far under 52 %. The poses and direction SRAMs sit as a facing pair at the north end of the spine, and the ranges and log-weights SRAMs as a pair at the south end. The pins of each pair face a shared channel of capture flops. Each memory sits 10 um inside the spine's edge, so the channel between the keep-outs is 380.64 - 2 x (10 + 118.78 + 10) = 103.1 um wide at the north end and 380.64 - 4 x 10 - 118.78 - 136.97 = 84.9 um at the south end. The rotated SRAMs routed without violations in the top's runs (run record "Top: first routed runs"), so the fallback to an unrotated 760 um spine was not needed.
 
 Channels
 ~~~~~~~~
 
-The west channel between ``u_partition_nw`` and ``u_partition_sw`` is about 70 um wide. It carries the 138 top-level ports from the west edge to the spine centre on Metal3 and Metal5. At 0.42 um pitch it offers 166 tracks on each layer, so the straight wires take about 40 % of them, and pins at minimum spacing need 29 um of the edge on each layer. A 40 um channel would offer 190 tracks in all and room for only 94 pins at two-track spacing. The west channel has standard-cell rows, which a partial blockage keeps for port buffers and repeaters alone, so it is not a plain channel. Its cells are reported apart from the spine's, and the top's own region at 52 % is the spine. Every other channel (between ``u_partition_ne`` and ``u_partition_se``, and between the partitions and the spine) is plain and at most 40 um wide.
+The west channel between ``u_partition_nw`` and ``u_partition_sw`` is about 70 um wide. It carries the 138 top-level ports from the west edge to the spine centre on Metal3 and Metal5. Metal3 keeps the partition's pin pitch of 0.48 um and Metal5 has 0.42 um, so the channel offers about 145 and 167 tracks. In the routed top 92 nets cross the middle of the channel on Metal3 and 81 on Metal5, and no gcell edge there is over its capacity (run record "Top: first routed runs", section "Global route"). A 40 um channel would offer 190 tracks in all and room for only 94 pins at two-track spacing. The west channel has standard-cell rows, which a partial blockage keeps for port buffers and repeaters alone, so it is not a plain channel. Its cells are reported apart from the spine's, and the top's own region at 52 % is the spine. Every other channel (between ``u_partition_ne`` and ``u_partition_se``, and between the partitions and the spine) is plain and at most 40 um wide.
 
 Inside the partition
 ~~~~~~~~~~~~~~~~~~~~
 
-The four banks stack along the outer edge as two facing pairs, R0 over MX, so each pair's pin edges face a band of about 120 um. The band is sized for its routing rather than its cells. The read data, write data and byte selects of two banks are about 300 horizontal wires. At 0.42 um pitch on Metal3 and Metal5 together they need about 63 um, so they take about half the band's tracks and leave the rest to the capture flops, byte selects and the bank side of the crossbar placed there. The height is 4 x 191.34 + 2 x 120 + 100 = 1,105 um, and about 1,150 um with the outer keep-outs and edge rows. Lanes fill the rows between the two pairs (about 100 um) and a strip of about 410 um along the inner edge, with the allocator, the result queue and the port registers at the ports. The width is 784.48 + 10 + 410 plus the edge rows, about 1,220 um. The floorplan check reports density for each region and not only the average.
+The four banks stack along the east edge as two facing pairs, R0 over MX, so each pair's pin edges face a band of 120 um. The band is sized for its routing rather than its cells. The read data, write data and byte selects of two banks are about 300 horizontal wires. At 0.48 um pitch on Metal3 and 0.42 um on Metal5 they need about 67 um, so they take about half the band's tracks and leave the rest to the capture flops, byte selects and the bank side of the crossbar placed there. The pairs sit flush with the core's north and south edges, and 4 x 191.34 + 2 x 120 leave about 130 um of the 1,134 um core to the lane rows between the pairs.
 
-The placed utilization of each region is given in the run record of the first placement.
+The lane rows carry wires only, and a placement blockage keeps every cell out of them. The plan filled them with lanes, but lane logic placed there sent every wire to the rest of its lane through the 130 um gap, and global routing overflowed by 7,117 tracks (run record "Partition: first routed runs", section "Global route"). The lanes therefore sit in the inner strip west of the banks, 427 um wide at ``LANES`` = 5, with the allocator, the result queue and the port registers at the ports.
+
+East of the banks the core stops 39.84 um (83 sites) short of the die edge. This margin is a plain channel for the wires between the two bands, which cannot cross the banks on Metal2 and Metal4. At 10 um these wires went round the banks through too few tracks, and at 28.8 um 340 tracks were still short (same section).
+
+The flops that capture each bank's read data are held in a region of six rows (22.68 um) just outside the bank's keep-out along its pin edge, and the regions are closed to other cells. Regions of 40 um left the bands a quarter full and the strip at 69.2 %, and regions of 15.12 um spread the capture flops up to 204 um from their pins. At 22.68 um the farthest capture flop is 67 um from its read-data pin, against the plan's 50 um (section Timing budgets).
+
+The floorplan check reports density for each region and holds each to 65 %. Placed at ``LANES`` = 5, the strip is at 63.7 %, the bands at 45 % and 41 %, the lane rows empty and the partition at 51.9 % (run record "Partition: first routed runs", sections "Capture regions" and "Results"). The 51.9 % counts the rows under the lane-row blockage.
 
 Power and routing
 -----------------
@@ -488,20 +530,22 @@ Power and routing
      - Metal1
      - Metal1, in the spine and the west channel
    * - straps
-     - Metal5 horizontal, across the SRAMs' Metal4 supply pins, and TopMetal1 vertical
+     - TopMetal1 vertical, every 50.4 um, with the rails joined to them where they cross. Metal5 horizontal only over the banks, every 20 um, across their Metal4 supply pins
      - TopMetal1 vertical outside the partitions, TopMetal2 horizontal over the whole die
    * - supply pins
      - TopMetal1
      - ends of the TopMetal2 straps on the west and east edges
    * - signals
-     - Metal1 to Metal5
-     - Metal1 to TopMetal1, outside the partitions only
+     - Metal2 to Metal5
+     - Metal2 to TopMetal1, outside the partitions only
+
+Metal1 holds the cells' pins and rails, so signals route from Metal2 up. The plan had Metal5 straps along the rails of their own net over the whole width. The connection put a via stack under every strap, and these walls closed Metal2 and Metal4 every 60 um, which overflowed global routing on about 12,600 gcell edges (run record "Partition: first routed runs", section "Global route"). The rails now join the grid only under the TopMetal1 straps.
 
 The TopMetal2 straps drop onto the partitions' TopMetal1 pins. The rotated spine SRAMs have their Metal4 supply pins running horizontally, parallel to TopMetal2, so they are fed from the spine's TopMetal1 straps through via stacks down to Metal4.
 
 The static IR drop limit of 3 % per rail is shared between the levels, because their drops add. The partition is held to 1.5 % from its TopMetal1 pins, and the top to 1.5 % from the feed points at the strap ends to the partition pins and the top's own cells. The top is fed only at the ends of its TopMetal2 straps on the west and east edges, not over the whole strap, so the worst point is the middle of the spine.
 
-The strap widths and pitches are set in the power grid scripts. The drop at each level is given in the run record of the first routed run.
+The strap widths and pitches are set in the power grid scripts. Sign-off measured a drop of 0.05 % in the partition, fed at its TopMetal1 pins (run record "Partition: first routed runs", section "Sign-off"). No run record gives the top's drop yet.
 
 Clock plan
 ----------
@@ -541,7 +585,7 @@ The tree is built for 3.5 ns at slow (1.3 + 2.2 ns). Holding it under 4.5 ns lea
 
 An SRAM clock pin may lead its capture flops by up to 0.3 ns, inside the 0.6 ns spread. This adds to the read stage's margin and eases SRAM input hold. The SRAM clock transition is held to 0.2 ns, because the SRAM's input hold grows with it (1.12 ns at slow for 0.35 ns, up to 1.38 ns at the table's end).
 
-The measured insertion delay and spread of each sink group are given in the clock latency report of the first routed run.
+The last routed runs meet the plan. At slow the trunk reaches the four partition clock pins at 1.18 ns, the partition's tree adds 2.12 to 2.39 ns, and every sink of both levels lies between 3.30 and 3.64 ns, a spread of 0.35 ns. At fast the same sinks lie between 1.40 and 1.53 ns. The spine memories' clock pins lead their capture flops by 0.05 to 0.22 ns, with a clock transition of at most 0.08 ns (run record "Top: first routed runs", section "Clock tree"). In the partition the bank clock transition is at most 0.09 ns, but the north pair's clock pins come 0.08 ns after their capture flops instead of ahead of them, which costs read margin and adds hold cells at the banks' inputs (run record "Partition: first routed runs", section "Results").
 
 Timing budgets
 --------------
@@ -555,9 +599,9 @@ The read stage of the map banks leaves
 
    8.47 - 0.25 (uncertainty) - 6.73 x 1.05 (read, OCV) - 0.38 (scan flop setup) = 0.77 ns
 
-for wire and skew. The capture flops therefore sit within about 50 um of the read-data pins, with nothing between them. The SRAM clock lead adds up to 0.3 ns. The 256-word spine SRAMs read in 5.57 ns, which leaves 1.99 ns on the same terms.
+for wire and skew. The plan therefore put the capture flops within about 50 um of the read-data pins, with nothing between them. They are held in regions of 22.68 um beside each bank's pin edge (section Inside the partition), where the farthest is 67 um from its pin, and the routed read stage keeps +0.88 ns of slack at slow (run record "Partition: first routed runs", section "Capture regions"). The SRAM clock lead adds up to 0.3 ns. The 256-word spine SRAMs read in 5.57 ns, which leaves 1.99 ns on the same terms.
 
-Address and data setup of the SRAMs are negative, but ``A_MEN`` and ``A_WEN`` need up to 0.97 ns. Stage 2 has 8.47 - 0.25 - 0.97 - 0.6 (worst clock spread against the SRAM) = 6.65 ns for the request register, the grant and the forward multiplexer. SRAM input hold is 1.12 ns at slow and 0.58 ns at fast for a 0.35 ns clock transition, and less at 0.2 ns. It is met by delay on the roughly 300 address and data pins of each partition.
+Address and data setup of the SRAMs are negative, but ``A_MEN`` and ``A_WEN`` need up to 0.97 ns. Stage 2 has 8.47 - 0.25 - 0.97 - 0.6 (worst clock spread against the SRAM) = 6.65 ns for the request register, the grant and the forward multiplexer. SRAM input hold is 1.12 ns at slow and 0.58 ns at fast for a 0.35 ns clock transition, and less at 0.2 ns. It is met by delay on the roughly 300 address and data pins of each partition. Extraction moved the banks' clock pins about 0.1 ns later than placement had estimated, so hold is repaired again after detailed routing on extracted wires (run record "Partition: first routed runs", section "Hold after routing"). The last partition run keeps +0.085 ns of hold slack at sign-off (same record, section "Results").
 
 Partition ports
 ~~~~~~~~~~~~~~~
@@ -617,12 +661,12 @@ Hold buffers
 
 Hold buffers must stay under 10 % of cell area at each level. We expect them on the SRAM address and data pins (about 300 per partition) and on the boundary buses (about 190 partition ports). At two delay cells of 16.3 um2 on each of about 500 pins, a partition would use about 16,000 um2, about 4 % of its cell area.
 
-The hold buffer share of each level is given in the run record of the first routed run.
+The last routed runs have 1,315 hold cells in the partition, 3.6 % of its cell area, and 63 at the top, 0.22 % (run records "Partition: first routed runs" and "Top: first routed runs", sections "Results").
 
 Throughput
 ----------
 
-The workload scores 64 particles against 360 beams on the test map, about 12 steps a beam, within 30,000 cycles.
+The workload scores 64 particles against 360 beams on the test map, about 12 steps a beam, within 30,000 cycles. The plan's estimate at ``LANES`` = 4:
 
 .. list-table::
    :header-rows: 1
@@ -649,6 +693,87 @@ The workload scores 64 particles against 360 beams on the test map, about 12 ste
    * - limit
      - 30,000
 
-Four lanes that each request one of four banks at random find, on average, 4 x (1 - 0.75^4) = 2.73 distinct banks, so about 32 % of the requests are denied when no two share a word, and merges bring this down to about 30 %. A job then holds its context for about 12 x 6 / 0.7 = 103 cycles. One job a cycle would need about 103 contexts against the 96 we have, so the lanes and not the dispatcher set the rate, at about 0.93 jobs a cycle. The scorer, at one result a cycle, is then about 93 % busy, and contexts that wait for a full result queue cost turns as well. The reference model's cycle estimate, with the planned dispatch, arbitration and queues (Reference model, section Throughput estimate), gives 27,746 cycles at ``LANES`` = 4, with 32.8 % of requests denied and the lanes stepping in 64.6 % of their turns. The workload has 280,441 steps (12.17 a beam), and the estimate counts each of the scan's two ring writes at 150 cycles. The margin is therefore about 7 % rather than the 15 % derived above. If the RTL shows more loss, we merge requests more widely or set ``LANES`` to 5, which the same estimate puts at 25,610 cycles.
+Four lanes that each request one of four banks at random find, on average, 4 x (1 - 0.75^4) = 2.73 distinct banks, so about 32 % of the requests are denied when no two share a word, and merges bring this down to about 30 %. A job then holds its context for about 12 x 6 / 0.7 = 103 cycles. One job a cycle would need about 103 contexts against the 96 of four lanes, so the lanes and not the dispatcher set the rate, at about 0.93 jobs a cycle. The scorer, at one result a cycle, is then about 93 % busy, and contexts that wait for a full result queue cost turns as well.
 
-The workload run of the top testbench prints ``FIGURE cycles N``, counted from the start of the scan's loads to the last weight transfer, and ``FIGURE steps N``. It must count at least 253,440 steps, 11 a beam on average, so that the test map is as hard as planned. The measured figures are given in the run record of the workload run.
+The reference model's cycle estimate, with the planned dispatch, arbitration and queues (Reference model, section Throughput estimate), found more loss than this. The workload has 280,441 steps (12.17 a beam), and the estimate counts each of the scan's two ring writes at 150 cycles. At ``LANES`` = 4 it gives 27,746 cycles, a margin of about 7 % rather than the 15 % above, so we set ``LANES`` to 5. Five lanes see more conflicts on the four banks but have 120 contexts, and the workload run of the RTL confirms the estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - estimate, ``LANES`` = 4
+     - estimate, ``LANES`` = 5
+     - RTL, ``LANES`` = 5
+   * - cycles, loads to last weight
+     - 27,746
+     - 25,610
+     - 25,224
+   * - steps
+     - 280,441
+     - 280,441
+     - 280,441
+   * - requests denied by a bank conflict
+     - 32.8 %
+     - 39.6 %
+     -
+   * - lane step rate
+     - 64.6 %
+     - 56.1 %
+     -
+   * - scorer busy
+     - 85.0 %
+     - 92.2 %
+     -
+
+The workload run of the top testbench prints ``FIGURE cycles N``, counted from the start of the scan's loads to the last weight transfer, and ``FIGURE steps N``. It must count at least 253,440 steps, 11 a beam on average, so that the test map is as hard as planned. The RTL figures above are those of the top bench's run workload in the last sign-off bench check, as the generated table "Targets" gives them.
+
+Changes from the plan
+---------------------
+
+The design follows the plan except in the points below. Each change answers a run that missed the plan, and each has its row in the design review (section Changes after the plan review).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 20 46
+
+   * - item
+     - plan
+     - as built
+     - cause
+   * - ``LANES``
+     - 4
+     - 5
+     - The cycle estimate gave 27,746 cycles at four lanes, about 7 % under the limit, and the partition synthesized to 11,459 cells against 17,000. Five lanes give 25,224 cycles in the RTL workload run (section Throughput).
+   * - partition cells
+     - 17,000
+     - 14,168 synthesized
+     - The RTL is smaller than the plan's estimate, even at five lanes (run record "Partition: first routed runs", section "Results").
+   * - partition outline
+     - about 1,220 x 1,150 um
+     - 1,271.52 x 1,149.12 um
+     - Sized from the netlist for 52 %. The plan's outline placed at 41.1 % at four lanes (table "Runs"), and five lanes need a wider strip (section Sizes).
+   * - spine and die
+     - 350 um, 2,830 x 2,390 um (1.18 : 1)
+     - 380.64 um, 2,964.00 x 2,388.48 um (1.24 : 1)
+     - The top's placed cells take about 0.30 mm2 rather than 0.26 mm2, and the partitions grew (section Sizes).
+   * - lane rows between the bank pairs
+     - lanes
+     - wires only, under a placement blockage
+     - Lanes placed there overflowed global routing by 7,117 tracks (run record "Partition: first routed runs", section "Global route").
+   * - east margin of the partition
+     - 10 um
+     - 39.84 um, a plain channel
+     - Wires between the two bands go round the banks, and at 28.8 um 340 tracks were still short (same section).
+   * - partition straps
+     - Metal5 along the rails, TopMetal1
+     - TopMetal1, joined to the rails where they cross, and Metal5 only over the banks
+     - The via stacks under Metal5 straps along the rails walled off Metal2 to Metal4, and global routing overflowed on about 12,600 gcell edges (same section).
+   * - read capture flops
+     - within about 50 um of the read-data pins
+     - in regions of 22.68 um beside each bank's pins, farthest 67 um
+     - Regions of 40 um put the strip at 69.2 %, over the 65 % of the floorplan check. The read stage keeps +0.88 ns (run record "Partition: first routed runs", section "Capture regions").
+   * - signal layers
+     - from Metal1
+     - from Metal2
+     - Metal1 holds the cells' pins and rails at both levels (section Power and routing).

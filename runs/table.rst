@@ -25,7 +25,7 @@ cell area without fill.
      -
      -
      - 1,220.16 x 1,149.12 um, 285,296 um2 (41.1 %)
-   * - partition, ``LANES`` = 4, 52 % outline, Metal5 straps on the rails (:doc:`raycast_partition_route`)
+   * - partition, ``LANES`` = 4, 52 % outline, Metal5 straps on the rails (run record "Partition: first routed runs")
      - global route, failed
      - 0 (+0.078 after the tree)
      - 0
@@ -33,7 +33,7 @@ cell area without fill.
      - about 19,000 tracks on 12,600 gcell edges
      -
      - 1,114.08 x 1,149.12 um
-   * - partition, ``LANES`` = 4, grid mended, lane rows empty, east channel (:doc:`raycast_partition_route`)
+   * - partition, ``LANES`` = 4, grid mended, lane rows empty, east channel (run record "Partition: first routed runs")
      - GDS, whole sign-off (FAIL)
      - 0 (+0.486; sign-off +0.457)
      - 0
@@ -41,7 +41,7 @@ cell area without fill.
      - 0
      - 0
      - 1,161.12 x 1,149.12 um, 328,795 um2
-   * - partition, ``LANES`` = 5, port buffers, 40 um capture regions (:doc:`raycast_partition_route`)
+   * - partition, ``LANES`` = 5, port buffers, 40 um capture regions (run record "Partition: first routed runs")
      - GDS, whole sign-off (FAIL), strip over 65 %
      - 0 (+0.836; sign-off +0.776)
      - 0
@@ -49,7 +49,7 @@ cell area without fill.
      - 0
      - 0
      - 1,271.52 x 1,149.12 um, 396,365 um2
-   * - partition, ``LANES`` = 5, 22.68 um capture regions (:doc:`raycast_partition_route`)
+   * - partition, ``LANES`` = 5, 22.68 um capture regions (run record "Partition: first routed runs")
      - GDS, sign-off slack, electrical and clocks
      - 0 (+0.535; sign-off +0.466)
      - 0
@@ -57,7 +57,7 @@ cell area without fill.
      - 0
      - 0
      - 1,271.52 x 1,149.12 um, 398,890 um2
-   * - top, partition abstract at ``LANES`` = 5, spine rows up to the partitions (:doc:`raycast_top_route`)
+   * - top, partition abstract at ``LANES`` = 5, spine rows up to the partitions (run record "Top: first routed runs")
      - detailed route
      - 0 (+0.871)
      - 0
@@ -65,7 +65,7 @@ cell area without fill.
      - 0 (67 gcell edges over the adjusted capacity)
      - 648
      - 2,964.00 x 2,388.48 um, 306,430 um2
-   * - top, rows clear of the partitions, diodes at the partition pins (:doc:`raycast_top_route`)
+   * - top, rows clear of the partitions, diodes at the partition pins (run record "Top: first routed runs")
      - GDS, sign-off slack, electrical, clocks and antenna
      - 0 (+1.060; sign-off +0.987)
      - 0
@@ -73,7 +73,7 @@ cell area without fill.
      - 0 (28 edges over the adjusted capacity)
      - 0
      - 2,964.00 x 2,388.48 um, 310,887 um2
-   * - top, new partition abstract, port buffers kept (:doc:`raycast_top_route`)
+   * - top, new partition abstract, port buffers kept (run record "Top: first routed runs")
      - GDS, whole sign-off
      - 0 (+0.776; sign-off +0.721)
      - 0
