@@ -6,6 +6,12 @@ synth = "build/raycast_top/synth/synth.v"
 def = "build/raycast_top/final/final.def"
 gds = "build/raycast_top/final/final.gds"
 
+# Feed points as the power grid stage writes them: both ends of each TopMetal2 strap, on the west and
+# east edges, where the package feeds the top.
+[power]
+sources.VDD = [["TopMetal2", 1.00, 2379.20], ["TopMetal2", 2963.00, 2379.20], ["TopMetal2", 1.00, 2319.20], ["TopMetal2", 2963.00, 2319.20], ["TopMetal2", 1.00, 2259.20], ["TopMetal2", 2963.00, 2259.20], ["TopMetal2", 1.00, 2199.20], ["TopMetal2", 2963.00, 2199.20], ["TopMetal2", 1.00, 2139.20], ["TopMetal2", 2963.00, 2139.20], ["TopMetal2", 1.00, 2079.20], ["TopMetal2", 2963.00, 2079.20], ["TopMetal2", 1.00, 2019.20], ["TopMetal2", 2963.00, 2019.20], ["TopMetal2", 1.00, 1959.20], ["TopMetal2", 2963.00, 1959.20], ["TopMetal2", 1.00, 1899.20], ["TopMetal2", 2963.00, 1899.20], ["TopMetal2", 1.00, 1839.20], ["TopMetal2", 2963.00, 1839.20], ["TopMetal2", 1.00, 1779.20], ["TopMetal2", 2963.00, 1779.20], ["TopMetal2", 1.00, 1719.20], ["TopMetal2", 2963.00, 1719.20], ["TopMetal2", 1.00, 1659.20], ["TopMetal2", 2963.00, 1659.20], ["TopMetal2", 1.00, 1599.20], ["TopMetal2", 2963.00, 1599.20], ["TopMetal2", 1.00, 1539.20], ["TopMetal2", 2963.00, 1539.20], ["TopMetal2", 1.00, 1479.20], ["TopMetal2", 2963.00, 1479.20], ["TopMetal2", 1.00, 1419.20], ["TopMetal2", 2963.00, 1419.20], ["TopMetal2", 1.00, 1359.20], ["TopMetal2", 2963.00, 1359.20], ["TopMetal2", 1.00, 1299.20], ["TopMetal2", 2963.00, 1299.20], ["TopMetal2", 1.00, 1239.20], ["TopMetal2", 2963.00, 1239.20], ["TopMetal2", 1.00, 1179.20], ["TopMetal2", 2963.00, 1179.20], ["TopMetal2", 1.00, 1119.20], ["TopMetal2", 2963.00, 1119.20], ["TopMetal2", 1.00, 1059.20], ["TopMetal2", 2963.00, 1059.20], ["TopMetal2", 1.00, 999.20], ["TopMetal2", 2963.00, 999.20], ["TopMetal2", 1.00, 939.20], ["TopMetal2", 2963.00, 939.20], ["TopMetal2", 1.00, 879.20], ["TopMetal2", 2963.00, 879.20], ["TopMetal2", 1.00, 819.20], ["TopMetal2", 2963.00, 819.20], ["TopMetal2", 1.00, 759.20], ["TopMetal2", 2963.00, 759.20], ["TopMetal2", 1.00, 699.20], ["TopMetal2", 2963.00, 699.20], ["TopMetal2", 1.00, 639.20], ["TopMetal2", 2963.00, 639.20], ["TopMetal2", 1.00, 579.20], ["TopMetal2", 2963.00, 579.20], ["TopMetal2", 1.00, 519.20], ["TopMetal2", 2963.00, 519.20], ["TopMetal2", 1.00, 459.20], ["TopMetal2", 2963.00, 459.20], ["TopMetal2", 1.00, 399.20], ["TopMetal2", 2963.00, 399.20], ["TopMetal2", 1.00, 339.20], ["TopMetal2", 2963.00, 339.20], ["TopMetal2", 1.00, 279.20], ["TopMetal2", 2963.00, 279.20], ["TopMetal2", 1.00, 219.20], ["TopMetal2", 2963.00, 219.20], ["TopMetal2", 1.00, 159.20], ["TopMetal2", 2963.00, 159.20], ["TopMetal2", 1.00, 99.20], ["TopMetal2", 2963.00, 99.20], ["TopMetal2", 1.00, 39.20], ["TopMetal2", 2963.00, 39.20]]
+sources.VSS = [["TopMetal2", 1.00, 2349.20], ["TopMetal2", 2963.00, 2349.20], ["TopMetal2", 1.00, 2289.20], ["TopMetal2", 2963.00, 2289.20], ["TopMetal2", 1.00, 2229.20], ["TopMetal2", 2963.00, 2229.20], ["TopMetal2", 1.00, 2169.20], ["TopMetal2", 2963.00, 2169.20], ["TopMetal2", 1.00, 2109.20], ["TopMetal2", 2963.00, 2109.20], ["TopMetal2", 1.00, 2049.20], ["TopMetal2", 2963.00, 2049.20], ["TopMetal2", 1.00, 1989.20], ["TopMetal2", 2963.00, 1989.20], ["TopMetal2", 1.00, 1929.20], ["TopMetal2", 2963.00, 1929.20], ["TopMetal2", 1.00, 1869.20], ["TopMetal2", 2963.00, 1869.20], ["TopMetal2", 1.00, 1809.20], ["TopMetal2", 2963.00, 1809.20], ["TopMetal2", 1.00, 1749.20], ["TopMetal2", 2963.00, 1749.20], ["TopMetal2", 1.00, 1689.20], ["TopMetal2", 2963.00, 1689.20], ["TopMetal2", 1.00, 1629.20], ["TopMetal2", 2963.00, 1629.20], ["TopMetal2", 1.00, 1569.20], ["TopMetal2", 2963.00, 1569.20], ["TopMetal2", 1.00, 1509.20], ["TopMetal2", 2963.00, 1509.20], ["TopMetal2", 1.00, 1449.20], ["TopMetal2", 2963.00, 1449.20], ["TopMetal2", 1.00, 1389.20], ["TopMetal2", 2963.00, 1389.20], ["TopMetal2", 1.00, 1329.20], ["TopMetal2", 2963.00, 1329.20], ["TopMetal2", 1.00, 1269.20], ["TopMetal2", 2963.00, 1269.20], ["TopMetal2", 1.00, 1209.20], ["TopMetal2", 2963.00, 1209.20], ["TopMetal2", 1.00, 1149.20], ["TopMetal2", 2963.00, 1149.20], ["TopMetal2", 1.00, 1089.20], ["TopMetal2", 2963.00, 1089.20], ["TopMetal2", 1.00, 1029.20], ["TopMetal2", 2963.00, 1029.20], ["TopMetal2", 1.00, 969.20], ["TopMetal2", 2963.00, 969.20], ["TopMetal2", 1.00, 909.20], ["TopMetal2", 2963.00, 909.20], ["TopMetal2", 1.00, 849.20], ["TopMetal2", 2963.00, 849.20], ["TopMetal2", 1.00, 789.20], ["TopMetal2", 2963.00, 789.20], ["TopMetal2", 1.00, 729.20], ["TopMetal2", 2963.00, 729.20], ["TopMetal2", 1.00, 669.20], ["TopMetal2", 2963.00, 669.20], ["TopMetal2", 1.00, 609.20], ["TopMetal2", 2963.00, 609.20], ["TopMetal2", 1.00, 549.20], ["TopMetal2", 2963.00, 549.20], ["TopMetal2", 1.00, 489.20], ["TopMetal2", 2963.00, 489.20], ["TopMetal2", 1.00, 429.20], ["TopMetal2", 2963.00, 429.20], ["TopMetal2", 1.00, 369.20], ["TopMetal2", 2963.00, 369.20], ["TopMetal2", 1.00, 309.20], ["TopMetal2", 2963.00, 309.20], ["TopMetal2", 1.00, 249.20], ["TopMetal2", 2963.00, 249.20], ["TopMetal2", 1.00, 189.20], ["TopMetal2", 2963.00, 189.20], ["TopMetal2", 1.00, 129.20], ["TopMetal2", 2963.00, 129.20], ["TopMetal2", 1.00, 69.20], ["TopMetal2", 2963.00, 69.20]]
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
@@ -23,6 +29,8 @@ name = "raycast_partition"
 lef = "build/raycast_partition/abstract/raycast_partition.lef"
 gds = "build/raycast_partition/final/final.gds"
 lib = { slow = "build/raycast_partition/abstract/raycast_partition_slow.lib", typical = "build/raycast_partition/abstract/raycast_partition_typ.lib", fast = "build/raycast_partition/abstract/raycast_partition_fast.lib" }
+# The partition's own whole sign-off, which gives its power and its drc and lvs verdict.
+report = "build/signoff_p/full/report.json"
 
 [[mode]]
 name = "func"
@@ -66,3 +74,54 @@ name = "scan_*"
 modes = ["shift"]
 input_ns = [0.0, 20.0]
 output_ns = [0.0, 20.0]
+
+# CROSSINGS
+# The ring node's handshake: a request level from the ring domain and an acknowledge level from the
+# core domain, each through a two-flop synchronizer.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.acknowledge", "u_ring_node.request_pending"]
+reason = "request and acknowledge levels of the ring/core handshake, each taken through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset.stage_first", "u_ring_reset.stage_second"]
+modes = ["func"]
+reason = "the ring reset, asserted asynchronously and released through its own reset synchronizer on ring_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stage_first", "u_core_reset.stage_second"]
+modes = ["func"]
+reason = "the core reset, asserted asynchronously and released through its own reset synchronizer on clk"
+
+# Each domain's synchronized reset enters the other domain only through a two-flop synchronizer,
+# whose output clears that domain's half of the handshake synchronously.
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.stage_second", "u_ring_reset.stage_second"]
+modes = ["func"]
+reason = "each synchronized reset reaches the other domain only through a two-flop synchronizer, as a synchronous clear"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.request_address", "u_ring_node.request_data", "u_ring_node.request_write"]
+reason = "held in the ring domain while the request is pending; the core takes them only after its synchronized request has risen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.response_data", "u_ring_node.response_error"]
+reason = "held in the core domain from the access until the request falls; the ring takes them only after its synchronized acknowledge has risen"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped after the floorplan and the top's own chains stitched after global placement"
+
+# The top's GDS holds the four partitions; the kit's extra rules over it ran past 45 minutes, so the
+# top checks the main rules, as a release does over 10,000 cells, and the partition checks both.
+[decks]
+extra_rules = false

@@ -156,8 +156,12 @@ set site [[lindex [$block getRows] 0] getSite]
 foreach row [$block getRows] {
     odb::dbRow_destroy $row
 }
+# The spine's rows stop two sites short of the partitions. Their abstract blocks Metal1 up to its edge,
+# so a rail or a cell pin at the end of a row would touch it.
 set keepouts [lmap memory [list $poses $directions $ranges $log_weights] { box $memory $halo }]
-add_rows spine $spine_west $end_margin $spine_east [expr {$die_height - $end_margin}] $keepouts
+set partition_gap [expr {2 * $grid}]
+add_rows spine [expr {$spine_west + $partition_gap}] $end_margin [expr {$spine_east - $partition_gap}] \
+    [expr {$die_height - $end_margin}] $keepouts
 add_rows channel $side_margin [expr {$channel_south + 4.0}] $spine_west [expr {$channel_north - 4.0}] {}
 
 # WEST CHANNEL

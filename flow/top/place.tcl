@@ -38,7 +38,9 @@ source [file dirname [info script]]/../scan_stitch.tcl
 write_db $::env(STAGE_DIR)/global.odb
 
 # REPAIR
+# Every port that switches gets a buffer of its own, which later repairs keep.
 estimate_parasitics -placement
+set_opt_config -keep_port_buffers 1
 buffer_ports
 repair_design
 repair_tie_fanout sg13g2_tielo/L_LO

@@ -1,0 +1,24 @@
+source [file dirname [info script]]/scenes.tcl
+source [file dirname [info script]]/reports.tcl
+set ::clock_tree_built 1
+read_modes
+set reports $::env(STAGE_DIR)
+
+# The database and the DEF are written ahead of extraction, which drops the router's patches.
+write_db $reports/final.odb
+write_def $reports/final.def
+write_verilog $reports/final.v
+
+# ROUTED CHECKS
+check_placement -verbose
+check_antennas -report_file $reports/antenna.rpt
+detailed_route -check_only -output_drc $reports/drc.rpt
+
+# EXTRACTED TIMING
+set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $reports/final.spef
+clock_reports $reports/clock
+stage_reports $reports
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
+hold_share $reports/hold_share.rpt
