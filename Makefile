@@ -609,3 +609,38 @@ own-self-test: own-scan-self-test own-four-state-self-test own-flat-timing-self-
 .PHONY: partition-scan-sim top-scan-sim four-state-sim flat-timing clock-latency partition-clock-latency hold-share \
 	region-utilization targets own-self-test own-scan-self-test own-four-state-self-test own-flat-timing-self-test \
 	own-clock-latency-self-test own-hold-share-self-test
+
+# WHOLE SIGN-OFF
+# Rebuilds both levels to GDS, runs the whole sign-off of the partition and then of the top (one at a
+# time, since each takes most of the machine), and then the project's own checks. Every step runs;
+# the target fails at the end if any step failed.
+SIGNOFF_OUT := build/signoff_all
+SIGNOFF_STEPS := partition_signoff top_signoff partition_scan_sim top_scan_sim four_state_sim \
+	flat_timing clock_latency hold_share region_utilization targets
+
+signoff:
+	@mkdir -p $(SIGNOFF_OUT)
+	@rm -f $(SIGNOFF_OUT)/steps.txt
+	$(CI_MAKE) partition-final partition-abstract runs/raycast_partition.png
+	@$(call signoff_step,partition_signoff,$(CI_MAKE) partition-signoff)
+	$(CI_MAKE) top-final runs/raycast_top.png
+	@$(call signoff_step,top_signoff,$(CI_MAKE) top-signoff)
+	@$(call signoff_step,partition_scan_sim,$(CI_MAKE) partition-scan-sim)
+	@$(call signoff_step,top_scan_sim,$(CI_MAKE) top-scan-sim)
+	@$(call signoff_step,four_state_sim,$(CI_MAKE) four-state-sim)
+	@$(call signoff_step,flat_timing,$(CI_MAKE) flat-timing)
+	@$(call signoff_step,clock_latency,$(CI_MAKE) clock-latency)
+	@$(call signoff_step,hold_share,$(CI_MAKE) hold-share)
+	@$(call signoff_step,region_utilization,$(CI_MAKE) region-utilization)
+	@$(call signoff_step,targets,$(CI_MAKE) targets)
+	@echo; cat $(SIGNOFF_OUT)/steps.txt
+	@passed=$$(grep -c ' pass ' $(SIGNOFF_OUT)/steps.txt || true); failed=$$(grep -c ' fail ' $(SIGNOFF_OUT)/steps.txt || true); \
+	echo "$$passed passed, $$failed failed"; [ "$$failed" -eq 0 ]
+
+# A sign-off run passes only on SIGNOFF PASS; OPEN, FAIL and ERROR count as failed steps.
+signoff_step = start=$$(date +%s); echo "signoff: step $(1)"; \
+	if { $(2); } 2>&1 | tee $(SIGNOFF_OUT)/$(1).log; then verdict=pass; else verdict=fail; fi; \
+	if grep -q '^SIGNOFF ' $(SIGNOFF_OUT)/$(1).log && ! grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT)/$(1).log; then verdict=fail; fi; \
+	echo "$(1) $$verdict $$(( $$(date +%s) - start )) s" | tee -a $(SIGNOFF_OUT)/steps.txt
+
+.PHONY: signoff

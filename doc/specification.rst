@@ -168,7 +168,7 @@ Each bank takes at most one access a cycle. Its arbiter decides as follows:
 
 - A map write for the bank wins, and every lane request for the bank is denied.
 - Otherwise the requesting lane that is first in the bank's rotating order wins. Every other lane that requests the same word in that cycle is granted with it, and lanes that request other words are denied.
-- After a grant the bank's order starts at the lane after the winner.
+- Bank b's order starts at lane (r + b) mod ``LANES``, where r moves on by one lane every six cycles, once a barrel turn. A context that keeps losing therefore reaches the head of the order within ``LANES`` turns. An order that started after the last winner would not ensure this, because a context asks only once every six cycles.
 - Each grant carries the lane's own byte offset to that lane's byte select, so merged lanes get their own cells.
 
 Result queue
