@@ -350,7 +350,7 @@ top-signoff: $(T)/final/final.gds
 # Every step runs and is counted as passed or failed, and a failed step doesn't stop the ones after
 # it. CI places the top on the partition's abstract from placement, because routing the partition
 # doesn't fit in the time of a CI run.
-CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 CI_OUT := build/ci
 CI_ABSTRACT_SOURCE := place
 CI_MAKE = $(MAKE) --no-print-directory

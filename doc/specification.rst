@@ -471,6 +471,8 @@ The die follows from the partition and the spine:
 
 The eastern pair sits 30.24 um apart about the die's centre line, so 30 um remain beyond it at the north and south edges. Every one of these margins and gaps is a plain channel.
 
+The RTL is frozen at this outline. The frozen die is 2,964.00 x 2,388.48 um (7,079,455 um2) and the frozen partition 1,271.52 x 1,149.12 um (1,461,129 um2), both derived above from 52 % utilization of the netlists at ``LANES`` = 5. They are the bounds for the die area goals of the two levels.
+
 Placement
 ~~~~~~~~~
 

@@ -125,3 +125,8 @@ reason = "scan flops are swapped after the floorplan and the top's own chains st
 # top checks the main rules, as a release does over 10,000 cells, and the partition checks both.
 [decks]
 extra_rules = false
+
+# The frozen outline (specification, section Sizes).
+[[goal]]
+figure = "die_area_um2"
+max = 7079455
