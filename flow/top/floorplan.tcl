@@ -162,7 +162,10 @@ set keepouts [lmap memory [list $poses $directions $ranges $log_weights] { box $
 set partition_gap [expr {2 * $grid}]
 add_rows spine [expr {$spine_west + $partition_gap}] $end_margin [expr {$spine_east - $partition_gap}] \
     [expr {$die_height - $end_margin}] $keepouts
-add_rows channel $side_margin [expr {$channel_south + 4.0}] $spine_west [expr {$channel_north - 4.0}] {}
+# The channel's rows run on to meet the spine's, since a gap between their ends leaves the two n-wells
+# closer than rule NW.b allows.
+add_rows channel $side_margin [expr {$channel_south + 4.0}] [expr {$spine_west + $partition_gap}] \
+    [expr {$channel_north - 4.0}] {}
 
 # WEST CHANNEL
 # A partial blockage keeps logic out of the channel, which is meant for the port buffers and repeaters that

@@ -40,7 +40,16 @@ define_pdn_grid -name memories -macro -cells {RM_IHPSG13_.*} -grid_over_boundary
     -halo {2 2 2 2}
 add_pdn_connect -grid memories -layers {Metal4 TopMetal1}
 
+# EASTERN GAP
+# The 30 um gap between the eastern pair holds no rows. TopMetal1 stubs there meet the TopMetal2 straps
+# only at their edges, and pdngen bridged them with a narrow TopMetal2 strap 4.95 um from a full one, under
+# the 5 um of rule TM2.bR. An obstruction keeps TopMetal1 straps out of the gap while the grid is built.
+set gap_box [list [[[$block findInst u_partition_ne] getBBox] xMin] [[[$block findInst u_partition_se] getBBox] yMax] \
+    [[$block getDieArea] xMax] [[[$block findInst u_partition_ne] getBBox] yMin]]
+set gap_obstruction [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer TopMetal1] {*}$gap_box]
+
 pdngen
+odb::dbObstruction_destroy $gap_obstruction
 
 # CHECKS
 foreach net {VDD VSS} {
