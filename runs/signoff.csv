@@ -12,3 +12,18 @@ raycast_partition,setup_slack_ns,0.465607
 raycast_partition,synth_cells,14168
 raycast_partition,timed_endpoints,16870
 raycast_partition,wire_length_um,1.49221e+06
+raycast_top,bench_cycles,25224
+raycast_top,bench_steps,280441
+raycast_top,cell_area_um2,312670
+raycast_top,core_area_um2,3.9072e+06
+raycast_top,die_area_um2,7.07945e+06
+raycast_top,excepted_endpoints,812
+raycast_top,exceptions,10
+raycast_top,hold_slack_ns,0.093576
+raycast_top,max_delays_ns,8
+raycast_top,period_ns,8.47
+raycast_top,power_mw,157.212
+raycast_top,setup_slack_ns,0.719545
+raycast_top,synth_cells,8679
+raycast_top,timed_endpoints,17784
+raycast_top,wire_length_um,1.20454e+06

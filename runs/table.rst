@@ -81,3 +81,27 @@ cell area without fill.
      - 0 (8 edges over the adjusted capacity)
      - 0
      - 2,964.00 x 2,388.48 um, 311,785 um2
+   * - partition, ``LANES`` = 5, 22.68 um capture regions, whole sign-off with ``--record``
+     - GDS, whole sign-off (SIGNOFF PASS)
+     - sign-off +0.466
+     - 0
+     - sign-off +0.085
+     - 0
+     - 0
+     - 1,271.52 x 1,149.12 um, 398,890 um2
+   * - top, on that partition, first whole sign-off (run record "Top: DRC at the first whole sign-off")
+     - GDS, whole sign-off (FAIL on drc)
+     - sign-off +0.721
+     - 0
+     - sign-off +0.078
+     - 0
+     - 17 (NW.b 16, TM2.bR 1)
+     - 2,964.00 x 2,388.48 um, 311,785 um2
+   * - top, channel rows abutting the spine's, TopMetal1 kept out of the eastern gap, whole sign-off with ``--record``
+     - GDS, whole sign-off (SIGNOFF PASS)
+     - sign-off +0.720
+     - 0
+     - sign-off +0.094
+     - 0
+     - 0
+     - 2,964.00 x 2,388.48 um, 312,670 um2
