@@ -369,7 +369,7 @@ ci:
 	@$(call ci_step,partition_function,$(CI_MAKE) ci-partition-function)
 	@$(call ci_step,top_function,$(CI_MAKE) ci-top-function)
 	@$(call ci_step,partition_flow,$(CI_MAKE) ci-flow)
-	@$(call ci_step,partition_eqcheck,$(CI_MAKE) partition-eqcheck)
+	@$(call ci_step,partition_equivalence,$(CI_MAKE) partition-equivalence)
 	@$(call ci_step,partition_floorplan,$(CI_MAKE) partition-floorplan-check)
 	@$(call ci_step,partition_floorplan_self_test,$(CI_MAKE) partition-floorplan-self-test)
 	@$(call ci_step,partition_early,$(CI_MAKE) partition-early)
@@ -395,7 +395,7 @@ PARTITION_EQ_NETLIST ?= $(P)/place/placed.v
 PARTITION_EQ_LIBS := $(STDCELL_SLOW_LIB) $(call sram_libs,$(PARTITION_SRAMS),slow_1p08V_125C)
 PARTITION_EQ_OPTIONS := --clock clk --reset rst_n=0 --constant scan_en=0 --remove-port scan_out
 
-partition-eqcheck: $(P)/place/placed.odb
+partition-equivalence: $(P)/place/placed.odb
 	$(call equivalence,raycast_partition,$(PARTITION_RTL),$(PARTITION_EQ_NETLIST),$(P)/synth/stages,$(PARTITION_EQ_LIBS),build/eq/raycast_partition,$(PARTITION_EQ_OPTIONS))
 
 # FLOORPLAN CHECKS
@@ -419,7 +419,7 @@ top-floorplan-self-test: $(T)/place/placed.odb
 top-early: $(T)/place/placed.odb
 	signoff run signoff/raycast_top.toml --early $(T)/place/placed.def --out $(CI_OUT)/top_early
 
-.PHONY: ci ci-partition-function ci-top-function partition-eqcheck partition-floorplan-check \
+.PHONY: ci ci-partition-function ci-top-function partition-equivalence partition-floorplan-check \
 	partition-floorplan-self-test top-floorplan-check top-floorplan-self-test top-early
 
 # OWN CHECKS
