@@ -105,3 +105,11 @@ cell area without fill.
      - 0
      - 0
      - 2,964.00 x 2,388.48 um, 312,670 um2
+   * - both levels, one ``make signoff`` from a clean checkout of commit 96436eb (``runs/signoff/make_signoff_steps.txt``)
+     - GDS and whole sign-off of both levels (SIGNOFF PASS at each), own checks 9 of 10
+     - partition +0.466, top +0.720
+     - 0
+     - partition +0.085, top +0.094
+     - 0
+     - 0
+     - as the two rows above
