@@ -153,7 +153,7 @@ The first routed runs changed the plan in the points below, so they were worked 
      - Lanes placed in the 130 um rows between the bank pairs send every wire to the rest of their lane through that gap. Global routing overflows by 7,117 tracks on 1,250 gcell edges, and by 921 with the rows held at 10 % density.
      - serious
      - A placement blockage keeps the lane rows for wires only. The lanes sit in the inner strip, which the floorplan check holds to 65 %.
-     - Partition global route with no overflow (run record "Partition: first routed runs", section "Global route"). Strip at 63.7 % (same record, section "Capture regions").
+     - Partition global route with no overflow (run record "Partition: first routed runs", section "Global route"). Strip at 63.7 % at placement (same record, section "Capture regions"), but 68.1 % once routed, over the bound, which stands open (``make region-utilization``).
    * - C5
      - Wires between the two bands go round the banks, which close Metal2 and Metal4, and the 10 um margin east of the banks has too few vertical tracks. At 28.8 um, 340 tracks are still short.
      - serious

@@ -516,7 +516,7 @@ East of the banks the core stops 39.84 um (83 sites) short of the die edge. This
 
 The flops that capture each bank's read data are held in a region of six rows (22.68 um) just outside the bank's keep-out along its pin edge, and the regions are closed to other cells. Regions of 40 um left the bands a quarter full and the strip at 69.2 %, and regions of 15.12 um spread the capture flops up to 204 um from their pins. At 22.68 um the farthest capture flop is 67 um from its read-data pin, against the plan's 50 um (section Timing budgets).
 
-The floorplan check reports density for each region and holds each to 65 %. Placed at ``LANES`` = 5, the strip is at 63.7 %, the bands at 45 % and 41 %, the lane rows empty and the partition at 51.9 % (run record "Partition: first routed runs", sections "Capture regions" and "Results"). The 51.9 % counts the rows under the lane-row blockage.
+The floorplan check reports density for each region and holds each to 65 %. Placed at ``LANES`` = 5, the strip is at 63.7 %, the bands at 45 % and 41 %, the lane rows empty and the partition at 51.9 % (run record "Partition: first routed runs", sections "Capture regions" and "Results"). The 51.9 % counts the rows under the lane-row blockage. After routing, the clock tree and the hold repair take the strip to 68.1 % and the partition to 55.5 % of the rows open to cells, so the strip misses the 65 % bound once routed (``make region-utilization``). This stands open. Sizing the strip for its routed density would widen the partition by about 30 um.
 
 Power and routing
 -----------------
