@@ -47,17 +47,17 @@ foreach bank [$block getInsts] {
     puts "place: [llength [lsort -unique $capture]] capture flops of [$bank getName] in $name"
 }
 
-# LANE ROWS
-# The rows between the two bank pairs are kept free of cells. Filled with lane logic, they ran every
-# wire between it and the strip through the 130 um gap, which overflowed Metal3 and Metal5 at the
-# strip's edge, and cells there that feed both bands wired round the banks. They carry the wires
-# between the bands and the strip instead.
+# BANK ORDER
+# The banks from south to north, for the utilization report's regions.
 set banks [lsort -integer -index 0 [lmap bank [$block getInsts] {
     if {![string match RM_IHPSG13_1P_512x64* [[$bank getMaster] getName]]} continue
     list [[$bank getBBox] yMin] [$bank getBBox]
 }]]
-odb::dbBlockage_create $block [expr {[[lindex $banks 1 1] xMin] - int($halo * $dbu)}] \
-    [[lindex $banks 1 1] yMax] [[$block getCoreArea] xMax] [[lindex $banks 2 1] yMin]
+
+# The rows between the two bank pairs are open to the lanes, as the floorplan plans, so that the
+# inner strip keeps room for the clock tree and the repairs. A blockage that kept them for wires
+# alone left the strip at 68 % once routed, and a repeater on a crossbar select net between the
+# bands had nowhere to go.
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density 0.65 -random_seed 1
@@ -76,6 +76,13 @@ buffer_ports
 # DETAILED PLACEMENT
 estimate_parasitics -placement
 repair_design
+detailed_placement
+
+# SETUP REPAIR
+# Timing is repaired at placement too, with ideal clocks, so that the placed netlist meets the period
+# before the clock tree is built; the clock tree stage repairs again on its own latencies.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.1
 detailed_placement
 check_placement -verbose
 
