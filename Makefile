@@ -204,9 +204,12 @@ partition-abstract: $(PARTITION_ABSTRACT)
 partition-picture: runs/raycast_partition_place.png runs/raycast_partition.png
 
 # SIGN-OFF
-# One whole run at a time on the machine; the timing groups alone take minutes.
+# One whole run at a time on the machine; the timing groups alone take minutes. RECORD=1 renews the
+# main figures in runs/signoff.csv, after a change that moves them.
+SIGNOFF_RECORD = $(if $(RECORD),--record)
+
 partition-signoff: $(P)/final/final.gds
-	signoff run signoff/raycast_partition.toml --out build/signoff_p/full
+	signoff run signoff/raycast_partition.toml --out build/signoff_p/full $(SIGNOFF_RECORD)
 
 partition-timing: $(P)/final/final.gds
 	signoff run signoff/raycast_partition.toml --only slack,electrical --out build/signoff_p/timing
@@ -341,7 +344,7 @@ top-timing: $(T)/final/final.gds
 	signoff run signoff/raycast_top.toml --only slack,electrical,clocks --out build/signoff_t/timing
 
 top-signoff: $(T)/final/final.gds
-	signoff run signoff/raycast_top.toml --out build/signoff_t/full
+	signoff run signoff/raycast_top.toml --out build/signoff_t/full $(SIGNOFF_RECORD)
 
 .PHONY: top-synth top-floorplan top-pdn top-place top-congestion top-cts top-route top-final top-picture \
 	top-timing top-signoff
