@@ -62,8 +62,8 @@ The last column names the runs that cover each finding. A bench run is named by 
    * - P10
      - Bands of 170 um between the bank pairs hold few cells, so the inner strip runs near 70 % while the partition averages 52 %.
      - serious
-     - Bands of about 120 um sized for routing, lanes in the rows between the pairs, density reported per region. The lane rows later lost their cells (C4).
-     - Partition placement density per region (run record "Partition: first routed runs", sections "Global route" and "Capture regions"). Floorplan check of the partition per region.
+     - Bands of about 120 um sized for routing, lanes in the rows between the pairs, density reported per region. The lane rows were closed to cells for a while and are open to the lanes again (C4).
+     - Partition placement density per region: strip 57.9 %, lane rows 46.9 %, bands 33.6 % and 35.4 % placed, strip 61.9 % routed (run record "Partition: lanes in the lane rows"). Floorplan check of the partition per region, at placement in CI and on the routed layout in ``make signoff``.
    * - P11
      - Counted from the clock port, the 3.4 ns output budget misses by about 0.12 ns after 3.5 ns of insertion, clock-to-output and the wire to the west edge.
      - serious
@@ -143,7 +143,7 @@ The first routed runs changed the plan in the points below, so they were worked 
      - The plan's outline of 1,220 x 1,150 um, sized from 17,000 cells, placed the synthesized partition at 41.1 % at four lanes (table "Runs"), far under 52 %.
      - minor
      - The width follows from the netlist's area for 52 %, which gives 1,271.52 x 1,149.12 um at five lanes.
-     - Partition placement at 51.9 % (run record "Partition: first routed runs", section "Results").
+     - Partition placement at 51.9 % with the lane rows blocked (run record "Partition: first routed runs", section "Results") and 51.7 % with them open (run record "Partition: lanes in the lane rows").
    * - C3
      - Metal5 straps along the rails of their own net put a via stack under the whole strap. The stacks wall off Metal2 and Metal4 every 60 um, and global routing overflows by about 19,000 tracks on 12,600 gcell edges.
      - serious
@@ -152,8 +152,8 @@ The first routed runs changed the plan in the points below, so they were worked 
    * - C4
      - Lanes placed in the 130 um rows between the bank pairs send every wire to the rest of their lane through that gap. Global routing overflows by 7,117 tracks on 1,250 gcell edges, and by 921 with the rows held at 10 % density.
      - serious
-     - A placement blockage keeps the lane rows for wires only. The lanes sit in the inner strip, which the floorplan check holds to 65 %.
-     - Partition global route with no overflow (run record "Partition: first routed runs", section "Global route"). Strip at 63.7 % at placement (same record, section "Capture regions"), but 68.1 % once routed, over the bound, which stands open (``make region-utilization``).
+     - A placement blockage kept the lane rows for wires only, with an east margin of 39.84 um (C5) and capture regions of 22.68 um (C6). The strip then reached 68.1 % once routed, over the floorplan check's 65 %, and a crossbar select net between the bands had no room for a repeater (placed setup -1.603 ns). With the margin and regions in place, the blockage is gone again and the lanes fill the rows as planned; the placement stage also repairs setup.
+     - Partition global route with no gcell edge over its full capacity and detailed route with no violation, placed setup +1.121 ns, strip 61.9 % routed (run record "Partition: lanes in the lane rows"). The overflow of 7,117 tracks was met with the 10 um margin and 40 um regions; no run separates which of C5 and C6 lets the rows route now.
    * - C5
      - Wires between the two bands go round the banks, which close Metal2 and Metal4, and the 10 um margin east of the banks has too few vertical tracks. At 28.8 um, 340 tracks are still short.
      - serious
@@ -162,7 +162,7 @@ The first routed runs changed the plan in the points below, so they were worked 
    * - C6
      - Capture regions of 40 um are closed to other cells, so the bands stay a quarter full and the inner strip reaches 69.2 %, over the 65 % of the floorplan check.
      - minor
-     - Regions of 22.68 um beside each bank's pins. The farthest capture flop is 67 um from its pin against the plan's 50 um, and the read stage keeps +0.88 ns at slow.
+     - Regions of 22.68 um beside each bank's pins. The farthest capture flop was 67 um from its pin against the plan's 50 um, with the read stage at +0.88 ns at slow; with the lanes in the lane rows it is 30.3 um.
      - Partition placement and routed read stage (run record "Partition: first routed runs", section "Capture regions"). Floorplan check of the partition per region.
    * - C7
      - The top's placed cells take about 0.30 mm2, not 0.26 mm2. A 350 um spine leaves about 0.51 mm2 of rows, which puts the spine near 59 %.

@@ -510,13 +510,13 @@ Inside the partition
 
 The four banks stack along the east edge as two facing pairs, R0 over MX, so each pair's pin edges face a band of 120 um. The band is sized for its routing rather than its cells. The read data, write data and byte selects of two banks are about 300 horizontal wires. At 0.48 um pitch on Metal3 and 0.42 um on Metal5 they need about 67 um, so they take about half the band's tracks and leave the rest to the capture flops, byte selects and the bank side of the crossbar placed there. The pairs sit flush with the core's north and south edges, and 4 x 191.34 + 2 x 120 leave about 130 um of the 1,134 um core to the lane rows between the pairs.
 
-The lane rows carry wires only, and a placement blockage keeps every cell out of them. The plan filled them with lanes, but lane logic placed there sent every wire to the rest of its lane through the 130 um gap, and global routing overflowed by 7,117 tracks (run record "Partition: first routed runs", section "Global route"). The lanes therefore sit in the inner strip west of the banks, 427 um wide at ``LANES`` = 5, with the allocator, the result queue and the port registers at the ports.
+The lanes fill the lane rows and the inner strip west of the banks, 427 um wide at ``LANES`` = 5, with the allocator, the result queue and the port registers at the ports. For a while a placement blockage kept the lane rows for wires alone, after lane logic placed there had overflowed global routing by 7,117 tracks with a 10 um east margin and capture regions of 40 um (run record "Partition: first routed runs", section "Global route"). With the margin and the regions below, the lanes in the lane rows route with no gcell edge over its capacity and no violation, and the blockage is gone (run record "Partition: lanes in the lane rows").
 
 East of the banks the core stops 39.84 um (83 sites) short of the die edge. This margin is a plain channel for the wires between the two bands, which cannot cross the banks on Metal2 and Metal4. At 10 um these wires went round the banks through too few tracks, and at 28.8 um 340 tracks were still short (same section).
 
-The flops that capture each bank's read data are held in a region of six rows (22.68 um) just outside the bank's keep-out along its pin edge, and the regions are closed to other cells. Regions of 40 um left the bands a quarter full and the strip at 69.2 %, and regions of 15.12 um spread the capture flops up to 204 um from their pins. At 22.68 um the farthest capture flop is 67 um from its read-data pin, against the plan's 50 um (section Timing budgets).
+The flops that capture each bank's read data are held in a region of six rows (22.68 um) just outside the bank's keep-out along its pin edge, and the regions are closed to other cells. Regions of 40 um left the bands a quarter full and the strip at 69.2 %, and regions of 15.12 um spread the capture flops up to 204 um from their pins. At 22.68 um the farthest capture flop is 30.3 um from its read-data pin, inside the plan's 50 um (section Timing budgets; run record "Partition: lanes in the lane rows"). With the lane rows closed to cells it was 67 um.
 
-The floorplan check reports density for each region and holds each to 65 %. Placed at ``LANES`` = 5, the strip is at 63.7 %, the bands at 45 % and 41 %, the lane rows empty and the partition at 51.9 % (run record "Partition: first routed runs", sections "Capture regions" and "Results"). The 51.9 % counts the rows under the lane-row blockage. After routing, the clock tree and the hold repair take the strip to 68.1 % and the partition to 55.5 % of the rows open to cells, so the strip misses the 65 % bound once routed (``make region-utilization``). This stands open. Sizing the strip for its routed density would widen the partition by about 30 um.
+The floorplan check reports density for each region and holds each to 65 %. Placed at ``LANES`` = 5, the strip is at 57.9 %, the lane rows at 46.9 %, the bands at 33.6 % and 35.4 % and the partition at 51.7 %. After routing, the clock tree and the hold repair take the strip to 61.9 %, the lane rows to 47.8 % and the partition to 55.3 % (run record "Partition: lanes in the lane rows"; ``make region-utilization``).
 
 Power and routing
 -----------------
@@ -547,7 +547,7 @@ The TopMetal2 straps drop onto the partitions' TopMetal1 pins. The rotated spine
 
 The static IR drop limit of 3 % per rail is shared between the levels, because their drops add. The partition is held to 1.5 % from its TopMetal1 pins, and the top to 1.5 % from the feed points at the strap ends to the partition pins and the top's own cells. The top is fed only at the ends of its TopMetal2 straps on the west and east edges, not over the whole strap, so the worst point is the middle of the spine.
 
-The strap widths and pitches are set in the power grid scripts. Sign-off measured a drop of 0.05 % in the partition, fed at its TopMetal1 pins (run record "Partition: first routed runs", section "Sign-off"). No run record gives the top's drop yet.
+The strap widths and pitches are set in the power grid scripts. Sign-off measured a drop of 0.05 % in the partition, fed at its TopMetal1 pins, and 0.14 % at the top, fed at the ends of its TopMetal2 straps (whole sign-off of both levels with the lanes in the lane rows, check ir), 0.19 % added together.
 
 Clock plan
 ----------
@@ -587,7 +587,7 @@ The tree is built for 3.5 ns at slow (1.3 + 2.2 ns). Holding it under 4.5 ns lea
 
 An SRAM clock pin may lead its capture flops by up to 0.3 ns, inside the 0.6 ns spread. This adds to the read stage's margin and eases SRAM input hold. The SRAM clock transition is held to 0.2 ns, because the SRAM's input hold grows with it (1.12 ns at slow for 0.35 ns, up to 1.38 ns at the table's end).
 
-The last routed runs meet the plan. At slow the trunk reaches the four partition clock pins at 1.18 ns, the partition's tree adds 2.12 to 2.39 ns, and every sink of both levels lies between 3.30 and 3.64 ns, a spread of 0.35 ns. At fast the same sinks lie between 1.40 and 1.53 ns. The spine memories' clock pins lead their capture flops by 0.05 to 0.22 ns, with a clock transition of at most 0.08 ns (run record "Top: first routed runs", section "Clock tree"). In the partition the bank clock transition is at most 0.09 ns, but the north pair's clock pins come 0.08 ns after their capture flops instead of ahead of them, which costs read margin and adds hold cells at the banks' inputs (run record "Partition: first routed runs", section "Results").
+The routed runs with the lanes in the lane rows stay inside the plan's limits with a shorter trunk than planned. At slow the trunk reaches the four partition clock pins at 0.45 ns rather than 1.3 ns, the partition's tree adds 2.22 to 2.46 ns, and the tree builder delays the top's own sinks to match. Timed flat, every ``clk`` sink of both levels lies between 2.763 and 3.029 ns, a spread of 0.266 ns, and at fast between 1.160 and 1.275 ns (run record "Clock latency by sink group", ``make clock-latency``). The spine memories' clock pins lead their capture flops by -0.003 to 0.071 ns, with a clock transition of at most 0.099 ns. In the partition the bank clock transition is at most 0.080 ns. The south pair's clock pins lead their capture flops by 0.10 and 0.11 ns, the north pair's by 0.025 and -0.004 ns, so the north pair gains little read margin from the lead (clock reports of the final stages, ``make top-final`` and ``make partition-final``).
 
 Timing budgets
 --------------
@@ -601,9 +601,9 @@ The read stage of the map banks leaves
 
    8.47 - 0.25 (uncertainty) - 6.73 x 1.05 (read, OCV) - 0.38 (scan flop setup) = 0.77 ns
 
-for wire and skew. The plan therefore put the capture flops within about 50 um of the read-data pins, with nothing between them. They are held in regions of 22.68 um beside each bank's pin edge (section Inside the partition), where the farthest is 67 um from its pin, and the routed read stage keeps +0.88 ns of slack at slow (run record "Partition: first routed runs", section "Capture regions"). The SRAM clock lead adds up to 0.3 ns. The 256-word spine SRAMs read in 5.57 ns, which leaves 1.99 ns on the same terms.
+for wire and skew. The plan therefore put the capture flops within about 50 um of the read-data pins, with nothing between them. They are held in regions of 22.68 um beside each bank's pin edge (section Inside the partition), where the farthest is 30.3 um from its pin, and the routed read stage keeps +1.063 ns of slack at slow in the flow's final report (run record "Partition: lanes in the lane rows"). The SRAM clock lead adds up to 0.3 ns. The 256-word spine SRAMs read in 5.57 ns, which leaves 1.99 ns on the same terms.
 
-Address and data setup of the SRAMs are negative, but ``A_MEN`` and ``A_WEN`` need up to 0.97 ns. Stage 2 has 8.47 - 0.25 - 0.97 - 0.6 (worst clock spread against the SRAM) = 6.65 ns for the request register, the grant and the forward multiplexer. SRAM input hold is 1.12 ns at slow and 0.58 ns at fast for a 0.35 ns clock transition, and less at 0.2 ns. It is met by delay on the roughly 300 address and data pins of each partition. Extraction moved the banks' clock pins about 0.1 ns later than placement had estimated, so hold is repaired again after detailed routing on extracted wires (run record "Partition: first routed runs", section "Hold after routing"). The last partition run keeps +0.085 ns of hold slack at sign-off (same record, section "Results").
+Address and data setup of the SRAMs are negative, but ``A_MEN`` and ``A_WEN`` need up to 0.97 ns. Stage 2 has 8.47 - 0.25 - 0.97 - 0.6 (worst clock spread against the SRAM) = 6.65 ns for the request register, the grant and the forward multiplexer. SRAM input hold is 1.12 ns at slow and 0.58 ns at fast for a 0.35 ns clock transition, and less at 0.2 ns. It is met by delay on the roughly 300 address and data pins of each partition. Extraction moved the banks' clock pins about 0.1 ns later than placement had estimated, so hold is repaired again after detailed routing on extracted wires (run record "Partition: first routed runs", section "Hold after routing"). The partition with the lanes in the lane rows keeps +0.069 ns of hold slack at sign-off (run record "Partition: lanes in the lane rows").
 
 Partition ports
 ~~~~~~~~~~~~~~~
@@ -759,10 +759,6 @@ The design follows the plan except in the points below. Each change answers a ru
      - 350 um, 2,830 x 2,390 um (1.18 : 1)
      - 380.64 um, 2,964.00 x 2,388.48 um (1.24 : 1)
      - The top's placed cells take about 0.30 mm2 rather than 0.26 mm2, and the partitions grew (section Sizes).
-   * - lane rows between the bank pairs
-     - lanes
-     - wires only, under a placement blockage
-     - Lanes placed there overflowed global routing by 7,117 tracks (run record "Partition: first routed runs", section "Global route").
    * - east margin of the partition
      - 10 um
      - 39.84 um, a plain channel
@@ -773,8 +769,8 @@ The design follows the plan except in the points below. Each change answers a ru
      - The via stacks under Metal5 straps along the rails walled off Metal2 to Metal4, and global routing overflowed on about 12,600 gcell edges (same section).
    * - read capture flops
      - within about 50 um of the read-data pins
-     - in regions of 22.68 um beside each bank's pins, farthest 67 um
-     - Regions of 40 um put the strip at 69.2 %, over the 65 % of the floorplan check. The read stage keeps +0.88 ns (run record "Partition: first routed runs", section "Capture regions").
+     - in regions of 22.68 um beside each bank's pins, farthest 30.3 um
+     - Regions of 40 um put the strip at 69.2 %, over the 65 % of the floorplan check (run record "Partition: first routed runs", section "Capture regions"). The plan placed them by distance alone; the regions, closed to other cells, hold them there.
    * - signal layers
      - from Metal1
      - from Metal2

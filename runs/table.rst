@@ -113,3 +113,19 @@ cell area without fill.
      - 0
      - 0
      - as the two rows above
+   * - partition, lane rows open to the lanes, setup repaired at placement (run record "Partition: lanes in the lane rows")
+     - GDS, whole sign-off
+     - 0 (placed +1.121; routed +1.059; sign-off +0.916)
+     - 0
+     - +0.063 (sign-off +0.069)
+     - 0 (561 edges over the adjusted capacity)
+     - 0
+     - 1,271.52 x 1,149.12 um, 397,375 um2
+   * - top, on that partition's abstract (run record "Partition: lanes in the lane rows", section "Result")
+     - GDS, whole sign-off
+     - 0 (placed +0.411; routed +1.064; sign-off +0.982)
+     - 0
+     - +0.100 (sign-off +0.077)
+     - 0 (19 edges over the adjusted capacity)
+     - 0
+     - 2,964.00 x 2,388.48 um, 310,749 um2
