@@ -329,6 +329,20 @@ runs/raycast_top.png: $(T)/final/picture.sha256
 	$(TOP_ENV) STAGE_INPUT=$(T)/final/final.def PICTURE=$@ \
 	$(call picture,$(TOP_FLOW)/picture.tcl,$(T)/final/picture.log)
 
+# HAND-OFF VIEWS
+# The top's LEF and one Liberty view a corner, written from the routed layout, one session a corner.
+$(T)/abstract/inputs.sha256: $(T)/final/final.odb FORCE
+	$(call stamp,$< $(TOP_SDC) $(TOP_FLOW)/abstract.tcl $(TOP_INPUTS))
+
+TOP_ABSTRACT := $(T)/abstract/raycast_top.lef $(foreach c,slow typ fast,$(T)/abstract/raycast_top_$(c).lib)
+
+$(TOP_ABSTRACT) &: $(T)/abstract/inputs.sha256
+	for corner in slow typ fast; do \
+	    $(TOP_ENV) CORNER=$$corner STAGE_DIR=$(@D) STAGE_INPUT=$(T)/final/final.odb SDC_FILE=$(TOP_SDC) \
+	    $(call layout,$(TOP_FLOW)/abstract.tcl,$(@D)/abstract_$$corner.log) || exit 1; \
+	done
+
+top-abstract: $(TOP_ABSTRACT)
 top-synth: $(T)/synth/synth.v
 top-floorplan: $(T)/floorplan/floorplan.odb
 top-pdn: $(T)/pdn/pdn.odb
@@ -347,7 +361,7 @@ top-signoff: $(T)/final/final.gds
 	signoff run signoff/raycast_top.toml --out build/signoff_t/full $(SIGNOFF_RECORD)
 
 .PHONY: top-synth top-floorplan top-pdn top-place top-congestion top-cts top-route top-final top-picture \
-	top-timing top-signoff
+	top-timing top-signoff top-abstract
 
 # CI
 # Every step runs and is counted as passed or failed, and a failed step doesn't stop the ones after

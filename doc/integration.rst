@@ -101,7 +101,7 @@ The engine has full scan with six chains on ``scan_in[5:0]`` and ``scan_out[5:0]
      - ``ring_clk``
      - 230
 
-These are the lengths that the scan shift simulation traced in netlists older than the last layouts, and the chains must be traced again on the delivered netlist.
+These are the lengths that the scan shift simulation traced and shifted through the routed netlists of both levels (``make top-scan-sim``, in ``make signoff``). They must be traced again on any netlist delivered later.
 
 Power
 -----
@@ -118,7 +118,7 @@ The hand-off views of ``raycast_top`` are these:
 - the abstract views of ``raycast_partition`` (LEF, Liberty at three corners, GDS), which are needed to read the top's netlist and for flat timing across both levels
 - the port budgets of the partition and a clock latency report for each sink group.
 
-The Makefile builds the top's GDS, netlist and SPEF, the partition's views and the clock latency report, and the port budgets stand in the partition's sign-off configuration. The top's own LEF, Liberty and SDC views have no make target yet. Every Liberty figure that rests on an abstract or typical-only SRAM model is an estimate. The status of each sign-off check is given in the README.
+The Makefile builds the top's GDS, netlist and SPEF, the partition's views and the clock latency report, and the port budgets stand in the partition's sign-off configuration. ``make top-abstract`` writes the top's LEF and its Liberty at the three corners from the routed layout, one session a corner, in the functional mode. Its timing model leaves out the path exceptions given with ``-through`` or ``-to`` (the crossings' maximum delays), so it can be tighter than the layout on those paths. The top's SDC is its constraint file, with both modes. Every Liberty figure that rests on an abstract or typical-only SRAM model is an estimate. The status of each sign-off check is given in the README.
 
 Host sequence
 -------------
