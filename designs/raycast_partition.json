@@ -41,7 +41,8 @@
       "+test=backpressure +seed=1",
       "+test=backpressure +seed=2",
       "+test=map_write",
-      "+test=reset"
+      "+test=reset",
+      "+test=fairness"
     ]
   },
   "spec": "doc/specification.rst",
