@@ -50,5 +50,15 @@ that way was dropped.
      - 0
      - PASS
 
-The kit's extra rules and the density rules were not run at the top (``decks.extra_rules`` is false
-over 10,000 cells, as at a release); the partition ran both its main and its extra rules.
+At first the kit's extra rules were not run at the top (``decks.extra_rules`` false, as a release
+does over 10,000 cells), since an earlier run with them had gone past 45 minutes. On the layout with
+the lanes in the lane rows, a ``signoff run --only drc`` with the extra rules, the partitions read as
+black boxes that passed in their own run, passed in 516 s:
+
+::
+
+   PASS  drc          3 of 3 items passed, 516 s
+           note: black boxes, not checked inside: raycast_partition (passed in build/signoff_p/full/report.json)
+
+The top's configuration therefore runs the main and the extra rules, as the partition's does. The
+density rules were run at neither level, and neither level has metal fill.

@@ -121,11 +121,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and the top's own chains stitched after global placement"
 
-# The top's GDS holds the four partitions; the kit's extra rules over it ran past 45 minutes, so the
-# top checks the main rules, as a release does over 10,000 cells, and the partition checks both.
-[decks]
-extra_rules = false
-
 # The frozen outline (specification, section Sizes).
 [[goal]]
 figure = "die_area_um2"
