@@ -4,8 +4,8 @@ Mutants: survivors and the fairness run
 The sign-off mutants check draws 30 mutants from all of a level's logic and 20 from its control logic,
 and runs the level's testbench on each. Both levels passed its bars, but nine mutants survived: five
 in the partition and four at the top. We worked out what each one changes at the ports, against the
-specification. One of them led to a new partition run. The others change nothing that the
-specification defines, or change only cycle counts, and they stay listed here.
+specification. One of them led to a new partition run, which catches it. The other eight change
+nothing that the specification defines, or change only cycle counts, and they stay listed here.
 
 Fairness run
 ------------
@@ -81,6 +81,6 @@ Figures
      - 29 of 30 (96.7 %), two proved equivalent
      - 17 of 20 (85 %)
 
-The rows come from ``signoff run --only bench,mutants`` at each level, before and after the new run.
+The rows come from ``signoff run --only bench,mutants`` at each level, before and after the new run, and the whole sign-off of both levels from a clean checkout of commit 86cfe29 gave the second and third rows again.
 The equivalence of partition 30 and top 98 rests on the reasoning above and the one-off product
 comparison, not on a proof by the tools, which cut the product instance out.

@@ -129,3 +129,11 @@ cell area without fill.
      - 0 (19 edges over the adjusted capacity)
      - 0
      - 2,964.00 x 2,388.48 um, 310,749 um2
+   * - both levels, one ``make signoff`` from a clean checkout of commit 86cfe29, top with the extra DRC rules (``runs/signoff/make_signoff_steps.txt``)
+     - GDS and whole sign-off of both levels (SIGNOFF PASS at each), own checks 11 of 11
+     - partition +0.916, top +0.982
+     - 0
+     - partition +0.069, top +0.077
+     - 0
+     - 0
+     - as the two rows above
