@@ -73,12 +73,12 @@ The last column names the runs that cover each finding. A bench run is named by 
      - A flop spread of 0.6 ns plus an SRAM lead of 0.3 ns gives 0.9 ns, over the 0.8 ns target.
      - minor
      - The 0.6 ns plan covers every sink, the SRAM lead included.
-     - Clock arrival per sink group at both levels, 0.35 ns over every sink at slow (run record "Top: first routed runs", section "Clock tree").
+     - Clock arrival per sink group at both levels, 0.35 ns over every sink at slow in the first routed runs (run record "Top: first routed runs", section "Clock tree") and 0.266 ns with the lanes in the lane rows (run record "Clock latency by sink group").
    * - P13
      - The kit's SRAM reads in up to 6.73 ns and needs 1.38 / 0.64 ns address hold, not the figures first assumed. Scan flop setup is 0.38 ns, and the enables have positive setup.
      - minor
      - Budgets from the worst Liberty values. Read margin 0.77 ns, SRAM clock transition at most 0.2 ns, enable setup counted in stage 2.
-     - Routed read stage at +0.88 ns at slow, bank clock transition 0.09 ns, and SRAM hold repaired on extracted wires at both corners (run record "Partition: first routed runs", sections "Hold after routing", "Capture regions" and "Results").
+     - Routed read stage at +0.88 ns at slow, bank clock transition 0.09 ns, and SRAM hold repaired on extracted wires at both corners (run record "Partition: first routed runs", sections "Hold after routing", "Capture regions" and "Results"). With the lanes in the lane rows the read stage is at +1.063 ns in the flow's final report and the bank clock transition at most 0.080 ns (run record "Partition: lanes in the lane rows").
    * - P14
      - The rotated SRAMs' Metal4 supply pins run parallel to the straps meant to cross them.
      - minor

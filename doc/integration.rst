@@ -108,6 +108,8 @@ Power
 
 The engine is fed at the ends of its TopMetal2 straps on the west and east edges. The block's static IR drop is held to 3 % per rail from those points (1.5 % in the partitions and 1.5 % at the top), so the SoC's own drop up to the feed points comes on top of it. The top routes signals up to TopMetal1, and TopMetal2 carries power, so no SoC routing over the block is planned.
 
+Neither level carries metal or active fill, and the kit's density rules were not run on the block. The SoC's fill must cover the block's area, with the standard cells, the SRAMs and the partitions' own outlines kept clear of added Activ and GatPoly.
+
 Views
 -----
 
