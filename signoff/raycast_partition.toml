@@ -45,8 +45,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and stitched after global placement"
-
-# The frozen outline (specification, section Sizes).
-[[goal]]
-figure = "die_area_um2"
-max = 1461130

@@ -42,39 +42,6 @@ name = "shift"
 sdc = ["constraints/raycast_top.sdc"]
 vars = { MODE = "shift" }
 
-# Port budgets that the specification's limits leave open: the scan ports in both modes, and the
-# stream and ring ports in the shift mode. The scan ports take the stream budgets in func, and
-# half of the 40 ns shift period in shift; the other ports keep their func budgets in shift.
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_ns = [0.0, 3.8]
-output_ns = [0.0, 3.4]
-
-[[timing.port]]
-name = "load_*"
-modes = ["shift"]
-input_ns = [0.0, 3.8]
-output_ns = [0.0, 3.4]
-
-[[timing.port]]
-name = "weight_*"
-modes = ["shift"]
-input_ns = [0.0, 3.8]
-output_ns = [0.0, 3.4]
-
-[[timing.port]]
-name = "ring_*"
-modes = ["shift"]
-input_ns = [0.0, 20.0]
-output_ns = [0.0, 20.0]
-
-[[timing.port]]
-name = "scan_*"
-modes = ["shift"]
-input_ns = [0.0, 20.0]
-output_ns = [0.0, 20.0]
-
 # CROSSINGS
 # The ring node's handshake: a request level from the ring domain and an acknowledge level from the
 # core domain, each through a two-flop synchronizer.
@@ -120,8 +87,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and the top's own chains stitched after global placement"
-
-# The frozen outline (specification, section Sizes).
-[[goal]]
-figure = "die_area_um2"
-max = 7079455
