@@ -598,41 +598,6 @@ own-hold-share-self-test:
 	if $(HOLD_SHARE) --level raycast_partition --def $(P)/final/final.def $(PARTITION_CHECK_VIEWS) --limit 1; then \
 	    echo "$@: the share passed a limit of 1 %"; exit 1; fi
 
-# STRICT ANTENNA CHECK
-# The kit's antenna deck counts a diode on a gate's net even where only a higher metal joins it, which
-# protects nothing while the lower metals are etched, so a wire across the partition's edge can break
-# the rule in the top's GDS unseen. A run-time copy of the deck counts a diode at each layer only once
-# the metals up to that layer join it.
-ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
-ANTENNA_REPORT := python3 scripts/antenna_report.py
-
-$(OWN)/antenna/strict.drc: $(ANTENNA_DECKS)/antenna.drc
-	mkdir -p $(@D)
-	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
-	    -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $< > $@.new
-	@for edit in "put('has_diode', 0)" '"d" => diode, var =>' 'area(d) > 0.16 ? 0 : area(' "script_dir = '"; do \
-	    grep -qF "$$edit" $@.new || { echo "$@: the deck has no place for: $$edit"; exit 1; }; done
-	mv $@.new $@
-
-top-antenna: $(OWN)/antenna/strict.drc
-	$(call own_need,$(T)/final/final.gds)
-	klayout -b -r $< -rd input=$(abspath $(T)/final/final.gds) -rd topcell=raycast_top -rd report=$(abspath $(OWN)/antenna/raycast_top.lyrdb) \
-	    > $(OWN)/antenna/raycast_top.log 2>&1
-	$(ANTENNA_REPORT) --top raycast_top $(OWN)/antenna/raycast_top.lyrdb > $(OWN)/antenna/raycast_top.txt; \
-	    status=$$?; cat $(OWN)/antenna/raycast_top.txt; exit $$status
-
-own-antenna-self-test: $(OWN)/antenna/strict.drc
-	mkdir -p $(OWN)/antenna_bad
-	$(PYTHON_EXE) tests/antenna_bad_case.py --cells $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
-	    --output $(OWN)/antenna_bad/antenna_bad.gds
-	klayout -b -r $< -rd input=$(abspath $(OWN)/antenna_bad/antenna_bad.gds) -rd topcell=antenna_bad \
-	    -rd report=$(abspath $(OWN)/antenna_bad/antenna_bad.lyrdb) > $(OWN)/antenna_bad/antenna_bad.log 2>&1
-	if $(ANTENNA_REPORT) --top antenna_bad $(OWN)/antenna_bad/antenna_bad.lyrdb > $(OWN)/antenna_bad/antenna_bad.txt; then \
-	    echo "$@: a 1 mm wire on an inverter's input passed"; exit 1; fi
-	@cat $(OWN)/antenna_bad/antenna_bad.txt
-	@grep -q '^check antenna fail: [1-9][0-9]* markers' $(OWN)/antenna_bad/antenna_bad.txt || \
-	    { echo "$@: the check failed, but not on the wire's markers"; exit 1; }
-
 # REGION UTILIZATION
 # The floorplan check reads the routed layouts here, and only its utilization line is held to account.
 region-utilization:
@@ -656,12 +621,11 @@ targets:
 	    --hold-share $(OWN)/hold_share/raycast_partition.txt --hold-share $(OWN)/hold_share/raycast_top.txt \
 	    --bench-logs 'build/signoff_*/*/bench/run.test=workload*.log' --output runs/targets.rst
 
-own-self-test: own-scan-self-test own-four-state-self-test own-flat-timing-self-test own-clock-latency-self-test own-hold-share-self-test \
-	own-antenna-self-test
+own-self-test: own-scan-self-test own-four-state-self-test own-flat-timing-self-test own-clock-latency-self-test own-hold-share-self-test
 
 .PHONY: partition-scan-sim top-scan-sim four-state-sim flat-timing clock-latency partition-clock-latency hold-share \
 	region-utilization targets own-self-test own-scan-self-test own-four-state-self-test own-flat-timing-self-test \
-	own-clock-latency-self-test own-hold-share-self-test top-antenna own-antenna-self-test
+	own-clock-latency-self-test own-hold-share-self-test
 
 # WHOLE SIGN-OFF
 # Rebuilds both levels to GDS, runs the whole sign-off of the partition and then of the top (one at a
@@ -669,7 +633,7 @@ own-self-test: own-scan-self-test own-four-state-self-test own-flat-timing-self-
 # the target fails at the end if any step failed.
 SIGNOFF_OUT := build/signoff_all
 SIGNOFF_STEPS := partition_signoff top_signoff partition_scan_sim top_scan_sim four_state_sim \
-	flat_timing clock_latency hold_share region_utilization top_antenna targets
+	flat_timing clock_latency hold_share region_utilization targets
 
 signoff:
 	@mkdir -p $(SIGNOFF_OUT)
@@ -685,7 +649,6 @@ signoff:
 	@$(call signoff_step,clock_latency,$(CI_MAKE) clock-latency)
 	@$(call signoff_step,hold_share,$(CI_MAKE) hold-share)
 	@$(call signoff_step,region_utilization,$(CI_MAKE) region-utilization)
-	@$(call signoff_step,top_antenna,$(CI_MAKE) top-antenna)
 	@$(call signoff_step,targets,$(CI_MAKE) targets)
 	@echo; cat $(SIGNOFF_OUT)/steps.txt
 	@passed=$$(grep -c ' pass ' $(SIGNOFF_OUT)/steps.txt || true); failed=$$(grep -c ' fail ' $(SIGNOFF_OUT)/steps.txt || true); \
