@@ -152,6 +152,23 @@ $(PARTITION_ABSTRACT) &: $(P)/abstract/inputs.sha256
 	    $(call layout,$(PARTITION_FLOW)/abstract.tcl,$(@D)/abstract_$$corner.log) || exit 1; \
 	done
 
+# OUTLINE SELF-TEST
+# The partition's netlist with 2,000 spare four-input AND gates (32,700 um2 more with scan) must
+# fill the fixed rows past 52 % and stop the floorplan stage.
+OUTLINE_BROKEN := build/own/outline_broken
+
+own-outline-self-test: $(P)/synth/synth.v
+	@mkdir -p $(OUTLINE_BROKEN)
+	sed '$$d' $< > $(OUTLINE_BROKEN)/grown.v
+	for index in $$(seq 1 2000); do echo "  sg13g2_and4_2 spare_$$index (.A(1'b0), .B(1'b0), .C(1'b0), .D(1'b0));"; done >> $(OUTLINE_BROKEN)/grown.v
+	echo endmodule >> $(OUTLINE_BROKEN)/grown.v
+	if $(PARTITION_ENV) STAGE_DIR=$(OUTLINE_BROKEN) NETLIST=$(OUTLINE_BROKEN)/grown.v SDC_FILE=$(PARTITION_SDC) \
+	    $(call layout,$(PARTITION_FLOW)/floorplan.tcl,$(OUTLINE_BROKEN)/floorplan.log); then \
+	    echo "$@: a netlist grown by 2,000 gates fitted the fixed outline"; exit 1; fi
+	grep 'would fill the fixed rows past 52 %' $(OUTLINE_BROKEN)/floorplan.log
+
+.PHONY: own-outline-self-test
+
 # CI CHECKS
 # The checks run on the global placement with its scan chains, in both modes. Each line must be
 # present and pass, and the logs must name no constraint that matched nothing.
@@ -621,7 +638,8 @@ targets:
 	    --hold-share $(OWN)/hold_share/raycast_partition.txt --hold-share $(OWN)/hold_share/raycast_top.txt \
 	    --bench-logs 'build/signoff_*/*/bench/run.test=workload*.log' --output runs/targets.rst
 
-own-self-test: own-scan-self-test own-four-state-self-test own-flat-timing-self-test own-clock-latency-self-test own-hold-share-self-test
+own-self-test: own-scan-self-test own-four-state-self-test own-flat-timing-self-test own-clock-latency-self-test own-hold-share-self-test \
+	own-outline-self-test
 
 .PHONY: partition-scan-sim top-scan-sim four-state-sim flat-timing clock-latency partition-clock-latency hold-share \
 	region-utilization targets own-self-test own-scan-self-test own-four-state-self-test own-flat-timing-self-test \

@@ -6,53 +6,36 @@ read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # OUTLINE
-# The die is 304 rows high (1149.12 um), for two facing bank pairs with 120 um bands and the lane rows
-# between them, and its width follows from the netlist so that the placed cells fill 52 % of the rows
-# left beside the banks' keep-outs. Only the inner strip west of the banks grows or shrinks with it.
-# The placed area is the netlist's with every flop at its scan twin's area, times 1.07 for the port
-# and repair buffers of placement (285,296 um2 placed from 265,808 um2 at the first placement). The
-# bank column (784.48 um and its 10 um keep-out) keeps about 234,000 um2 of rows in the bands and lane
-# rows, and the strip over the 1134 um core takes the rest. At LANES = 5 the netlist of 349,200 um2
-# asks 718,600 um2 of rows, a strip of 427 um and a die of 1271.52 x 1149.12 um (at LANES = 4,
-# 279,100 um2 gave a strip of 300 um). The core keeps 20 sites and 2 rows from the west,
-# north and south edges for the pins and the grid's ends. East of the banks it keeps 83 sites
-# (39.84 um), a plain channel for the wires between the two bands, which can't cross the banks on
-# Metal2 and Metal4.
+# The outline is fixed at 1271.52 x 1149.12 um since the RTL freeze, so that a new netlist moves no
+# instance, channel or pin of the top. The specification's section Sizes derives it. The stage fails
+# when the netlist, with every flop at its scan twin's area and 7 % for the port and repair buffers of
+# placement, would fill more than 52 % of the rows beside the banks' keep-outs.
 set site_width 0.48
 set row_height 3.78
-set utilization 0.52
-set placement_growth 1.07
+set die_width 1271.52
+set die_height [expr {304 * $row_height}]
+set core_left [expr {20 * $site_width}]
+set east_margin [expr {83 * $site_width}]
+set core_bottom [expr {2 * $row_height}]
+set core_right [expr {$die_width - $east_margin}]
+set core_top [expr {$die_height - $core_bottom}]
+set core_height [expr {$core_top - $core_bottom}]
 set halo 10.0
 set band 120.0
 proc snap {value pitch} {
     expr {round($value / $pitch) * $pitch}
 }
 
-set cell_area 0.0
-foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock]} continue
-    regsub {^sg13g2_dfrbp} [$master getName] sg13g2_sdfrbp twin_name
-    set twin [[ord::get_db] findMaster $twin_name]
-    set cell_area [expr {$cell_area + [ord::dbu_to_microns [$twin getWidth]] * [ord::dbu_to_microns [$twin getHeight]]}]
-}
-set row_area [expr {$cell_area * $placement_growth / $utilization}]
-
 set bank_master [[ord::get_db] findMaster RM_IHPSG13_1P_512x64_c2_bm_bist]
 set bank_width [ord::dbu_to_microns [$bank_master getWidth]]
 set bank_height [ord::dbu_to_microns [$bank_master getHeight]]
-set core_left [expr {20 * $site_width}]
-set east_margin [expr {83 * $site_width}]
-set core_bottom [expr {2 * $row_height}]
-set die_height [expr {304 * $row_height}]
-set core_top [expr {$die_height - $core_bottom}]
-set core_height [expr {$core_top - $core_bottom}]
 set bank_y [list \
     $core_bottom \
     [expr {$core_bottom + [snap [expr {$bank_height + $band}] $row_height]}] \
     [expr {$core_top - [snap [expr {2 * $bank_height + $band}] $row_height]}] \
     [expr {$core_top - $bank_height}]]
 
+# ROW BUDGET
 # Rows in the bank column are those that no bank's keep-out touches.
 set free_rows 0
 for {set row_bottom $core_bottom} {$row_bottom < $core_top - 0.5 * $row_height} {set row_bottom [expr {$row_bottom + $row_height}]} {
@@ -66,12 +49,27 @@ for {set row_bottom $core_bottom} {$row_bottom < $core_top - 0.5 * $row_height} 
 }
 set column_width [expr {$bank_width + $halo + $site_width}]
 set column_rows [expr {$free_rows * $row_height * $column_width}]
-set strip_width [expr {($row_area - $column_rows) / $core_height}]
-set die_width [expr {$core_left + [snap [expr {$strip_width + $column_width}] $site_width] + $east_margin}]
-puts [format "floorplan: cells %.0f um2 with scan, rows asked %.0f um2, bank column %.0f um2, strip %.1f um, die %.2f x %.2f um" \
-    $cell_area $row_area $column_rows $strip_width $die_width $die_height]
+set strip_width [expr {$core_right - $core_left - $column_width}]
+set row_area [expr {$column_rows + $strip_width * $core_height}]
 
-set core_right [expr {$die_width - $east_margin}]
+set cell_area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    regsub {^sg13g2_dfrbp} [$master getName] sg13g2_sdfrbp twin_name
+    set twin [[ord::get_db] findMaster $twin_name]
+    set cell_area [expr {$cell_area + [ord::dbu_to_microns [$twin getWidth]] * [ord::dbu_to_microns [$twin getHeight]]}]
+}
+set placement_growth 1.07
+set utilization_limit 0.52
+set utilization [expr {$cell_area * $placement_growth / $row_area}]
+set figures [format "cells %.0f um2 with scan, %.0f um2 at placement, rows %.0f um2 (bank column %.0f um2, strip %.2f um), %.2f %% of the rows, die %.2f x %.2f um" \
+    $cell_area [expr {$cell_area * $placement_growth}] $row_area $column_rows $strip_width [expr {100 * $utilization}] $die_width $die_height]
+puts "floorplan: $figures"
+if {$utilization > $utilization_limit} {
+    error "the netlist would fill the fixed rows past [expr {round(100 * $utilization_limit)}] % at placement: $figures"
+}
+
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_left $core_bottom $core_right $core_top]

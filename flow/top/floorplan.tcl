@@ -14,30 +14,39 @@ proc microns {value} {
 }
 
 # OUTLINE
-# The die follows from the partition's outline: two columns of partitions beside the spine, and the
-# 70 um west channel between the western pair. The spine is 793 sites (380.64 um) wide. Its placed cells
-# take 0.30 mm2, which at 52% need 0.58 mm2 of rows, and beside the four memories and their keep-outs
-# each um of width gives about 2,400 um2 of rows. The margins at the die's edges (20 um west and east,
-# 10 um beyond the western pair and 30 um beyond the eastern one) and the 30 um gap between the eastern
-# partitions are plain channels.
+# The die is fixed at 2964.00 x 2388.48 um since the RTL freeze, with the partition's fixed outline of
+# 1271.52 x 1149.12 um. It holds two columns of partitions beside the spine and the 70 um west channel
+# between the western pair. The spine is 793 sites (380.64 um) wide. Its placed cells take 0.30 mm2,
+# which at 52% need 0.58 mm2 of rows, and beside the four memories and their keep-outs each um of width
+# gives about 2,400 um2 of rows. The margins at the die's edges (20 um west and east, 10 um beyond the
+# western pair and 30 um beyond the eastern one) and the 30 um gap between the eastern partitions are
+# plain channels.
 # Positions are kept on a 0.48 um grid, the site width and the pitch of the partition's pins, so that
 # the pins stay on tracks in every orientation.
 set block [ord::get_db_block]
 set grid 0.48
 set row_height 3.78
+set die_width 2964.00
+set die_height 2388.48
+set partition_width 1271.52
+set partition_height 1149.12
 set partition [[ord::get_db] findMaster raycast_partition]
 if {$partition eq "NULL"} {
     error "no LEF view of raycast_partition"
 }
-set partition_width [microns [$partition getWidth]]
-set partition_height [microns [$partition getHeight]]
+set view_size [list [microns [$partition getWidth]] [microns [$partition getHeight]]]
+if {abs([lindex $view_size 0] - $partition_width) > 0.001 || abs([lindex $view_size 1] - $partition_height) > 0.001} {
+    error "the partition's view is [join $view_size { x }] um, not the fixed $partition_width x $partition_height um"
+}
 set spine_width [expr {793 * $grid}]
 set channel_height [snap 70.0 $grid]
 set side_margin [snap 20.0 $grid]
 set end_margin [snap 10.0 $grid]
 set east_gap [snap 30.0 $grid]
-set die_width [expr {2 * $partition_width + $spine_width + 2 * $side_margin}]
-set die_height [expr {2 * $partition_height + $channel_height + 2 * $end_margin}]
+set derived [list [expr {2 * $partition_width + $spine_width + 2 * $side_margin}] [expr {2 * $partition_height + $channel_height + 2 * $end_margin}]]
+if {abs([lindex $derived 0] - $die_width) > 0.001 || abs([lindex $derived 1] - $die_height) > 0.001} {
+    error "the margins give a die of [join $derived { x }] um, not the fixed $die_width x $die_height um"
+}
 # The core is the whole die, because rows are made below for the spine and the west channel alone.
 initialize_floorplan -site CoreSite -die_area [list 0 0 $die_width $die_height] -core_area [list 0 0 $die_width $die_height]
 
@@ -51,17 +60,19 @@ make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
 # PARTITIONS
-# Every partition's ports face the spine and lie at its end nearest the die centre.
+# Every partition's ports face the spine and lie at its end nearest the die centre. The positions are
+# fixed with the outline: the margins above place the western pair at the west edge and the channel
+# between them, and the eastern pair at the spine's east edge, 30 um apart about the die's middle.
 set spine_west [expr {$side_margin + $partition_width}]
 set spine_east [expr {$spine_west + $spine_width}]
 set channel_south [expr {$end_margin + $partition_height}]
 set channel_north [expr {$channel_south + $channel_height}]
-set middle [expr {$die_height / 2}]
-set placements [list \
-    u_partition_nw MY   $side_margin $channel_north \
-    u_partition_sw R180 $side_margin $end_margin \
-    u_partition_ne R0   $spine_east  [snap [expr {$middle + $east_gap / 2}] $grid] \
-    u_partition_se MX   $spine_east  [snap [expr {$middle - $east_gap / 2 - $partition_height}] $grid]]
+set placements {
+    u_partition_nw MY   20.16   1229.28
+    u_partition_sw R180 20.16   10.08
+    u_partition_ne R0   1672.32 1209.12
+    u_partition_se MX   1672.32 30.24
+}
 foreach {name orientation x y} $placements {
     set instance [$block findInst $name]
     if {$instance eq "NULL" || [[$instance getMaster] getName] ne "raycast_partition"} {
@@ -88,26 +99,21 @@ proc find_memory {master wrapper} {
 }
 
 proc place_memory {instance x y orientation} {
-    place_macro -macro_name [$instance getName] -orientation $orientation -exact \
-        -location [list [snap $x $::grid] [snap $y $::grid]]
+    place_macro -macro_name [$instance getName] -orientation $orientation -exact -location [list $x $y]
     $instance setPlacementStatus FIRM
 }
 
+# Each memory keeps 10 um from the partitions and 20 um from the die's north or south edge. R90 puts
+# the pin edge east, R270 west.
 set halo 10.0
 set poses [find_memory RM_IHPSG13_1P_256x48_c2_bm_bist pose]
 set directions [find_memory RM_IHPSG13_1P_256x32_c2_bm_bist direction]
 set ranges [find_memory RM_IHPSG13_1P_256x32_c2_bm_bist range]
 set log_weights [find_memory RM_IHPSG13_2P_256x32_c2_bm_bist weight]
-set north [expr {$die_height - $end_margin - $halo}]
-set south [expr {$end_margin + $halo}]
-set west [expr {$spine_west + $halo}]
-set east [expr {$spine_east - $halo}]
-# R90 puts the pin edge east, R270 west.
-place_memory $poses $west [expr {$north - [microns [[$poses getMaster] getWidth]]}] R90
-place_memory $directions [expr {$east - [microns [[$directions getMaster] getHeight]]}] \
-    [expr {$north - [microns [[$directions getMaster] getWidth]]}] R270
-place_memory $log_weights $west $south R90
-place_memory $ranges [expr {$east - [microns [[$ranges getMaster] getHeight]]}] $south R270
+place_memory $poses 1301.76 1771.68 R90
+place_memory $directions 1543.68 1951.68 R270
+place_memory $log_weights 1301.76 20.16 R90
+place_memory $ranges 1543.68 20.16 R270
 
 # ROWS
 # Cells sit only in the spine and in the west channel, so the other gaps stay plain channels. The rows
