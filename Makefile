@@ -628,6 +628,16 @@ region-utilization:
 	    grep -q '^check utilization pass' $(OWN)/utilization/$$level.txt || { echo "$@: $$level utilization failed or did not run"; exit 1; }; \
 	done
 
+# CELL COUNTS
+# The record names the commit whose build it counts, marked when the working tree differs from it.
+RUN ?= the layouts built at commit $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEAD -- || echo ' with uncommitted changes')
+cell-counts:
+	python3 scripts/cell_counts.py --partition-synth $(P)/synth/synth.v --partition-placed $(P)/place/placed.def \
+	    --partition-final $(P)/final/final.def --top-synth $(T)/synth/synth.v --top-placed $(T)/place/placed.def \
+	    --top-final $(T)/final/final.def --run "$(RUN)" --output runs/cell_counts.rst
+
+.PHONY: cell-counts
+
 # TARGETS
 # Each check runs even when another fails, and the table says which figure is missing.
 targets:
@@ -651,7 +661,7 @@ own-self-test: own-scan-self-test own-four-state-self-test own-flat-timing-self-
 # the target fails at the end if any step failed.
 SIGNOFF_OUT := build/signoff_all
 SIGNOFF_STEPS := partition_signoff top_signoff partition_scan_sim top_scan_sim four_state_sim \
-	flat_timing clock_latency hold_share region_utilization targets
+	flat_timing clock_latency hold_share region_utilization targets cell_counts
 
 signoff:
 	@mkdir -p $(SIGNOFF_OUT)
@@ -668,6 +678,7 @@ signoff:
 	@$(call signoff_step,hold_share,$(CI_MAKE) hold-share)
 	@$(call signoff_step,region_utilization,$(CI_MAKE) region-utilization)
 	@$(call signoff_step,targets,$(CI_MAKE) targets)
+	@$(call signoff_step,cell_counts,$(CI_MAKE) cell-counts)
 	@echo; cat $(SIGNOFF_OUT)/steps.txt
 	@passed=$$(grep -c ' pass ' $(SIGNOFF_OUT)/steps.txt || true); failed=$$(grep -c ' fail ' $(SIGNOFF_OUT)/steps.txt || true); \
 	echo "$$passed passed, $$failed failed"; [ "$$failed" -eq 0 ]

@@ -433,7 +433,7 @@ The die holds the four partitions in two columns on either side of a vertical sp
 Sizes
 ~~~~~
 
-Each region is sized for 52 % cell utilization (cell area over the rows left beside the macro keep-outs). Macros count with a 10 um keep-out on every side. The plan sized the regions from cell counts (17,000 in a partition and 12,000 in the spine, at about 22 um2 a cell). The outlines are now sized from the synthesized netlists, and the figures below are those of the last routed runs (run records "Partition: first routed runs" and "Top: first routed runs", and the table "Runs").
+Each region is sized for 52 % cell utilization (cell area over the rows left beside the macro keep-outs). Macros count with a 10 um keep-out on every side. The plan sized the regions from cell counts (17,000 in a partition and 12,000 in the spine, at about 22 um2 a cell). The outlines were sized from the synthesized netlists at ``LANES`` = 5, and they are fixed since the RTL freeze.
 
 .. list-table::
    :header-rows: 1
@@ -450,7 +450,7 @@ Each region is sized for 52 % cell utilization (cell area over the rows left bes
      - 0.680 mm2 (4 x 804.5 x 211.3 um)
      - 1,271.52 x 1,149.12 um
    * - spine
-     - 12,389 routed, the west channel's included
+     - 12,341 routed, the west channel's included
      - about 0.30 mm2
      - 0.32 mm2
      - 380.64 um wide, rows over 2,368.32 um
@@ -460,7 +460,9 @@ Each region is sized for 52 % cell utilization (cell area over the rows left bes
      -
      - 2,964.00 x 2,388.48 um (1.24 : 1)
 
-The partition's height is 304 rows (1,149.12 um), for two facing bank pairs with their 120 um bands and the lane rows between them (section Inside the partition). Its width follows from the netlist. The floorplan takes the netlist's cell area with every flop at its scan flop's area, adds 7 % for the port and repair buffers of placement, as the first placement showed, and divides by 0.52. In the last run at ``LANES`` = 5 the floorplan stage took 349,247 um2 from the netlist and asked 718,642 um2 of rows. The bank column (784.48 um, its keep-out and one site) keeps 234,386 um2 of rows in the bands and lane rows, so the inner strip takes the rest over the 1,134 um core and is 427 um wide. With 20 sites at the west edge and the east margin of 39.84 um the die is 9.60 + 427.12 + 794.96 + 39.84 = 1,271.52 um wide. At ``LANES`` = 4 the same rule gave 1,161.12 um.
+The partition's height is 304 rows (1,149.12 um), for two facing bank pairs with their 120 um bands and the lane rows between them (section Inside the partition). Its width was derived from the netlist. We took the netlist's cell area with every flop at its scan flop's area, added 7 % for the port and repair buffers of placement, as the first placement showed, and divided by 0.52. At ``LANES`` = 5 that gave 349,247 um2 from the netlist and 718,642 um2 of rows. The bank column (784.48 um, its keep-out and one site) keeps 234,386 um2 of rows in the bands and lane rows, so the inner strip takes the rest over the 1,134 um core and is 427 um wide. With 20 sites at the west edge and the east margin of 39.84 um the die is 9.60 + 427.12 + 794.96 + 39.84 = 1,271.52 um wide. At ``LANES`` = 4 the same rule gave 1,161.12 um.
+
+The floorplan scripts now hold these outlines as fixed values, with the core and margins as built, and the macro and partition positions that follow from them. A netlist change (an ECO or a synthesis setting) therefore moves no instance, channel or pin of the top. The partition's floorplan stage still computes the rows that the netlist would fill at placement by the rule above, prints the figures and stops above 52 %. The frozen netlist fills 51.99 % of the 718,740 um2 of rows. The top's floorplan stage stops when the partition's view is not 1,271.52 x 1,149.12 um.
 
 The spine's macros with keep-out are 2 x 436.6 x 138.8 um (ranges and directions), 616.5 x 138.8 um (poses) and 722.8 x 157.0 um (log-weights), 0.32 mm2 in all. The top's placed cells take about 0.30 mm2, which at 52 % need 0.58 mm2 of rows. The spine's rows run over the full height less 10.08 um at each end (2,368.32 um), so the spine needs (0.58 + 0.32) mm2 / 2,368 um, about 380 um, and is set at 793 sites (380.64 um). The plan's 350 um spine was sized for 0.26 mm2 of cells and would leave only about 0.51 mm2 of rows. At placement the spine's rows were 51.7 % full (run record "Top: first routed runs").
 
@@ -471,7 +473,38 @@ The die follows from the partition and the spine:
 
 The eastern pair sits 30.24 um apart about the die's centre line, so 30 um remain beyond it at the north and south edges. Every one of these margins and gaps is a plain channel.
 
-The RTL is frozen at this outline. The frozen die is 2,964.00 x 2,388.48 um (7,079,455 um2) and the frozen partition 1,271.52 x 1,149.12 um (1,461,129 um2), both derived above from 52 % utilization of the netlists at ``LANES`` = 5. They are the bounds for the die area goals of the two levels.
+The RTL is frozen at this outline. The frozen die is 2,964.00 x 2,388.48 um (7,079,455 um2) and the frozen partition 1,271.52 x 1,149.12 um (1,461,129 um2). Their areas are the bounds of the die area goals of the two levels' limits. With the outlines written as fixed values, both levels were rebuilt from the frozen netlists, and the final DEFs of both levels were byte for byte equal to the signed-off ones of commit 86cfe29, so the outline, the macro positions and the pins did not move (run record "Fixed outlines").
+
+Cell counts
+~~~~~~~~~~~
+
+The planned size was about 80,000 standard cells and 20 SRAMs, as placed. The counts below leave out fillers and tap cells (IHP's rows need none) and list antenna diodes apart. The full table is the generated run record "Cell counts" (``make cell-counts``, from the layouts signed off at commit 86cfe29, which the fixed outlines rebuild unchanged).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - synthesized
+     - after placement
+     - final layout
+     - antenna diodes
+   * - partition
+     - 14,168
+     - 17,401
+     - 19,602
+     - 0
+   * - top's own
+     - 8,664
+     - 11,769
+     - 12,341
+     - 867
+   * - total, four partitions and the top
+     - 65,336
+     - 81,373
+     - 90,749
+     - 867
+
+After placement the design has 81,373 cells (1.7 % over the plan). The final layout has 90,749 (13.4 % over), because the clock trees, the hold repair and the routing stage's repair add cells after placement. A partition gains 1,159 hold buffers, about 840 clock buffers and 290 repair buffers, and the top 104 hold buffers, about 470 clock buffers and 410 repair buffers, while repair removes or merges some of the placed buffers. We therefore correct the planned size to about 81,000 standard cells after placement and about 91,000 in the final layout, with 20 SRAMs. Nothing was added or cut to meet either figure.
 
 Placement
 ~~~~~~~~~
