@@ -9,13 +9,9 @@ width to 1,161 um at ``LANES`` = 4 and to 1,271.52 x 1,149.12 um at ``LANES`` = 
 Global route
 ------------
 
-The first global route stopped with overflow on more than 13,000 gcell edges:
-
-::
-
-   [WARNING GRT-1285] 673 nets must cross the edge of the area from (0.0, 151.2) to (1114.1, 324.0) um,
-   but at these settings the router counts 146 tracks across it
-   [ERROR GRT-0116] Global routing finished with congestion.
+The first global route stopped with overflow on more than 13,000 gcell edges. The router warned that
+673 nets had to cross the edge of the area from (0.0, 151.2) to (1114.1, 324.0) um, where it counted
+146 tracks, and ended global routing with congestion as an error.
 
 The cause was the power grid. Each Metal5 strap lay along a Metal1 rail of its own net, and the
 connection between the two layers put a via stack under the whole strap, 1,095 um long on ten rows
