@@ -690,3 +690,4 @@ signoff_step = start=$$(date +%s); echo "signoff: step $(1)"; \
 	echo "$(1) $$verdict $$(( $$(date +%s) - start )) s" | tee -a $(SIGNOFF_OUT)/steps.txt
 
 .PHONY: signoff
+include flow/handoff.mk

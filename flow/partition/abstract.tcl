@@ -21,7 +21,9 @@ set ::clock_tree_built $routed
 set MODE func
 read_sdc $view_sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
-if {$routed} {
+if {[info exists ::env(SPEF_FILE)]} {
+    read_spef $::env(SPEF_FILE)
+} elseif {$routed} {
     extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 } else {
     estimate_parasitics -placement

@@ -20,7 +20,11 @@ set ::clock_tree_built 1
 set MODE func
 read_sdc $view_sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+if {[info exists ::env(SPEF_FILE)]} {
+    read_spef $::env(SPEF_FILE)
+} else {
+    extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+}
 write_timing_model -library_name raycast_top_$corner $::env(STAGE_DIR)/raycast_top_$corner.lib
 if {$corner ne "slow"} {
     exit
