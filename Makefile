@@ -402,6 +402,8 @@ ci:
 	@$(call ci_step,model_cases,python3 model/make_cases.py --check)
 	@$(call ci_step,partition_function,$(CI_MAKE) ci-partition-function)
 	@$(call ci_step,top_function,$(CI_MAKE) ci-top-function)
+	@$(call ci_step,bench_checkers,$(CI_MAKE) bench-checkers)
+	@$(call ci_step,bench_checkers_self_test,$(CI_MAKE) own-bench-checkers-self-test)
 	@$(call ci_step,partition_flow,$(CI_MAKE) ci-flow)
 	@$(call ci_step,partition_equivalence,$(CI_MAKE) partition-equivalence)
 	@$(call ci_step,partition_floorplan,$(CI_MAKE) partition-floorplan-check)
@@ -582,13 +584,18 @@ own-flat-timing-self-test:
 	    > $(OWN)/flat_broken/make.log 2>&1; then echo "$@: a 4.2 ns clock passed"; exit 1; fi
 	grep '^check setup func_slow fail' $(OWN)/flat_broken/run/flat_timing.rpt
 
+# The commit and the routed layouts that a generated run record names.
+OWN_SOURCES = \`\`$(P)/final/final.def\`\` (SHA-256 $$(sha256sum $(P)/final/final.def | cut -c1-12)) and \
+	\`\`$(T)/final/final.def\`\` (SHA-256 $$(sha256sum $(T)/final/final.def | cut -c1-12)), in a checkout of \
+	commit $$(git describe --always --dirty=' with local changes' 2>/dev/null || echo unknown)
+
 CLOCK_LATENCY_DIR ?= $(OWN)/clock_latency
 LIMIT_SCALE ?= 1.0
 
 clock-latency:
 	$(call own_need,$(P)/final/final.v $(P)/final/final.def $(T)/final/final.v $(T)/final/final.def)
 	$(call own_timing,top,$(TOP_SDC),scripts/clock_latency.tcl,$(CLOCK_LATENCY_DIR),clock_latency.rpt,\
-	    LIMIT_SCALE=$(LIMIT_SCALE) LATENCY_RECORD=$(if $(filter 1.0,$(LIMIT_SCALE)),runs/clock_latency.rst))
+	    LIMIT_SCALE=$(LIMIT_SCALE) LAYOUT_SOURCES="$(OWN_SOURCES)" LATENCY_RECORD=$(if $(filter 1.0,$(LIMIT_SCALE)),runs/clock_latency.rst))
 	@grep -q '^clock latency: [0-9]* passed, 0 failed$$' $(CLOCK_LATENCY_DIR)/clock_latency.rpt
 
 partition-clock-latency:
@@ -603,6 +610,32 @@ own-clock-latency-self-test:
 	    echo "$@: latency passed limits at a third"; exit 1; fi
 	grep 'insertion fail' $(OWN)/clock_latency_scaled.log
 
+# PARTITION BUDGETS
+# Each port group of each partition instance, timed flat, against the partition's own constraints.
+PARTITION_BUDGETS_DIR ?= $(OWN)/partition_budgets
+BUDGET_SDC ?= $(PARTITION_SDC)
+partition-budgets: THREADS = $(OWN_THREADS)
+
+partition-budgets:
+	$(call own_need,$(P)/final/final.v $(P)/final/final.def $(T)/final/final.v $(T)/final/final.def $(BUDGET_SDC))
+	$(call own_timing,top,$(TOP_SDC),scripts/partition_budgets.tcl,$(PARTITION_BUDGETS_DIR),partition_budgets.rpt,\
+	    BUDGET_SDC=$(BUDGET_SDC) LAYOUT_SOURCES="$(OWN_SOURCES)" \
+	    BUDGET_RECORD=$(if $(filter $(PARTITION_SDC),$(BUDGET_SDC)),runs/partition_budgets.rst))
+	@grep -q '^partition budgets: [0-9]* passed, 0 failed$$' $(PARTITION_BUDGETS_DIR)/partition_budgets.rpt
+
+# Max budgets of an eighth of the period must fail on the dispatch port, which meets them at half.
+own-partition-budgets-self-test:
+	@mkdir -p $(OWN)/budgets_broken
+	sed 's|set port_max_delay \[expr {$$clock_period / 2}\]|set port_max_delay [expr {$$clock_period / 8}]|' $(PARTITION_SDC) \
+	    > $(OWN)/budgets_broken/eighth.sdc
+	@! cmp -s $(PARTITION_SDC) $(OWN)/budgets_broken/eighth.sdc || { echo "$@: no port budget to scale"; exit 1; }
+	if $(MAKE) --no-print-directory partition-budgets BUDGET_SDC=$(OWN)/budgets_broken/eighth.sdc \
+	    PARTITION_BUDGETS_DIR=$(OWN)/budgets_broken/run > $(OWN)/budgets_broken/make.log 2>&1; then \
+	    echo "$@: budgets of an eighth of the period passed"; exit 1; fi
+	grep '^check u_partition_nw dispatch func fail' $(OWN)/budgets_broken/run/partition_budgets.rpt
+
+.PHONY: partition-budgets own-partition-budgets-self-test
+
 # HOLD BUFFERS
 HOLD_SHARE = python3 scripts/hold_share.py
 
@@ -614,6 +647,69 @@ hold-share:
 own-hold-share-self-test:
 	if $(HOLD_SHARE) --level raycast_partition --def $(P)/final/final.def $(PARTITION_CHECK_VIEWS) --limit 1; then \
 	    echo "$@: the share passed a limit of 1 %"; exit 1; fi
+
+# BENCH CHECKERS
+# Checkers of rules that hold inside the design: one job dispatched whenever one waits and a partition
+# is ready, lane clocks gated off in an idle partition, and a likelihood-table write landing on the clock
+# edge after its transfer. They watch the kit clock-gate cells through a probe bound to every instance,
+# which sign-off's own bench may not do, so they run here, on the RTL with the levels' testbenches.
+CHECKER_FILES := tb/clock_gate_probe.sv
+CHECKER_OPTIONS := -DFUNCTIONAL -DUNIT_DELAY= -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-UNOPTFLAT
+sram_models = $(foreach m,$(1),$(firstword $(wildcard $(PLATFORM_DIR)/verilog/$(m).v) $(SRAM_MODEL_DIR)/$(m).v))
+CHECKER_MODELS := $(call sram_models,$(OWN_SRAMS)) $(SRAM_MODEL_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(SRAM_MODEL_DIR)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v tests/models/sg13g2_slgcp_1.v
+CHECKER_DIR ?= $(OWN)/bench_checkers
+PARTITION_CHECKER_RTL ?= $(PARTITION_RTL)
+TOP_CHECKER_RTL ?= $(filter-out tb/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("designs/raycast_top.json"))["bench"]["files"]))'))
+PARTITION_CHECKER_RUNS := test=cases test=reset
+TOP_CHECKER_RUNS := test=workload test=reset_random,seed=1
+
+# $(call bench_checkers,LEVEL,RTL,CHECKERS,RUNS): builds the level's bench with the checkers, and runs each
+# run (plusargs joined by commas). A run passes on a line BENCH PASS with no error and exit status 0.
+define bench_checkers
+	$(call own_need,$(2) $(CHECKER_MODELS) $(CHECKER_FILES) $(3) tb/raycast_$(1)_tb.sv)
+	@mkdir -p $(CHECKER_DIR)/$(1)
+	$(call verilate,raycast_$(1)_tb,$(CHECKER_OPTIONS) $(CHECKER_MODELS) $(2) $(CHECKER_FILES) $(3) tb/raycast_$(1)_tb.sv,\
+	    $(CHECKER_DIR)/$(1)/obj,$(CHECKER_DIR)/$(1)/build.log) || { tail -n 20 $(CHECKER_DIR)/$(1)/build.log; exit 1; }
+	@failed=0; for run in $(4); do \
+	    $(CHECKER_DIR)/$(1)/obj/simulation $$(echo +$$run | sed 's/,/ +/g') +period_ns=8.47 +checker_summary \
+	        > $(CHECKER_DIR)/$(1)/$$run.log 2>&1; status=$$?; \
+	    if [ $$status -eq 0 ] && grep -q '^BENCH PASS$$' $(CHECKER_DIR)/$(1)/$$run.log && \
+	        ! grep -q -E 'BENCH FAIL|%Error' $(CHECKER_DIR)/$(1)/$$run.log; then verdict=pass; else verdict=fail; failed=1; fi; \
+	    echo "checkers $(1) $$run $$verdict"; grep -h -E 'dispatch rule|lane clock|lanes [01]+ are|table write|group [0-9]+ was written' $(CHECKER_DIR)/$(1)/$$run.log | head -n 5; \
+	done; exit $$failed
+endef
+
+bench-checkers:
+	$(call bench_checkers,partition,$(PARTITION_CHECKER_RTL),tb/lane_gate_checker.sv,$(PARTITION_CHECKER_RUNS))
+	$(call bench_checkers,top,$(TOP_CHECKER_RTL),tb/dispatch_rule_checker.sv tb/table_write_checker.sv,$(TOP_CHECKER_RUNS))
+
+# Copies of the RTL with one fault each must fail: the dispatcher skips the second step of its search,
+# every lane's clock gate is always open, and the likelihood-table groups are clocked on the falling edge.
+CHECKER_BROKEN := $(OWN)/bench_checkers_broken
+
+own-bench-checkers-self-test:
+	@mkdir -p $(CHECKER_BROKEN)
+	sed 's/if (!found & dispatch_ready\[candidate\]) begin/if (!found \& dispatch_ready[candidate] \& (step != 2)) begin/' \
+	    rtl/beam_dispatcher.v > $(CHECKER_BROKEN)/beam_dispatcher.v
+	sed 's/\.enable    (lane_live | inject),/.enable    (1'"'"'b1),/' rtl/trace_lane.v > $(CHECKER_BROKEN)/trace_lane.v
+	sed '/u_table_gate (/,/);/ s/\.clk       (clk),/.clk       (~clk),/' rtl/beam_scorer.v > $(CHECKER_BROKEN)/beam_scorer.v
+	@for unit in beam_dispatcher trace_lane beam_scorer; do \
+	    ! cmp -s rtl/$$unit.v $(CHECKER_BROKEN)/$$unit.v || { echo "$@: nothing to break in rtl/$$unit.v"; exit 1; }; done
+	if $(MAKE) --no-print-directory bench-checkers CHECKER_DIR=$(CHECKER_BROKEN)/lane \
+	    PARTITION_CHECKER_RTL="$(subst rtl/trace_lane.v,$(CHECKER_BROKEN)/trace_lane.v,$(PARTITION_RTL))" \
+	    TOP_CHECKER_RUNS= > $(CHECKER_BROKEN)/lane.log 2>&1; then echo "$@: lanes clocked when idle passed"; exit 1; fi
+	grep 'clocked with no job' $(CHECKER_BROKEN)/lane.log | head -n 1
+	if $(MAKE) --no-print-directory bench-checkers CHECKER_DIR=$(CHECKER_BROKEN)/dispatch PARTITION_CHECKER_RUNS= \
+	    TOP_CHECKER_RTL="$(subst rtl/beam_dispatcher.v,$(CHECKER_BROKEN)/beam_dispatcher.v,$(TOP_CHECKER_RTL))" \
+	    > $(CHECKER_BROKEN)/dispatch.log 2>&1; then echo "$@: a dispatcher that skips a ready partition passed"; exit 1; fi
+	grep 'none was dispatched' $(CHECKER_BROKEN)/dispatch.log | head -n 1
+	if $(MAKE) --no-print-directory bench-checkers CHECKER_DIR=$(CHECKER_BROKEN)/table PARTITION_CHECKER_RUNS= \
+	    TOP_CHECKER_RTL="$(subst rtl/beam_scorer.v,$(CHECKER_BROKEN)/beam_scorer.v,$(TOP_CHECKER_RTL))" \
+	    > $(CHECKER_BROKEN)/table.log 2>&1; then echo "$@: table writes half a cycle early passed"; exit 1; fi
+	grep 'was written at' $(CHECKER_BROKEN)/table.log | head -n 1
+
+.PHONY: bench-checkers own-bench-checkers-self-test
 
 # REGION UTILIZATION
 # The floorplan check reads the routed layouts here, and only its utilization line is held to account.
@@ -649,7 +745,7 @@ targets:
 	    --bench-logs 'build/signoff_*/*/bench/run.test=workload*.log' --output runs/targets.rst
 
 own-self-test: own-scan-self-test own-four-state-self-test own-flat-timing-self-test own-clock-latency-self-test own-hold-share-self-test \
-	own-outline-self-test
+	own-outline-self-test own-bench-checkers-self-test
 
 .PHONY: partition-scan-sim top-scan-sim four-state-sim flat-timing clock-latency partition-clock-latency hold-share \
 	region-utilization targets own-self-test own-scan-self-test own-four-state-self-test own-flat-timing-self-test \
@@ -661,7 +757,7 @@ own-self-test: own-scan-self-test own-four-state-self-test own-flat-timing-self-
 # the target fails at the end if any step failed.
 SIGNOFF_OUT := build/signoff_all
 SIGNOFF_STEPS := partition_signoff top_signoff partition_scan_sim top_scan_sim four_state_sim \
-	flat_timing clock_latency hold_share region_utilization targets cell_counts
+	bench_checkers flat_timing clock_latency hold_share region_utilization targets cell_counts
 
 signoff:
 	@mkdir -p $(SIGNOFF_OUT)
@@ -673,6 +769,7 @@ signoff:
 	@$(call signoff_step,partition_scan_sim,$(CI_MAKE) partition-scan-sim)
 	@$(call signoff_step,top_scan_sim,$(CI_MAKE) top-scan-sim)
 	@$(call signoff_step,four_state_sim,$(CI_MAKE) four-state-sim)
+	@$(call signoff_step,bench_checkers,$(CI_MAKE) bench-checkers)
 	@$(call signoff_step,flat_timing,$(CI_MAKE) flat-timing)
 	@$(call signoff_step,clock_latency,$(CI_MAKE) clock-latency)
 	@$(call signoff_step,hold_share,$(CI_MAKE) hold-share)

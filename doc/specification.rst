@@ -126,7 +126,9 @@ The direction rule of section Function is one table read, a swap and two negatio
      - -c
      - swap, negate dy
 
-Saturation to -2,048 to +2,047 follows the negation, so a table value of 2,048 gives +2,047 or -2,048 by its sign. The measured range is saturated to 1,023 in the same stage. The choice among partitions whose ``dispatch_ready`` is high does not change any result.
+Saturation to -2,048 to +2,047 follows the negation, so a table value of 2,048 gives +2,047 or -2,048 by its sign. The measured range is saturated to 1,023 in the same stage.
+
+A formed job waits in the dispatcher's queue until a partition takes it. In every cycle in which a job waits and at least one partition has ``dispatch_ready`` high, the dispatcher hands exactly one job to one of those partitions by loading that partition's dispatch port register. It never hands over more than one job in a cycle, and never hands one to a partition whose ``dispatch_ready`` is low. The choice among the ready partitions is free and does not change any result.
 
 Step recurrence
 ~~~~~~~~~~~~~~~
@@ -160,6 +162,8 @@ A lane is a barrel of six stages, and each context comes back to stage 1 six cyc
      - Position and distance update and the three stop tests of section Function. The context either writes its result towards the result queue or returns to stage 1 with the next position.
 
 A context that is denied a bank keeps its state unchanged, passes stages 3 to 6 without effect and requests again on its next turn.
+
+Each lane has one clock gate for its six contexts. The gate is enabled only in a cycle in which one of the contexts holds a job or a job enters the lane, so it closes at the first clock edge after the lane's last context is freed. A context is freed when its result enters the result queue, so in a partition whose every accepted job has left as a result, every lane is gated off.
 
 Bank arbitration
 ~~~~~~~~~~~~~~~~
