@@ -745,7 +745,7 @@ targets:
 	    --bench-logs 'build/signoff_*/*/bench/run.test=workload*.log' --output runs/targets.rst
 
 own-self-test: own-scan-self-test own-four-state-self-test own-flat-timing-self-test own-clock-latency-self-test own-hold-share-self-test \
-	own-outline-self-test own-bench-checkers-self-test
+	own-outline-self-test own-bench-checkers-self-test own-partition-budgets-self-test
 
 .PHONY: partition-scan-sim top-scan-sim four-state-sim flat-timing clock-latency partition-clock-latency hold-share \
 	region-utilization targets own-self-test own-scan-self-test own-four-state-self-test own-flat-timing-self-test \

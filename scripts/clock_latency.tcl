@@ -1,63 +1,101 @@
 source [file dirname [info script]]/flat_setup.tcl
+source [file dirname [info script]]/partition_ports.tcl
 
-# Insertion delay is the rising clock edge's arrival at a sink, midway between early and late, so that
-# the derates do not count. Limits can be scaled (LIMIT_SCALE) to see the check fail.
+# LIMITS
+# They can be scaled (LIMIT_SCALE) to see the check fail.
 set scale [expr {[info exists ::env(LIMIT_SCALE)] ? $::env(LIMIT_SCALE) : 1.0}]
 set insertion_limit [expr {5.1 * $scale}]
 set skew_limit [expr {0.8 * $scale}]
 
-proc clock_arrival {pin scene clock} {
-    with_output_to_variable text [list report_arrival -scene $scene -digits 4 $pin]
-    if {![regexp "\\($clock \\^\\) r (-?\[0-9.\]+):(-?\[0-9.\]+)" $text -> early late]} {
-        error "no rising $clock arrival at [get_full_name $pin] in $scene"
-    }
-    expr {($early + $late) / 2}
-}
-
-# SINK GROUPS
-# Registers and SRAM clock pins, by level and clock. Clock gates are part of the tree, not sinks.
-set groups {}
-set group_clock {}
-proc add_sink {group clock pin} {
-    dict lappend ::groups $group $pin
-    dict set ::group_clock $group $clock
-}
+# SINKS
+# Registers and SRAM clock pins. Clock gates are part of the tree, not sinks.
 set ring_names {}
 if {$level eq "raycast_top"} {
     set ring_names [lmap pin [all_registers -clock ring_clk -clock_pins -edge_triggered] { get_full_name $pin }]
 }
+set flops {}
 foreach pin [all_registers -clock_pins -edge_triggered] {
-    set cell [$pin instance]
-    set master [get_property $cell ref_name]
+    set master [get_property [$pin instance] ref_name]
     if {[string match *lgcp* $master] || [string match RM_IHPSG13_* $master]} continue
-    set name [get_full_name $pin]
-    set inside [expr {$level eq "raycast_partition" || [string match u_partition_*/* $name]}]
-    if {$name in $ring_names} {
-        add_sink "ring_clk flops" ring_clk $pin
-    } elseif {$inside} {
-        add_sink "partition flops" clk $pin
-    } else {
-        add_sink "top flops" clk $pin
-    }
+    dict set flops [get_full_name $pin] $pin
 }
+set srams {}
 foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*" *] -filter "name =~ *_CLK"] {
     if {[string match *BIST* [get_name $pin]]} continue
-    set inside [expr {$level eq "raycast_partition" || [string match u_partition_*/* [get_full_name $pin]]}]
-    add_sink [expr {$inside ? "partition SRAMs" : "top SRAMs"}] clk $pin
+    dict set srams [get_full_name $pin] $pin
 }
-set order {"partition flops" "partition SRAMs" "top flops" "top SRAMs" "ring_clk flops"}
-if {$level eq "raycast_partition"} {
-    set order [lrange $order 0 1]
-}
-foreach group $order {
-    if {![dict exists $groups $group]} {
+
+# SINK GROUPS
+# Each sink joins the first group that claims it.
+set groups {}
+set group_clock {}
+set order {}
+proc claim {group clock pins} {
+    lappend ::order $group
+    dict set ::group_clock $group $clock
+    dict set ::groups $group {}
+    foreach pin $pins {
+        set name [get_full_name $pin]
+        foreach sinks {flops srams} {
+            if {[dict exists [set ::$sinks] $name]} {
+                dict lappend ::groups $group $pin
+                dict unset ::$sinks $name
+            }
+        }
+    }
+    if {![llength [dict get $::groups $group]]} {
         error "no sinks in the group '$group'"
+    }
+}
+proc remaining {sinks pattern} {
+    set pins {}
+    dict for {name pin} [set ::$sinks] {
+        if {[string match $pattern $name]} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+if {$level eq "raycast_partition"} {
+    claim "bank SRAMs" clk [remaining srams *]
+    claim "port registers" clk [port_registers ""]
+    claim "other flops" clk [remaining flops *]
+} else {
+    foreach partition {u_partition_nw u_partition_ne u_partition_sw u_partition_se} {
+        claim "$partition bank SRAMs" clk [remaining srams $partition/*]
+        claim "$partition port registers" clk [port_registers $partition]
+        claim "$partition other flops" clk [remaining flops $partition/*]
+    }
+    foreach name [lsort [dict keys $srams]] {
+        claim $name clk [dict get $srams $name]
+    }
+
+    # Stream port registers are the flops that the load and weight ports reach through gates alone.
+    set_mode func
+    set stream_ends [get_fanout -from [get_ports {load_valid load_type[*] load_data[*] weight_ready}] -endpoints_only -flat]
+    lappend stream_ends {*}[get_fanin -to [get_ports {load_ready weight_valid weight_data[*]}] -startpoints_only -flat]
+    set stream_cells [lsort -unique [lmap pin $stream_ends { get_full_name [$pin instance] }]]
+    claim "stream port registers" clk [lmap name $stream_cells {
+        expr {[dict exists $flops $name/CLK] ? [dict get $flops $name/CLK] : [continue]}
+    }]
+
+    claim "ring node core half" clk [lmap pin [remaining flops u_ring_node.*] {
+        expr {[get_full_name $pin] in $ring_names ? [continue] : $pin}
+    }]
+    claim "ring_clk flops" ring_clk [lmap name $ring_names { dict get $flops $name }]
+    claim "top other flops" clk [remaining flops *]
+}
+foreach sinks {flops srams} {
+    if {[dict size [set $sinks]]} {
+        error "sinks in no group: [lrange [dict keys [set $sinks]] 0 4]"
     }
 }
 
 # LATENCY BY GROUP
 set rows {}
 set results {}
+set matched {}
 foreach scene {func_slow func_fast} {
     set core {}
     foreach group $order {
@@ -65,8 +103,11 @@ foreach scene {func_slow func_fast} {
         set times [lmap pin [dict get $groups $group] { clock_arrival $pin $scene $clock }]
         set least [tcl::mathfunc::min {*}$times]
         set most [tcl::mathfunc::max {*}$times]
-        set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-        lappend rows [list $scene $group $clock [llength $times] $least $mean $most]
+        set average [mean $times]
+        lappend rows [list $scene $group $clock [llength $times] $least $average $most]
+        if {$group in {"stream port registers" "ring_clk flops"}} {
+            lappend matched [list $scene $clock $group $average]
+        }
         if {$clock eq "clk"} {
             lappend core {*}$times
         } else {
@@ -80,10 +121,14 @@ foreach scene {func_slow func_fast} {
 
 # REPORT
 set report [open $report_dir/clock_latency.rpt w]
-puts $report [format "%-10s %-16s %-9s %6s %8s %8s %8s %8s" scene group clock sinks least mean most spread]
+puts $report [format "%-10s %-48s %-9s %6s %8s %8s %8s %8s" scene group clock sinks least mean most spread]
 foreach row $rows {
-    lassign $row scene group clock count least mean most
-    puts $report [format "%-10s %-16s %-9s %6d %8.3f %8.3f %8.3f %8.3f" $scene $group $clock $count $least $mean $most [expr {$most - $least}]]
+    lassign $row scene group clock count least average most
+    puts $report [format "%-10s %-48s %-9s %6d %8.3f %8.3f %8.3f %8.3f" $scene $group $clock $count $least $average $most [expr {$most - $least}]]
+}
+foreach entry $matched {
+    lassign $entry scene clock group average
+    puts $report [format "matched arrival %s %s %.3f ns, mean of the %s" $scene $clock $average $group]
 }
 set failed 0
 foreach result $results {
@@ -95,43 +140,107 @@ puts $report [format "limits: insertion %.2f ns, skew %.2f ns" $insertion_limit 
 puts $report "clock latency: [expr {[llength $results] - $failed}] passed, $failed failed"
 close $report
 
-# The run record is written only from the whole engine.
-if {[info exists ::env(LATENCY_RECORD)] && $::env(LATENCY_RECORD) ne ""} {
-    set record [open $::env(LATENCY_RECORD) w]
-    puts $record "Clock latency by sink group"
-    puts $record "==========================="
-    puts $record ""
-    puts $record "This file is generated by \`\`make clock-latency\`\`. It gives the insertion delay of the rising edge"
-    puts $record "from the clock port to every flop and SRAM clock pin of both levels, timed flat in the functional mode"
-    puts $record "with extracted parasitics, midway between the early and late arrival. The limits are an insertion"
-    puts $record [format "delay of %.1f ns and a skew of %.1f ns over all \`\`clk\`\` sinks. The \`\`ring_clk\`\` flops count from their own" $insertion_limit $skew_limit]
-    puts $record "port and are held to the same limits on their own. The parasitics were read from these files:"
-    puts $record ""
-    foreach name {TOP_SPEF_SLOW TOP_SPEF_FAST PARTITION_SPEF_SLOW PARTITION_SPEF_FAST} {
-        puts $record "- [string tolower [string map {_SPEF_ " "} $name]]: \`\`$::env($name)\`\`"
+# RUN RECORD
+# Written only from the whole engine.
+if {![info exists ::env(LATENCY_RECORD)] || $::env(LATENCY_RECORD) eq ""} {
+    exit [expr {$failed ? 1 : 0}]
+}
+proc figures {scene group} {
+    foreach row $::rows {
+        lassign $row row_scene row_group clock count least average most
+        if {$row_scene eq $scene && $row_group eq $group} {
+            return [list $clock $count $least $average $most [expr {$most - $least}]]
+        }
     }
-    puts $record ""
-    puts $record ".. list-table::"
-    puts $record "   :header-rows: 1"
-    puts $record ""
-    foreach title {corner group clock sinks "least (ns)" "mean (ns)" "most (ns)" "spread (ns)"} {
-        puts $record "   [expr {$title eq "corner" ? "* -" : "  -"}] $title"
+    error "no figures for $group in $scene"
+}
+set record [open $::env(LATENCY_RECORD) w]
+puts $record "Clock latency by sink group"
+puts $record "==========================="
+puts $record ""
+puts $record "This file is generated by \`\`make clock-latency\`\` (\`\`scripts/clock_latency.tcl\`\`). It gives the insertion delay"
+puts $record "of the rising edge from the clock port to every flop and SRAM clock pin of both levels, timed flat in the"
+puts $record "functional mode with extracted parasitics, midway between the early and late arrival. The limits are an"
+puts $record [format "insertion delay of %.1f ns and a skew of %.1f ns over all \`\`clk\`\` sinks. The \`\`ring_clk\`\` flops count from" $insertion_limit $skew_limit]
+puts $record "their own port and are held to the same limits on their own."
+puts $record ""
+puts $record "It read the routed layouts $::env(LAYOUT_SOURCES), with these netlists and parasitics:"
+puts $record ""
+foreach name {TOP_NETLIST TOP_SPEF_SLOW TOP_SPEF_FAST PARTITION_NETLIST PARTITION_SPEF_SLOW PARTITION_SPEF_FAST} {
+    puts $record "- [string tolower [string map {_SPEF_ " parasitics " _NETLIST " netlist"} $name]]: \`\`$::env($name)\`\`"
+}
+puts $record ""
+puts $record "Port registers are the flops that a port reaches, or that feed a port, through gates alone in the"
+puts $record "functional mode. A partition's port registers are those of its dispatch, result, map-write and scan"
+puts $record "ports, and the stream port registers at the top are those of the load and weight streams. The ring"
+puts $record "node's core half is its \`\`clk\`\` flops, synchronizers included. Each sink belongs to one group only."
+puts $record ""
+puts $record "All figures are in ns."
+puts $record ""
+puts $record ".. list-table::"
+puts $record "   :header-rows: 1"
+puts $record ""
+set titles {group clock sinks}
+foreach corner {slow fast} {
+    foreach figure {least mean most spread} {
+        lappend titles "$corner $figure"
     }
-    foreach row $rows {
-        lassign $row scene group clock count least mean most
-        puts $record "   * - [string map {func_ {}} $scene]"
-        puts $record "     - $group"
-        puts $record "     - \`\`$clock\`\`"
-        puts $record "     - $count"
-        foreach value [list $least $mean $most [expr {$most - $least}]] {
+}
+foreach title $titles {
+    puts $record "   [expr {$title eq "group" ? "* -" : "  -"}] $title"
+}
+foreach group $order {
+    lassign [figures func_slow $group] clock count
+    puts $record "   * - [expr {[string match */* $group] && ![string match u_partition_* $group] ? "\`\`$group\`\`" : $group}]"
+    puts $record "     - \`\`$clock\`\`"
+    puts $record "     - $count"
+    foreach scene {func_slow func_fast} {
+        foreach value [lrange [figures $scene $group] 2 end] {
             puts $record [format "     - %.3f" $value]
         }
     }
-    puts $record ""
+}
+puts $record ""
+puts $record "The external port budgets count from the mean clock arrival at the port registers, which stands for"
+puts $record "the SoC's matched tree. The SoC's tree is matched to these arrivals:"
+puts $record ""
+puts $record ".. list-table::"
+puts $record "   :header-rows: 1"
+puts $record ""
+puts $record "   * - clock"
+puts $record "     - registers"
+puts $record "     - slow (ns)"
+puts $record "     - fast (ns)"
+foreach group {"stream port registers" "ring_clk flops"} {
+    lassign [figures func_slow $group] clock count least slow
+    lassign [figures func_fast $group] clock count least fast
+    puts $record "   * - \`\`$clock\`\`"
+    puts $record "     - $group ($count)"
+    puts $record [format "     - %.3f" $slow]
+    puts $record [format "     - %.3f" $fast]
+}
+puts $record ""
+puts $record "Against the limits, with the largest insertion delay of any group:"
+puts $record ""
+foreach scene {func_slow func_fast} {
+    set corner [string map {func_ {}} $scene]
     foreach result $results {
         lassign $result name passed detail
-        puts $record "- $name: $detail, [expr {$passed ? "pass" : "fail"}]"
+        if {[string match "$scene clk skew" $name] || [string match "$scene ring_clk*" $name]} {
+            puts $record "- $corner, [string range $name [string length $scene]+1 end]: $detail, [expr {$passed ? "pass" : "fail"}]"
+        }
     }
-    close $record
+    set worst {}
+    foreach row $rows {
+        lassign $row row_scene group clock count least average most
+        if {$row_scene eq $scene && $clock eq "clk" && ($worst eq "" || $most > [lindex $worst 1])} {
+            set worst [list $group $most]
+        }
+    }
+    puts $record [format "- %s, clk insertion: %.3f ns at most (%s), %s" $corner [lindex $worst 1] [lindex $worst 0] \
+        [expr {[lindex $worst 1] <= $insertion_limit ? "pass" : "fail"}]]
 }
+puts $record ""
+puts $record "The report of the same run gives a verdict for each group: [expr {[llength $results] - $failed}] passed, $failed failed."
+close $record
 exit [expr {$failed ? 1 : 0}]
