@@ -1,65 +1,304 @@
 Integration notes
 =================
 
-The engine is delivered as one hard block, ``raycast_top``, which contains four placed instances of the hardened ``raycast_partition``. The outline is 2,964.00 x 2,388.48 um, with every port and both clocks on the west edge. The ports, registers and their rules are given in the interface note, and the budgets behind the figures below in the specification.
+The engine is delivered as one hard block, ``raycast_top``, which contains four placed instances of the hardened ``raycast_partition``. The block's outline is 2,964.00 x 2,388.48 um and the partition's 1,271.52 x 1,149.12 um. Every signal port and both clocks enter on the west edge, and the block has one supply (``VDD``, ``VSS``), fed on the west and east edges. The SoC places only ``raycast_top``. The partition's views are handed over so that the top's netlist can be read and both levels timed flat. Ports, registers and their rules are given in the interface note.
+
+Coordinates below are in um, in each level's own frame (R0), with the origin at the outline's south-west corner. Figures of the layout come from the final databases and abstracts of the layouts signed off at commit 86cfe29.
+
+Pins
+----
+
+Top
+~~~
+
+The 138 signal pins of ``raycast_top`` sit on the west edge, in the mouth of the west channel between the two western partitions. Each pin is a 0.72 x 0.20 um shape at x = 0. Metal3 pins lie on the 0.48 um tracks at y = 0.48 k, and Metal5 pins on the 0.42 um tracks at y = 0.21 + 0.42 k, one track apart on each layer. The SoC's tracks must line up with these where it meets the pins. The pin placer chose the order inside the mouth, so the groups below are interleaved. The LEF gives each pin's position.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 46 10 10 16
+
+   * - group
+     - ports
+     - Metal3
+     - Metal5
+     - y (um)
+   * - core clock and reset
+     - ``clk``, ``rst_n``
+     -
+     - 2
+     - 1,194.27 and 1,204.35
+   * - ring clock and reset
+     - ``ring_clk``, ``ring_rst_n``
+     - 2
+     -
+     - 1,164.96 and 1,169.28
+   * - load stream
+     - ``load_valid``, ``load_ready``, ``load_type[1:0]``, ``load_data[63:0]``
+     - 31
+     - 37
+     - 1,161.51 to 1,227.03
+   * - weight stream
+     - ``weight_valid``, ``weight_ready``, ``weight_data[31:0]``
+     - 14
+     - 20
+     - 1,170.33 to 1,178.73
+   * - register ring
+     - ``ring_in_data[7:0]``, ``ring_in_frame``, ``ring_out_data[7:0]``, ``ring_out_frame``
+     - 8
+     - 10
+     - 1,165.29 to 1,169.07
+   * - test
+     - ``scan_en``, ``test_mode``, ``scan_in[5:0]``, ``scan_out[5:0]``
+     - 6
+     - 8
+     - 1,169.49 to 1,221.60
+
+Partition
+~~~~~~~~~
+
+The 192 signal pins of ``raycast_partition`` lie on its west edge, on Metal3, at one 0.48 um track apart and in this order from the south end. Buses run from bit 0 upwards.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - ports
+     - y (um)
+   * - ``clk``, ``rst_n``
+     - 12.48 and 12.96
+   * - ``result_valid``, ``result_ready``, ``result_data[31:0]``
+     - 13.44 to 29.28
+   * - ``dispatch_valid``, ``dispatch_ready``, ``dispatch_data[69:0]``
+     - 29.76 to 63.84
+   * - ``map_write_valid``, ``map_write_ready``, ``map_write_data[75:0]``
+     - 64.32 to 101.28
+   * - ``scan_en``, ``test_mode``, ``scan_in[1:0]``, ``scan_out[1:0]``
+     - 101.76 to 104.16
+
+In the top, ``u_partition_ne`` is placed R0, ``u_partition_nw`` MY, ``u_partition_se`` MX and ``u_partition_sw`` R180, so that the pins of all four face the spine at the end nearest the die centre.
+
+Power
+-----
+
+The block has one supply, 1.20 V nominal and 1.08 to 1.32 V over the timing corners. Its supply pins are the TopMetal2 straps that run across the whole die from the west edge to the east edge. Each strap is 10 um wide, and the nets alternate every 30 um:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - net
+     - straps
+     - centre lines (um)
+   * - ``VDD``
+     - 40
+     - y = 39.2 + 60 k, k = 0 to 39
+   * - ``VSS``
+     - 39
+     - y = 69.2 + 60 k, k = 0 to 38
+
+The SoC must feed every strap at both ends, on the west and east edges. The LEF pin of each strap is the whole strap and a 2 um piece at each end, but the block's drop was analysed with each net fed 1 um inside both ends of every strap (80 points for ``VDD`` and 78 for ``VSS``) and nowhere else.
+
+Below TopMetal2, the top has TopMetal1 straps outside the partitions (2.2 um wide, ``VDD`` and ``VSS`` alternating every 15 um) and Metal1 rails in the spine and the west channel. The spine SRAMs are fed from the TopMetal1 straps through via stacks down to their Metal4 pins. The partition's supply pins are its TopMetal1 straps, 2.2 um wide and full height, 25 of ``VSS`` centred at x = 19.6 + 50.4 k and 24 of ``VDD`` at x = 23.8 + 50.4 k. The top's TopMetal2 straps drop onto them. Inside the partition, Metal5 straps cross the banks' Metal4 supply pins, and the cells' Metal1 rails join the TopMetal1 straps where they cross.
+
+The static drop limit of 3 % per rail counts from the feed points and is shared as 1.5 % in the partitions and 1.5 % at the top. Sign-off measured 0.05 % in the partition and 0.14 % at the top (whole sign-off of each level, check ir). The SoC's own drop up to the feed points comes on top of the block's. The block draws 156.2 mW at the typical corner in the functional mode with the workload's activity, of which each partition takes 34.11 mW (whole sign-off of the top, check power). Glitch power is left out, because the activity comes from a simulation without cell delays.
+
+Layers and keep-outs
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 50
+
+   * - layer
+     - partition
+     - top, outside the partitions
+   * - Metal1
+     - cell pins and rails
+     - cell pins and rails in the spine and the west channel
+   * - Metal2 to Metal4
+     - signals, pins on Metal3
+     - signals, pins on Metal3
+   * - Metal5
+     - signals, supply straps over the banks
+     - signals, pins including ``clk``
+   * - TopMetal1
+     - supply straps, which are the supply pins
+     - signals, supply straps
+   * - TopMetal2
+     - nothing (the top's supply straps pass over it)
+     - supply straps over the whole die, which are the supply pins
+
+The top routes signals up to TopMetal1 and its supply on TopMetal2, as its locked limits state, and the partition routes signals up to Metal5 and its supply on TopMetal1. The SoC may route nothing over the block. The top's LEF obstructs every layer from Metal1 to TopMetal2 over the whole outline, and the kit has no routing layer above TopMetal2.
+
+The block keeps no band free of metal inside its outline. Its signal pins and TopMetal2 straps end on the outline, and TopMetal1 comes within 1.9 um of the east edge and 4.28 um of the north edge. The SoC must therefore keep its own shapes on every layer from Metal1 to TopMetal2 at least the kit's spacing of that layer outside the outline, except where it joins a pin. Cells, and with them every Activ, GatPoly and NWell shape, keep at least 10.86 um from the north and south edges, 20.16 um from the west edge and 60 um from the east edge, so the SoC's own cells can be placed right at the outline.
+
+Fill
+----
+
+Neither level has metal, Activ or GatPoly fill. The rows are completed with the kit's filler cells, which are not density fill. The kit's density rules were run at neither level, so the block's density on any layer is unknown. The SoC's fill must:
+
+- cover the block's area on every layer that the kit's density rules count, Activ and GatPoly included, in the kit's fill data types, and be checked with the SoC's own density run on the merged layout
+- keep the kit's fill spacing to every shape of the block, so that nothing touches a wire or a pin.
+
+It must not add anything inside the SRAM outlines, whose layout is the kit's and was checked as a black box. The views carry no fill. Floating metal fill adds coupling capacitance that neither the SPEF nor the Liberty views include, so the SoC's timing after fill must be extracted from the filled layout.
 
 Clocks
 ------
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 22 62
+   :widths: 14 24 62
 
    * - clock
-     - frequency
+     - period
      - what the SoC provides
    * - ``clk``
-     - 118 MHz (8.47 ns), 25 MHz in shift
-     - The core clock from the fabric's tree. The engine's insertion delay from the ``clk`` pin is at most 5.1 ns to every flop and SRAM clock pin, with a spread of at most 0.8 ns. The SoC matches its own tree to the mean arrival given in the clock latency report.
+     - 8.47 ns (118 MHz) in ``func``, 40 ns in ``shift``
+     - The core clock from the fabric's tree, matched to the mean arrival of ``clk`` at the block's port registers that the run record "Clock latency by sink group" gives. Inside the block the insertion delay from the ``clk`` pin is at most 5.1 ns to every flop and SRAM clock pin of both levels, with a spread of at most 0.8 ns.
    * - ``ring_clk``
-     - 25 MHz in both modes
-     - The register ring's clock, asynchronous to ``clk``.
+     - 40 ns (25 MHz) in both modes
+     - The register ring's clock, asynchronous to ``clk``. Its flops count from their own port and are held to the same limits.
 
-Both clocks must run while either reset is held, because each half of the ring handshake clears on the other domain's reset through a synchronizer.
+Both clocks must run while either reset is held, because each half of the ring handshake clears on the other domain's reset through a synchronizer. A register access over the ring needs ``clk`` at about 42 MHz or faster, because the core takes up to five ``clk`` cycles to answer and the answer must be back within three ``ring_clk`` cycles (120 ns). With a slower ``clk`` an access is answered with error, and a write answered so may still take effect.
+
+Every input, the clocks included, is timed as driven by ``sg13g2_buf_2``, and every output with a load of 20 fF. Setup is timed with 0.25 ns uncertainty and hold with 0.05 ns, both with 5 % OCV.
 
 Resets
 ------
 
-``rst_n`` resets the core and ``ring_rst_n`` the ring node. Both are active low, may be asserted at any time without a clock edge, and are synchronized inside the engine before release. Each must be held low for at least 160 ns, and they may be released in either order. ``test_mode`` must be low in functional operation, because it holds both resets inactive.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 72
 
-A core reset alone leaves the ring forwarding and answers every access to the engine with error until the core is out of reset. It also leaves every SRAM's content undefined, clears the loaded flags in ``STATUS`` and clears the likelihood table, so the host must load the map, the directions, the likelihood table, the ranges and the poses again before the next scan. A ring reset alone loses the frames in the node and leaves the core running.
+   * - reset
+     - domain
+     - rules
+   * - ``rst_n``
+     - ``clk``
+     - Active low. Asserted asynchronously and released through a two-flop ``reset_sync`` on ``clk``. The partitions get the synchronized reset.
+   * - ``ring_rst_n``
+     - ``ring_clk``
+     - Active low. Asserted asynchronously and released through a two-flop ``reset_sync`` on ``ring_clk``.
+
+Each reset must be held low for at least 160 ns, four ``ring_clk`` periods, with both clocks running. A core reset reaches the ring half through two synchronizer flops in up to three ``ring_clk`` edges, and the clear takes one more. The resets may be asserted at any time without a clock edge and released in either order. At the port each reset is timed as a wire and buffer delay of at most 8.0 ns to the flops that it reaches, without a removal or hold check, since the synchronizer takes the release. ``test_mode`` must be low in functional operation, because it holds both internal resets inactive.
+
+A core reset alone leaves the ring forwarding and answers every access to the engine with error until the core is out of reset, and for up to three ``ring_clk`` cycles after ``rst_n`` rises. It leaves every SRAM's content undefined, clears the loaded flags in ``STATUS`` and clears the likelihood table, so the host must load the map, the directions, the likelihood table, the ranges and the poses again before the next scan. ``load_ready`` and ``weight_valid`` stay low until two ``clk`` cycles after release. A ring reset alone loses the frames in the node and leaves the core running.
+
+Port budgets
+------------
+
+Every budget counts from the mean arrival of its clock at the port registers of its level, and not from the clock pin. At the top this arrival stands for the fabric's matched tree. In the hand-off SDC each budget is written against the clock pin of the port register whose arrival is nearest that mean.
+
+Top
+~~~
+
+The budgets below are those of the top's SDC. They meet the top's locked limits, which ask for at least the stream budgets (3.8 ns in, 3.4 ns out) on the stream ports in both modes and on the scan ports in ``func``, 20 ns on the ring ports, and 20 ns on the scan ports in ``shift``, each with a minimum of at most 0 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 12 12 12 12
+
+   * - ports
+     - clock
+     - ``func`` in, max / min
+     - ``func`` out, max / min
+     - ``shift`` in, max / min
+     - ``shift`` out, max / min
+   * - ``load_valid``, ``load_type``, ``load_data``, ``weight_ready`` in, ``load_ready``, ``weight_valid``, ``weight_data`` out
+     - ``clk``
+     - 3.8 / 0 ns
+     - 3.4 / 0 ns
+     - 3.8 / 0 ns
+     - 3.4 / 0 ns
+   * - ``ring_in_data``, ``ring_in_frame`` in, ``ring_out_data``, ``ring_out_frame`` out
+     - ``ring_clk``
+     - 20 / 0 ns
+     - 20 / 0 ns
+     - 20 / 0 ns
+     - 20 / 0 ns
+   * - ``scan_in[4:0]`` in, ``scan_out[4:0]`` out
+     - ``clk``
+     - 3.8 / 0 ns
+     - 3.4 / 0 ns
+     - 20 / 0 ns
+     - 20 / 0 ns
+   * - ``scan_in[5]`` in, ``scan_out[5]`` out
+     - ``ring_clk``
+     - 20 / 0 ns
+     - 20 / 0 ns
+     - 20 / 0 ns
+     - 20 / 0 ns
+
+In ``func`` a stream input leaves 8.47 - 0.25 - 3.8 = 4.42 ns inside for the input buffer, the west channel and setup, and a stream output leaves 8.47 - 0.25 - 3.4 = 4.82 ns for clock-to-output, the channel and the output buffer. The ring ports leave 40 - 0.25 - 20 = 19.75 ns. The output registers of both streams sit at the spine end of the west channel. Counted from the ``clk`` pin instead, the outputs would keep only 4.82 - 3.5 = 1.32 ns after the planned insertion, about 0.12 ns short of clock-to-output and the wire to the west edge. The minimum of 0 ns means that the SoC's registers on these ports are taken as clocked at the mean arrival, so the SoC's clock skew against that arrival eats into hold on both sides. ``scan_en`` and ``test_mode`` are constants in each mode and have no budget. ``rst_n`` and ``ring_rst_n`` are bounded as section Resets gives.
+
+Partition
+~~~~~~~~~
+
+Every partition port is registered on both sides. One constraint set serves all four placements, because the partition is one design with one pin placement. The same figures apply to each group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 22 10 10 10 8
+
+   * - group
+     - inputs
+     - outputs
+     - in, max
+     - in, min
+     - out, max
+     - out, min
+   * - dispatch
+     - ``dispatch_valid``, ``dispatch_data``
+     - ``dispatch_ready``
+     - 4.235 ns
+     - -0.5 ns
+     - 4.235 ns
+     - -0.6 ns
+   * - result
+     - ``result_ready``
+     - ``result_valid``, ``result_data``
+     - 4.235 ns
+     - -0.5 ns
+     - 4.235 ns
+     - -0.6 ns
+   * - map write
+     - ``map_write_valid``, ``map_write_data``
+     - ``map_write_ready``
+     - 4.235 ns
+     - -0.5 ns
+     - 4.235 ns
+     - -0.6 ns
+   * - scan
+     - ``scan_in[1:0]``
+     - ``scan_out[1:0]``
+     - 4.235 ns
+     - -0.5 ns
+     - 4.235 ns
+     - -0.6 ns
+   * - ``rst_n``
+     - ``rst_n``
+     -
+     - 8.0 ns bound
+     - no check
+     -
+     -
+
+The maxima are for ``func``. In ``shift`` they are 20 ns, and the minima are unchanged. The reasons, as section Timing budgets of the specification derives them:
+
+- Maximum, half the period. Both sides are registered, so the partition keeps 8.47 - 0.25 - 4.235 = 3.985 ns from the pin to its register, and as much from its clock to an output pin.
+- Input minimum, -0.5 ns. The clock plan allows a spread of 0.6 ns over all sinks of both levels, so the top's register can launch 0.6 ns early, less its own clock-to-output of about 0.1 ns at fast.
+- Output minimum, -0.6 ns. The top's capturing register can be clocked 0.6 ns late, so an output must stay stable for 0.6 ns after the edge.
+- The minima take no credit for the wire between the levels, so each level meets hold alone. Flat timing of both levels shows the real margin.
+- ``rst_n`` comes from the top's reset synchronizer and is timed as an asynchronous input. Its wire and buffer delay is bounded to 8.0 ns from the pin to every flop, so that every flop leaves reset in the same cycle. Removal is not checked at the pin, because the release comes two cycles after the synchronizer's input rises and the first cycle after it carries no transfer.
+
+Partition inputs are timed as driven by ``sg13g2_buf_4`` and outputs with 20 fF. The measured slack of each group in each of the four placements, in both modes, and the share of each budget that the top uses, are in the generated run record "Partition budgets".
+
+The scan group does not keep to its split. The top's scan ports are not registered, so a chain runs from the top's ``scan_in`` port through the west channel into a partition, and the top's port budget and the channel together take up to 4.61 ns of the partition's 4.235 ns in ``func`` and up to 20.86 ns of its 20 ns in ``shift`` (``make partition-budgets`` fails 7 of its 40 rows, all on the scan group). Flat timing of the whole chain passes with at least 1.03 ns of setup slack in ``func`` and 15.97 ns in ``shift``, so the chains work as built, but the partition's scan budget would have to be widened (about 5 ns outside in ``func`` and 30 ns in ``shift``) before it can stand alone as the one budget set. Every other group meets its split in all four placements.
 
 Load and weight streams
 -----------------------
 
-Both streams are valid/ready ports on ``clk``. Their budgets count from the mean arrival of ``clk`` at the engine's port registers, which the fabric's matched tree stands for, and not from the ``clk`` pin.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 34 22 22 22
-
-   * - ports
-     - direction
-     - delay outside, max
-     - delay outside, min
-   * - ``load_valid``, ``load_type``, ``load_data``, ``weight_ready``
-     - in
-     - 3.8 ns
-     - 0 ns
-   * - ``load_ready``, ``weight_valid``, ``weight_data``
-     - out
-     - 3.4 ns
-     - 0 ns
-   * - ``ring_in_data``, ``ring_in_frame``
-     - in, on ``ring_clk``
-     - 20 ns
-     - 0 ns
-   * - ``ring_out_data``, ``ring_out_frame``
-     - out, on ``ring_clk``
-     - 20 ns
-     - 0 ns
-
-Inputs are timed as driven by ``sg13g2_buf_2``, and outputs with a load of 20 fF. The load stream can run at one word a cycle, but ``load_ready`` also falls while a partition's map-write port is full, so a map load may run slower. A word whose ``load_type`` differs from the armed type is dropped and sets ``ERROR.type_mismatch``.
+Both streams are valid/ready ports on ``clk``. The load stream can take one word a cycle, but ``load_ready`` also falls while a partition's map-write port is full, so a map load may run slower. A word whose ``load_type`` differs from the armed type is dropped and sets ``ERROR.type_mismatch``.
 
 Register ring
 -------------
@@ -78,49 +317,6 @@ The command byte is 0x80 plus the register address for a write, and the register
      - 21 83 00 08 00 00 00
    * - start a scan (``CONTROL`` = 1)
      - 21 81 01 00 00 00 00
-
-Scan
-----
-
-The engine has full scan with six chains on ``scan_in[5:0]`` and ``scan_out[5:0]``. Chains 0 to 4 are clocked by ``clk`` and chain 5 by ``ring_clk``, so both clocks must pulse during shift, at 25 MHz. ``scan_en`` and ``test_mode`` are held high in shift. ``test_mode`` opens every clock gate and holds the internal resets inactive, so the SoC's test controller sets the state of every flop through the chains.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 20 60
-
-   * - chain
-     - clock
-     - flops
-   * - 0 to 3
-     - ``clk``
-     - 3,955 each, through ``u_partition_nw``, ``u_partition_sw``, ``u_partition_ne`` and ``u_partition_se`` in that order
-   * - 4
-     - ``clk``
-     - 3,338
-   * - 5
-     - ``ring_clk``
-     - 230
-
-These are the lengths that the scan shift simulation traced and shifted through the routed netlists of both levels (``make top-scan-sim``, in ``make signoff``). They must be traced again on any netlist delivered later.
-
-Power
------
-
-The engine is fed at the ends of its TopMetal2 straps on the west and east edges. The block's static IR drop is held to 3 % per rail from those points (1.5 % in the partitions and 1.5 % at the top), so the SoC's own drop up to the feed points comes on top of it. The top routes signals up to TopMetal1, and TopMetal2 carries power, so no SoC routing over the block is planned.
-
-Neither level carries metal or active fill, and the kit's density rules were not run on the block. The SoC's fill must cover the block's area, with the standard cells, the SRAMs and the partitions' own outlines kept clear of added Activ and GatPoly.
-
-Views
------
-
-The hand-off views of ``raycast_top`` are these:
-
-- GDS, LEF, and Liberty at the slow, typical and fast corners
-- the netlist, SPEF and SDC
-- the abstract views of ``raycast_partition`` (LEF, Liberty at three corners, GDS), which are needed to read the top's netlist and for flat timing across both levels
-- the port budgets of the partition and a clock latency report for each sink group.
-
-The Makefile builds the top's GDS, netlist and SPEF, the partition's views and the clock latency report, and the port budgets stand in the partition's sign-off configuration. ``make top-abstract`` writes the top's LEF and its Liberty at the three corners from the routed layout, one session a corner, in the functional mode. Its timing model leaves out the path exceptions given with ``-through`` or ``-to`` (the crossings' maximum delays), so it can be tighter than the layout on those paths. The top's SDC is its constraint file, with both modes. Every Liberty figure that rests on an abstract or typical-only SRAM model is an estimate. The status of each sign-off check is given in the README.
 
 Host sequence
 -------------
@@ -153,3 +349,95 @@ Table contents
 - The likelihood entry for index i = 0 to 62 covers a difference of measured minus expected range of i - 31 whole cells, rounded down (one cell is four quarter cells). Entries 0 and 62 also take every larger difference, and entry 63 covers readings at or beyond ``MAX_RANGE``. Entries are signed 16-bit values in the host's own fixed-point scale. With at most 512 beams the sum stays within 2 to the power 24 and never wraps at 32 bits.
 - For 360 beams over a full turn, the increment of ``BEAM_ANGLE`` is 182 (65,536 / 360 rounded down), so the scan covers 359.9 degrees.
 - The beam angle is cut to 1/1,024 of a turn by dropping its low 6 bits. Adding 32 to the start angle of ``BEAM_ANGLE`` rounds it instead.
+
+Scan
+----
+
+The engine has full scan with six chains. In ``shift`` both clocks run at 25 MHz (40 ns), and ``scan_en`` and ``test_mode`` are held high. ``test_mode`` opens every clock gate and holds the internal resets inactive. No path from ``scan_en`` or ``test_mode`` is timed, since both are constants in each mode, so the test controller must change them only while both clocks are stopped. No chain inverts, and each stays within one clock domain, so no chain has a lockup latch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 14 60
+
+   * - chain
+     - clock
+     - flops
+     - order from ``scan_in[j]`` to ``scan_out[j]``
+   * - 0
+     - ``clk``
+     - 3,955
+     - ``u_partition_nw`` chain 0 (1,977 flops), then its chain 1 (1,978)
+   * - 1
+     - ``clk``
+     - 3,955
+     - ``u_partition_sw`` chain 0, then chain 1
+   * - 2
+     - ``clk``
+     - 3,955
+     - ``u_partition_ne`` chain 0, then chain 1
+   * - 3
+     - ``clk``
+     - 3,955
+     - ``u_partition_se`` chain 0, then chain 1
+   * - 4
+     - ``clk``
+     - 3,338
+     - the top's own ``clk`` flops
+   * - 5
+     - ``ring_clk``
+     - 230
+     - the ring node's ``ring_clk`` flops
+
+Inside each chain the flops are stitched by location after placement, and the order is that of the final netlist. The lengths above were traced by the scan check on the final netlists of both levels, and the scan shift simulation shifted a pattern through all six chains in the whole run of commit 86cfe29 (``make top-scan-sim``). They must be traced again on any netlist delivered later.
+
+Views
+-----
+
+``make handoff`` writes the views of both levels from the final databases that the whole sign-off judged, under ``build/handoff/raycast_top/`` and ``build/handoff/raycast_partition/``. The views are built, not committed. ``build/handoff/MANIFEST.txt`` is generated with them. It names the commit and the sign-off run of each level, gives each file's size and SHA-256, and the target fails on a missing or empty view.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - view
+     - files of each level
+     - contents
+   * - GDS
+     - ``LEVEL.gds``
+     - The top's has the partition's cells merged in, as sign-off reads it.
+   * - LEF abstract
+     - ``LEVEL.lef``
+     - Outline, signal pins with their antenna areas, supply pins, and one obstruction over the whole outline on each layer that the level uses.
+   * - Liberty
+     - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
+     - Timing models of the routed layout at slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C), each written in a session of its own from sign-off's SPEF of that corner, in ``func``. The kit's SRAM views at fast are for -55 C.
+   * - netlist
+     - ``LEVEL.v``, ``LEVEL.pg.v``
+     - The final netlist without and with supply pins. Both leave out the filler cells, which have no signal pins.
+   * - SPEF
+     - ``LEVEL_slow.spef``, ``LEVEL_typ.spef``, ``LEVEL_fast.spef``
+     - Sign-off's own extraction of the same layout, at maximum, nominal and minimum RC.
+   * - SDC
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - The level's constraints for each mode, written out resolved. The partition's is the one budget set for all four placements.
+   * - reports
+     - ``clock_latency.rst``, ``partition_budgets.rst``
+     - Copies of the generated run records "Clock latency by sink group" and "Partition budgets".
+
+To time both levels flat, link ``raycast_top.v`` with ``raycast_partition.v``, read the top's SPEF, read the partition's SPEF once for each instance under its instance path, and read the top's SDC.
+
+Checks skipped and open
+-----------------------
+
+- Density and fill. Neither level has fill, and the kit's density rules were run at neither level. Sign-off's DRC notes "density was not checked" at both. Section Fill says what the SoC's fill must add.
+- Timing views. The timing models leave out path exceptions given with ``-through`` or ``-to``. The top's constraints use ``-to`` only in the bounds between ``clk`` and ``ring_clk``, which cover paths between registers inside the block, so an exception that the SoC sets through or to the engine's ports must stand in the SoC's own constraints. The views are for ``func`` alone, so ``shift`` must be timed on the netlist with the SPEF and the ``shift`` SDC. The reset bound reads about 0.9 ns looser in the view than in flat timing and must be checked on the netlist too. Only the top's slow view was compared with flat timing, and outputs there agree within -0.22 and +0.09 ns (run record "Top: the slow Liberty view against flat timing"). The typical and fast views and the partition's views were not compared. The hand-off SDC counts the port budgets from one reference register chosen for both corners, while sign-off chooses one for each corner, and its ``set_driving_cell`` lines name the slow library's buffer.
+- DRC and LVS of the top. The top's sign-off reads each partition and each SRAM as a black box. Its pins, and the spacing and shorts to its metal, are checked at the top. The partition's inside is checked by its own DRC and LVS, which passed on the same GDS file, and the SRAMs' layout is the kit's.
+- Scan. Only ``func`` and ``shift`` are timed, so capture with ``test_mode`` high and ``scan_en`` low is not timed in a mode of its own. No test patterns and no fault coverage are delivered.
+- Current density. Sign-off does not judge current density, and the project has no check of it, so the currents in the straps and at the feed points were not held to the kit's limits.
+
+Antennas
+~~~~~~~~
+
+Both levels are clean under the router's own per-layer antenna check on the final database (0 net and 0 pin violations) and under sign-off's antenna check, which applies the technology LEF's rules. The top has 867 ``sg13g2_antennanp`` diodes, 861 of them beside the partition pins, and the partition none. The LEF abstracts state each signal pin's gate and diffusion area, so the SoC's router can repair the nets that it adds at the block's pins.
+
+The kit's KLayout antenna deck sets its diode flag once for a whole net, after all metals up to TopMetal2 are joined, and then applies the with-diode ratios to the lower metals too. A diode that only a higher metal joins to a gate therefore counts for Metal1 to Metal4 although it protects nothing while they are etched. The SoC should take this into account where its wires reach the block's input pins: a diode belongs on the same or a lower metal as the long wire. The deck itself, run unmodified on the top's GDS, found no marker (run record "Antennas").
