@@ -669,6 +669,8 @@ Every partition port is registered on both sides, so each side gets half the per
 
 The min budgets take no credit for the wire between the levels, so each level meets hold alone, and flat timing across both levels shows the real margin. One constraint set must hold in all four placements. The partition is one design with one pin placement, so its constraints do not depend on its orientation, and flat timing checks each placement.
 
+The scan ports are the exception to "registered on both sides". The top's ``scan_in`` and ``scan_out`` ports are not registered, so the top's port budget (3.8 ns in, 3.4 ns out) and the west channel come before the partition's pin. The generated run record "Partition budgets" measures up to 4.61 ns of the 4.24 ns split in ``func`` and 20.86 ns of the 20 ns in ``shift``, while flat timing of the chains passes with at least 1.03 ns and 15.97 ns of setup slack. A partition budget that stands alone for the scan ports needs about 5 ns outside in ``func`` and 30 ns in ``shift``. The constraints keep the half-period split after the RTL freeze, and this is an open item.
+
 External ports
 ~~~~~~~~~~~~~~
 
