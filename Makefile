@@ -584,10 +584,11 @@ own-flat-timing-self-test:
 	    > $(OWN)/flat_broken/make.log 2>&1; then echo "$@: a 4.2 ns clock passed"; exit 1; fi
 	grep '^check setup func_slow fail' $(OWN)/flat_broken/run/flat_timing.rpt
 
-# The commit and the routed layouts that a generated run record names.
+# The commit and the routed layouts that a generated run record names. The records in runs/ that a run
+# rewrites do not count as local changes.
 OWN_SOURCES = \`\`$(P)/final/final.def\`\` (SHA-256 $$(sha256sum $(P)/final/final.def | cut -c1-12)) and \
 	\`\`$(T)/final/final.def\`\` (SHA-256 $$(sha256sum $(T)/final/final.def | cut -c1-12)), in a checkout of \
-	commit $$(git describe --always --dirty=' with local changes' 2>/dev/null || echo unknown)
+	commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown)$$(git diff --quiet HEAD -- . ':(exclude)runs' 2>/dev/null || echo ' with local changes')
 
 CLOCK_LATENCY_DIR ?= $(OWN)/clock_latency
 LIMIT_SCALE ?= 1.0
@@ -725,8 +726,8 @@ region-utilization:
 	done
 
 # CELL COUNTS
-# The record names the commit whose build it counts, marked when the working tree differs from it.
-RUN ?= the layouts built at commit $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEAD -- || echo ' with uncommitted changes')
+# The record names the commit whose build it counts, marked when the tree differs from it outside runs/.
+RUN ?= the layouts built at commit $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEAD -- . ':(exclude)runs' || echo ' with uncommitted changes')
 cell-counts:
 	python3 scripts/cell_counts.py --partition-synth $(P)/synth/synth.v --partition-placed $(P)/place/placed.def \
 	    --partition-final $(P)/final/final.def --top-synth $(T)/synth/synth.v --top-placed $(T)/place/placed.def \
