@@ -137,3 +137,11 @@ cell area without fill.
      - 0
      - 0
      - as the two rows above
+   * - release 1.0: ``make signoff`` from a clean checkout of commit 683a9a9, outlines fixed, locked limits (run record "Release 1.0")
+     - GDS, whole sign-off of both levels (SIGNOFF PASS at each), own checks 12 of 12, ``signoff run --release`` PASS at both levels, hand-off views
+     - partition +0.916, top +0.982
+     - 0
+     - partition +0.069, top +0.077
+     - 0
+     - 0
+     - layouts byte for byte those of 86cfe29
