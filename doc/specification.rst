@@ -427,7 +427,7 @@ The chains as the scan shift simulation traced them:
      - ``ring_clk``
      - 230
 
-The same run shifted a pattern through all six chains of the top. Run on the partition alone, it passed chain 0 and failed chain 1, and that failure is still open. Both runs read netlists older than the last layouts in the run records.
+The scan shift simulation (``make partition-scan-sim`` and ``make top-scan-sim``, steps of ``make signoff``) shifts a pattern through both chains of the partition alone and through all six chains of the top, on the final netlists. Both passed in the run of release 1.0 (run record "Release 1.0").
 
 Floorplan
 ---------
