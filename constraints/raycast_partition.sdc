@@ -38,7 +38,7 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.02 [all_outputs]
 
 # PORT BUDGETS
-# Both sides of every port are registered, so each side gets half the period (4.24 ns in func, 20 ns in
+# Both sides of every port but scan are registered, so each side gets half the period (4.24 ns in func, 20 ns in
 # shift), counted from the mean clock arrival at the port registers here.
 # Hold carries the clock mismatch between the levels. The partition's flops (1.3 ns of top trunk plus
 # 2.2 ns inside) and the top's own flops (3.5 ns) meet on paper, but the plan allows a spread of 0.6 ns
@@ -69,7 +69,16 @@ port_budget result_ready {result_valid result_data[*]}
 port_budget {map_write_valid map_write_data[*]} map_write_ready
 
 # SCAN CHAINS
-port_budget {scan_in[*]} {scan_out[*]}
+# The top's side of a scan port is not registered: it is the top's own port budget (3.8 ns in and
+# 3.4 ns out in func, 20 ns either way in shift) plus the channel between the top's port and this
+# level's pin, which took up to 0.86 ns in the four placements. The outside gets both, with 1.2 ns for
+# the channel, and the inside the rest of the period.
+set scan_channel 1.2
+set scan_budget [dict get {func {3.8 3.4} shift {20.0 20.0}} $MODE]
+set_input_delay {*}$outside -max [expr {[lindex $scan_budget 0] + $scan_channel}] [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min $input_min_delay [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max [expr {[lindex $scan_budget 1] + $scan_channel}] [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min $output_min_delay [get_ports {scan_out[*]}]
 
 # RESET
 # rst_n comes from the top's reset synchronizer, whose clock has no fixed phase to this level's tree

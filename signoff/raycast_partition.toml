@@ -1,10 +1,14 @@
 include = "signoff/raycast_partition.limits.toml"
 design = "designs/raycast_partition.json"
 
+# The build folder of the level; make passes its own with -D level_dir=FOLDER.
+[vars]
+level_dir = "build/raycast_partition"
+
 [files]
-synth = "build/raycast_partition/synth/synth.v"
-def = "build/raycast_partition/final/final.def"
-gds = "build/raycast_partition/final/final.gds"
+synth = "$level_dir/synth/synth.v"
+def = "$level_dir/final/final.def"
+gds = "$level_dir/final/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -45,3 +49,17 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and stitched after global placement"
+
+# The scan ports' outside is the top's own port budget plus the channel to this level's pins, by mode,
+# as the constraints give it (the specification, section Timing budgets).
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [-0.5, 5.0]
+output_ns = [-0.6, 4.6]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [-0.5, 21.2]
+output_ns = [-0.6, 21.2]

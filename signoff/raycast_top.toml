@@ -1,10 +1,16 @@
 include = "signoff/raycast_top.limits.toml"
 design = "designs/raycast_top.json"
 
+# The build folders of the level and of the partition; make passes its own with -D.
+[vars]
+level_dir = "build/raycast_top"
+partition_dir = "build/raycast_partition"
+partition_signoff = "build/signoff_p/full"
+
 [files]
-synth = "build/raycast_top/synth/synth.v"
-def = "build/raycast_top/final/final.def"
-gds = "build/raycast_top/final/final.gds"
+synth = "$level_dir/synth/synth.v"
+def = "$level_dir/final/final.def"
+gds = "$level_dir/final/final.gds"
 
 # Feed points as the power grid stage writes them: both ends of each TopMetal2 strap, on the west and
 # east edges, where the package feeds the top.
@@ -26,11 +32,13 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "raycast_partition"
-lef = "build/raycast_partition/abstract/raycast_partition.lef"
-gds = "build/raycast_partition/final/final.gds"
-lib = { slow = "build/raycast_partition/abstract/raycast_partition_slow.lib", typical = "build/raycast_partition/abstract/raycast_partition_typ.lib", fast = "build/raycast_partition/abstract/raycast_partition_fast.lib" }
+lef = "$partition_dir/abstract/raycast_partition.lef"
+gds = "$partition_dir/final/final.gds"
+# The partition's timing views, written from sign-off's extraction of the routed partition; the top's
+# flow and the hand-off read the same files.
+lib = { slow = "$partition_dir/abstract/raycast_partition_slow.lib", typical = "$partition_dir/abstract/raycast_partition_typ.lib", fast = "$partition_dir/abstract/raycast_partition_fast.lib" }
 # The partition's own whole sign-off, which gives its power and its drc and lvs verdict.
-report = "build/signoff_p/full/report.json"
+report = "$partition_signoff/report.json"
 
 [[mode]]
 name = "func"

@@ -69,9 +69,20 @@ source [file dirname [info script]]/../scan_stitch.tcl
 write_db $::env(STAGE_DIR)/global.odb
 
 # PORT BUFFERS
-# Every port that switches gets a buffer of its own, which later repairs keep.
+# Every port that switches gets a buffer of its own, which later repairs keep. A port register serves
+# the whole partition and sits among its loads, up to 650 um from its pin, so the port's buffer drives
+# that wire: it is a buf_4, held at that size, since the repairs otherwise shrink it to a buf_1 that
+# takes 0.6 ns to drive the wire at slow.
 set_opt_config -keep_port_buffers 1
-buffer_ports
+buffer_ports -buffer_cell sg13g2_buf_4
+set port_buffers 0
+foreach inst [$block getInsts] {
+    if {[regexp {^(input|output)[0-9]+$} [$inst getName]] && [[$inst getMaster] getName] eq "sg13g2_buf_4"} {
+        $inst setDoNotTouch 1
+        incr port_buffers
+    }
+}
+puts "place: $port_buffers port buffers held at sg13g2_buf_4"
 
 # DETAILED PLACEMENT
 estimate_parasitics -placement
