@@ -134,13 +134,38 @@ $(P)/final/final.gds: $(P)/final/gds.sha256
 	$(PARTITION_ENV) CELL_GDS="$(PARTITION_CELL_GDS)" $(PYTHON_EXE) $(PARTITION_FLOW)/merge_gds.py \
 	    $(P)/final/final.def $(PLATFORM_DIR)/sg13g2.map $@ > $(P)/final/gds.log 2>&1
 
-# The abstract is written from the routed layout. An earlier stage can stand in for it
-# (ABSTRACT_SOURCE=place or floorplan), since the top's floorplan needs the outline and pins first.
+# SIGN-OFF EXTRACTION
+# Sign-off's own extraction of the routed partition, at its three corners, from a run of its parasitics
+# check alone. The partition's timing views are written from it, so that the top's flow, the top's
+# sign-off and the hand-off all read views of the parasitics that sign-off judges.
+PARTITION_SIGNOFF_CORNERS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
+partition_spef = $(P)/extract/parasitics/$(patsubst $(1):%,%,$(filter $(1):%,$(PARTITION_SIGNOFF_CORNERS))).spef
+
+$(P)/extract/inputs.sha256: $(P)/final/final.odb FORCE
+	$(call stamp,$(P)/final/final.def $(P)/synth/synth.v signoff/raycast_partition.toml signoff/raycast_partition.limits.toml)
+
+$(P)/extract/verdict.txt: $(P)/extract/inputs.sha256
+	rm -f $@
+	signoff run signoff/raycast_partition.toml -D level_dir=$(P) --only parasitics --out $(P)/extract/run > $(P)/extract/signoff.log 2>&1; \
+	    status=$$?; tail -n 3 $(P)/extract/signoff.log; [ $$status -eq 0 ]
+	grep -q '^PASS  parasitics' $(P)/extract/signoff.log
+	for corner in slow typ fast; do \
+	    spef=$$(echo " $(PARTITION_SIGNOFF_CORNERS) " | sed -E "s/.* $$corner:([^ ]+) .*/\1/"); \
+	    test -s $(P)/extract/run/parasitics/$$spef.spef || { echo "$@: no $$spef.spef"; exit 1; }; \
+	    mkdir -p $(P)/extract/parasitics && cp $(P)/extract/run/parasitics/$$spef.spef $(P)/extract/parasitics/; \
+	done
+	grep '^PASS  parasitics' $(P)/extract/signoff.log > $@
+
+# The abstract is written from the routed layout, with sign-off's extraction. An earlier stage can stand
+# in for it (ABSTRACT_SOURCE=place or floorplan) with estimated wires, since the top's floorplan needs
+# the outline and pins first.
 ABSTRACT_SOURCE ?= final
 ABSTRACT_INPUT := $(P)/$(ABSTRACT_SOURCE)/$(if $(filter place,$(ABSTRACT_SOURCE)),placed,$(ABSTRACT_SOURCE)).odb
+ABSTRACT_PARASITICS := $(if $(filter final,$(ABSTRACT_SOURCE)),$(P)/extract/verdict.txt)
 
-$(P)/abstract/inputs.sha256: $(ABSTRACT_INPUT) FORCE
-	$(call stamp,$< $(PARTITION_SDC) $(PARTITION_FLOW)/abstract.tcl $(PARTITION_INPUTS))
+$(P)/abstract/inputs.sha256: $(ABSTRACT_INPUT) $(ABSTRACT_PARASITICS) FORCE
+	$(call stamp,$< $(PARTITION_SDC) $(PARTITION_FLOW)/abstract.tcl $(PARTITION_INPUTS) \
+	    $(if $(ABSTRACT_PARASITICS),$(foreach c,slow typ fast,$(call partition_spef,$(c)))),$(ABSTRACT_SOURCE))
 
 PARTITION_ABSTRACT := $(P)/abstract/raycast_partition.lef $(foreach c,slow typ fast,$(P)/abstract/raycast_partition_$(c).lib)
 
@@ -148,7 +173,9 @@ PARTITION_ABSTRACT := $(P)/abstract/raycast_partition.lef $(foreach c,slow typ f
 # into every view.
 $(PARTITION_ABSTRACT) &: $(P)/abstract/inputs.sha256
 	for corner in slow typ fast; do \
+	    spef=$$(echo " $(PARTITION_SIGNOFF_CORNERS) " | sed -E "s/.* $$corner:([^ ]+) .*/\1/"); \
 	    $(PARTITION_ENV) CORNER=$$corner ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) STAGE_DIR=$(@D) STAGE_INPUT=$(ABSTRACT_INPUT) SDC_FILE=$(PARTITION_SDC) \
+	    $(if $(ABSTRACT_PARASITICS),SPEF_FILE=$(P)/extract/parasitics/$$spef.spef) \
 	    $(call layout,$(PARTITION_FLOW)/abstract.tcl,$(@D)/abstract_$$corner.log) || exit 1; \
 	done
 
@@ -226,13 +253,13 @@ partition-picture: runs/raycast_partition_place.png runs/raycast_partition.png
 SIGNOFF_RECORD = $(if $(RECORD),--record)
 
 partition-signoff: $(P)/final/final.gds
-	signoff run signoff/raycast_partition.toml --out build/signoff_p/full $(SIGNOFF_RECORD)
+	signoff run signoff/raycast_partition.toml -D level_dir=$(P) --out build/signoff_p/full $(SIGNOFF_RECORD)
 
 partition-timing: $(P)/final/final.gds
-	signoff run signoff/raycast_partition.toml --only slack,electrical --out build/signoff_p/timing
+	signoff run signoff/raycast_partition.toml -D level_dir=$(P) --only slack,electrical --out build/signoff_p/timing
 
 partition-early: $(P)/place/placed.odb
-	signoff run signoff/raycast_partition.toml --early $(P)/place/placed.def --out build/flow_p/early
+	signoff run signoff/raycast_partition.toml -D level_dir=$(P) --early $(P)/place/placed.def --out build/flow_p/early
 
 clean-partition:
 	rm -rf $(P)
@@ -371,11 +398,12 @@ top-final: $(T)/final/final.odb $(T)/final/final.gds
 top-picture: runs/raycast_top_place.png runs/raycast_top.png
 
 # One whole sign-off at a time on the machine; the timing groups alone take minutes.
+TOP_SIGNOFF_VARS = -D level_dir=$(T) -D partition_dir=$(P)
 top-timing: $(T)/final/final.gds
-	signoff run signoff/raycast_top.toml --only slack,electrical,clocks --out build/signoff_t/timing
+	signoff run signoff/raycast_top.toml $(TOP_SIGNOFF_VARS) --only slack,electrical,clocks --out build/signoff_t/timing
 
 top-signoff: $(T)/final/final.gds
-	signoff run signoff/raycast_top.toml --out build/signoff_t/full $(SIGNOFF_RECORD)
+	signoff run signoff/raycast_top.toml $(TOP_SIGNOFF_VARS) --out build/signoff_t/full $(SIGNOFF_RECORD)
 
 .PHONY: top-synth top-floorplan top-pdn top-place top-congestion top-cts top-route top-final top-picture \
 	top-timing top-signoff top-abstract
@@ -453,7 +481,7 @@ top-floorplan-self-test: $(T)/place/placed.odb
 
 # EARLY SIGN-OFF
 top-early: $(T)/place/placed.odb
-	signoff run signoff/raycast_top.toml --early $(T)/place/placed.def --out $(CI_OUT)/top_early
+	signoff run signoff/raycast_top.toml $(TOP_SIGNOFF_VARS) --early $(T)/place/placed.def --out $(CI_OUT)/top_early
 
 .PHONY: ci ci-partition-function ci-top-function partition-equivalence partition-floorplan-check \
 	partition-floorplan-self-test top-floorplan-check top-floorplan-self-test top-early
@@ -741,12 +769,15 @@ targets:
 	-$(MAKE) --no-print-directory flat-timing
 	-$(MAKE) --no-print-directory clock-latency
 	-$(MAKE) --no-print-directory hold-share
+	-$(MAKE) --no-print-directory partition-budgets
+	-$(MAKE) --no-print-directory current-density
 	python3 scripts/targets.py --flat-timing $(FLAT_TIMING_DIR)/flat_timing.rpt --clock-latency $(CLOCK_LATENCY_DIR)/clock_latency.rpt \
 	    --hold-share $(OWN)/hold_share/raycast_partition.txt --hold-share $(OWN)/hold_share/raycast_top.txt \
+	    --partition-budgets $(PARTITION_BUDGETS_DIR)/partition_budgets.rpt --current-density $(CURRENT_DENSITY_DIR)/current_density.rpt \
 	    --bench-logs 'build/signoff_*/*/bench/run.test=workload*.log' --output runs/targets.rst
 
 own-self-test: own-scan-self-test own-four-state-self-test own-flat-timing-self-test own-clock-latency-self-test own-hold-share-self-test \
-	own-outline-self-test own-bench-checkers-self-test own-partition-budgets-self-test
+	own-outline-self-test own-bench-checkers-self-test own-partition-budgets-self-test own-current-density-self-test
 
 .PHONY: partition-scan-sim top-scan-sim four-state-sim flat-timing clock-latency partition-clock-latency hold-share \
 	region-utilization targets own-self-test own-scan-self-test own-four-state-self-test own-flat-timing-self-test \
@@ -758,7 +789,7 @@ own-self-test: own-scan-self-test own-four-state-self-test own-flat-timing-self-
 # the target fails at the end if any step failed.
 SIGNOFF_OUT := build/signoff_all
 SIGNOFF_STEPS := partition_signoff top_signoff partition_scan_sim top_scan_sim four_state_sim \
-	bench_checkers flat_timing clock_latency hold_share region_utilization targets cell_counts
+	bench_checkers flat_timing clock_latency hold_share partition_budgets current_density region_utilization targets cell_counts
 
 signoff:
 	@mkdir -p $(SIGNOFF_OUT)
@@ -774,6 +805,8 @@ signoff:
 	@$(call signoff_step,flat_timing,$(CI_MAKE) flat-timing)
 	@$(call signoff_step,clock_latency,$(CI_MAKE) clock-latency)
 	@$(call signoff_step,hold_share,$(CI_MAKE) hold-share)
+	@$(call signoff_step,partition_budgets,$(CI_MAKE) partition-budgets)
+	@$(call signoff_step,current_density,$(CI_MAKE) current-density)
 	@$(call signoff_step,region_utilization,$(CI_MAKE) region-utilization)
 	@$(call signoff_step,targets,$(CI_MAKE) targets)
 	@$(call signoff_step,cell_counts,$(CI_MAKE) cell-counts)
@@ -789,3 +822,17 @@ signoff_step = start=$$(date +%s); echo "signoff: step $(1)"; \
 
 .PHONY: signoff
 include flow/handoff.mk
+include flow/current_density.mk
+include flow/density_rules.mk
+
+# PORT PATH
+# One partition port's paths, setup at slow and hold at fast, on the routed netlist with sign-off's
+# parasitics: the port buffer and the hold cells on the path.
+PORT_NAME ?= map_write_data[59]
+PORT_PATH_DIR ?= $(OWN)/port_path
+port-path:
+	$(call own_need,$(P)/final/final.v $(P)/final/final.def)
+	$(call own_timing,partition,$(PARTITION_SDC),scripts/port_path.tcl,$(PORT_PATH_DIR),port_path.rpt,PORT_NAME='$(PORT_NAME)')
+	@grep -q '^summary func_fast min' $(PORT_PATH_DIR)/port_path.rpt
+
+.PHONY: port-path

@@ -7,37 +7,27 @@ HANDOFF_WORK := build/handoff_work
 HANDOFF_SCRIPT := flow/handoff.tcl
 HANDOFF_WRITER := python3 scripts/handoff_manifest.py
 HANDOFF_CORNERS := slow typ fast
+HANDOFF_MODES := func shift
+# $(call handoff_sdc_names,PREFIX): the SDC views, one for each mode and corner.
+handoff_sdc_names = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(1)$(mode)_$(corner).sdc))
 HANDOFF_REPORTS := clock_latency.rst partition_budgets.rst
 
 # A view from an abstract of an earlier stage would not be the routed block's.
 handoff_routed = @test "$(ABSTRACT_SOURCE)" = final || \
 	{ echo "$@: the partition's abstract is from $(ABSTRACT_SOURCE), and the hand-off needs the routed one"; exit 1; }
 
-# $(call handoff_level,LEVEL,PREFIX,FOLDER,SIGNOFF_RUN): the rules of one level's views. PREFIX names the
-# level's variables (PARTITION or TOP).
-define handoff_level
-HANDOFF_$(2)_VIEWS := $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef _slow.lib _typ.lib _fast.lib .v .pg.v \
-	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).spef) _func.sdc _shift.sdc)
-
-$(HANDOFF_WORK)/$(1)/gds.sha256: $(3)/final/final.gds FORCE
-	$$(call stamp,$(3)/final/final.gds)
-
-$(HANDOFF)/$(1)/$(1).gds: $(HANDOFF_WORK)/$(1)/gds.sha256
-	mkdir -p $$(@D)
-	cp $(3)/final/final.gds $$@.new && mv $$@.new $$@
-
-# LEF AND LIBERTY
-# The LEF is the flow's abstract. The Liberty views are written again, one session a corner, from
-# sign-off's extraction of the corner, which carries about 12 % more capacitance at slow than the
-# flow's own.
-$(HANDOFF_WORK)/$(1)/abstract.sha256: $$($(2)_ABSTRACT) FORCE
-	$$(call stamp,$$($(2)_ABSTRACT))
-
-$(HANDOFF)/$(1)/$(1).lef: $(HANDOFF_WORK)/$(1)/abstract.sha256
+# $(call handoff_abstract_liberty,LEVEL,FOLDER): the Liberty views copied from the level's abstract.
+define handoff_abstract_liberty
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib) &: $(HANDOFF_WORK)/$(1)/abstract.sha256
 	$$(handoff_routed)
-	mkdir -p $$(@D)
-	cp $(3)/abstract/$(1).lef $$@.new && mv $$@.new $$@
+	mkdir -p $(HANDOFF)/$(1)
+	for corner in $(HANDOFF_CORNERS); do \
+	    cp $(2)/abstract/$(1)_$$corner.lib $(HANDOFF)/$(1)/$(1)_$$corner.lib || exit 1; \
+	done
+endef
 
+# $(call handoff_written_liberty,LEVEL,PREFIX,FOLDER): the Liberty views written from the hand-off's SPEF.
+define handoff_written_liberty
 $(HANDOFF_WORK)/$(1)/liberty.sha256: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef) FORCE
 	$$(call stamp,$(3)/final/final.odb $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef) \
 	    $$($(2)_SDC) $$($(2)_FLOW)/abstract.tcl $$($(2)_INPUTS))
@@ -51,6 +41,35 @@ $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib) &: $(HAN
 	    $$(call layout,$$($(2)_FLOW)/abstract.tcl,$(HANDOFF_WORK)/$(1)/liberty/$$$$corner.log) || exit 1; \
 	    cp $(HANDOFF_WORK)/$(1)/liberty/$(1)_$$$$corner.lib $(HANDOFF)/$(1)/$(1)_$$$$corner.lib || exit 1; \
 	done
+endef
+
+# $(call handoff_level,LEVEL,PREFIX,FOLDER,SIGNOFF_RUN): the rules of one level's views. PREFIX names the
+# level's variables (PARTITION or TOP).
+define handoff_level
+HANDOFF_$(2)_VIEWS := $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef _slow.lib _typ.lib _fast.lib .v .pg.v \
+	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).spef) $(call handoff_sdc_names,_))
+
+$(HANDOFF_WORK)/$(1)/gds.sha256: $(3)/final/final.gds FORCE
+	$$(call stamp,$(3)/final/final.gds)
+
+$(HANDOFF)/$(1)/$(1).gds: $(HANDOFF_WORK)/$(1)/gds.sha256
+	mkdir -p $$(@D)
+	cp $(3)/final/final.gds $$@.new && mv $$@.new $$@
+
+# LEF AND LIBERTY
+# The LEF is the flow's abstract. The partition's Liberty views are its abstract's, which the top's flow
+# and sign-off read too, written from sign-off's extraction. The top's are written again here, one
+# session a corner, from its own sign-off's extraction, which carries about 12 % more capacitance at slow
+# than the flow's.
+$(HANDOFF_WORK)/$(1)/abstract.sha256: $$($(2)_ABSTRACT) FORCE
+	$$(call stamp,$$($(2)_ABSTRACT))
+
+$(HANDOFF)/$(1)/$(1).lef: $(HANDOFF_WORK)/$(1)/abstract.sha256
+	$$(handoff_routed)
+	mkdir -p $$(@D)
+	cp $(3)/abstract/$(1).lef $$@.new && mv $$@.new $$@
+
+$(if $(filter PARTITION,$(2)),$(call handoff_abstract_liberty,$(1),$(3)),$(call handoff_written_liberty,$(1),$(2),$(3)))
 
 # NETLISTS
 $(HANDOFF_WORK)/$(1)/netlist.sha256: $(3)/final/final.odb FORCE
@@ -72,15 +91,17 @@ $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef) &: $(HA
 	    --corners $(HANDOFF_CORNERS) --output-dir $(HANDOFF)/$(1) > $(HANDOFF_WORK)/$(1)/parasitics.txt
 
 # CONSTRAINTS
-$(HANDOFF_WORK)/$(1)/sdc.sha256: $(3)/final/final.odb $(HANDOFF)/$(1)/$(1)_slow.spef $(HANDOFF)/$(1)/$(1)_fast.spef FORCE
+# One SDC for each mode and corner, each written in a session with that corner alone, as sign-off reads
+# the level's SDC, so that every port budget counts from the register nearest the mean at that corner.
+$(HANDOFF_WORK)/$(1)/sdc.sha256: $(3)/final/final.odb $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef) FORCE
 	$$(call stamp,$(3)/final/final.odb $$($(2)_SDC) $(SIGNOFF_SDC_DIR)/sdc.tcl $(HANDOFF_SCRIPT) \
-	    $(HANDOFF)/$(1)/$(1)_slow.spef $(HANDOFF)/$(1)/$(1)_fast.spef $$($(2)_INPUTS))
+	    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef) $$($(2)_INPUTS))
 
-$(HANDOFF)/$(1)/$(1)_func.sdc $(HANDOFF)/$(1)/$(1)_shift.sdc &: $(HANDOFF_WORK)/$(1)/sdc.sha256
-	for mode in func shift; do \
-	    $$($(2)_ENV) HANDOFF_VIEW=$$$$mode STAGE_INPUT=$(3)/final/final.odb VIEW_DIR=$(HANDOFF)/$(1) SDC_FILE=$$($(2)_SDC) \
-	    $$(call layout,$(HANDOFF_SCRIPT),$(HANDOFF_WORK)/$(1)/sdc_$$$$mode.log) || exit 1; \
-	done
+$(call handoff_sdc_names,$(HANDOFF)/$(1)/$(1)_) &: $(HANDOFF_WORK)/$(1)/sdc.sha256
+	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	    $$($(2)_ENV) HANDOFF_VIEW=$$$$mode CORNER=$$$$corner STAGE_INPUT=$(3)/final/final.odb VIEW_DIR=$(HANDOFF)/$(1) \
+	    SDC_FILE=$$($(2)_SDC) $$(call layout,$(HANDOFF_SCRIPT),$(HANDOFF_WORK)/$(1)/sdc_$$$${mode}_$$$${corner}.log) || exit 1; \
+	done; done
 endef
 
 $(eval $(call handoff_level,raycast_partition,PARTITION,$(P),build/signoff_p/full))
@@ -155,31 +176,151 @@ handoff-self-test: $(HANDOFF)/MANIFEST.txt
 	        cat $(HANDOFF_SELF_TEST)/$$case.log; exit 1; }; \
 	done
 
+# SDC CHECK
+# Each written SDC read back at its own corner against the level's SDC read there, in sessions of one
+# corner each: every port's input and output delays with their clocks and references, the drivers with
+# the slews that they give, and the loads. It reads the views that exist and runs outside CI.
+HANDOFF_SDC_CHECK_DIR ?= $(OWN)/handoff_sdc_check
+HANDOFF_SDC_CHECK_SCRIPT := scripts/handoff_sdc_check.tcl
+HANDOFF_SDC_SOURCE ?= $(HANDOFF)
+HANDOFF_SDC_FILES = $(foreach level,raycast_partition raycast_top,$(call handoff_sdc_names,$(HANDOFF_SDC_SOURCE)/$(level)/$(level)_))
+
+# $(call handoff_sdc_side,LEVEL,PREFIX,FOLDER,SIDE,SDC): reads one SDC at $$mode and $$corner into $$run.
+handoff_sdc_side = $($(2)_ENV) LEVEL=$(1) MODE=$$mode CORNER=$$corner STAGE_INPUT=$(3)/final/final.odb \
+	SPEF_FILE=$(HANDOFF_SDC_SOURCE)/$(1)/$(1)_$$corner.spef SDC_SIDE=$(4) SDC_FILE=$(5) TABLE_DIR=$$run \
+	$(call layout,$(HANDOFF_SDC_CHECK_SCRIPT),$$run/$(4).log)
+
+# $(call handoff_sdc_level,LEVEL,PREFIX,FOLDER): every mode and corner of one level. A session that stops
+# fails its check.
+define handoff_sdc_level
+	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	    run=$(HANDOFF_SDC_CHECK_DIR)/$(1)_$${mode}_$$corner; rm -rf $$run; mkdir -p $$run; side=level; \
+	    $(call handoff_sdc_side,$(1),$(2),$(3),level,$($(2)_SDC)) && side=handoff && \
+	    $(call handoff_sdc_side,$(1),$(2),$(3),handoff,$(HANDOFF_SDC_SOURCE)/$(1)/$(1)_$${mode}_$$corner.sdc) && side=; \
+	    if [ -n "$$side" ] && [ ! -s $$run/check.rpt ]; then \
+	        echo "check $(1) $$mode $$corner fail: the $$side session stopped: $$(tail -n 1 $$run/$$side.log)" > $$run/check.rpt; fi; \
+	    cat $$run/check.rpt >> $(HANDOFF_SDC_CHECK_DIR)/handoff_sdc.rpt || exit 1; \
+	done; done
+endef
+
+handoff-sdc-check:
+	$(call own_need,$(P)/final/final.odb $(T)/final/final.odb $(HANDOFF_SDC_FILES) \
+	    $(foreach level,raycast_partition raycast_top,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SDC_SOURCE)/$(level)/$(level)_$(corner).spef)))
+	@rm -rf $(HANDOFF_SDC_CHECK_DIR)
+	@mkdir -p $(HANDOFF_SDC_CHECK_DIR)
+	$(call handoff_sdc_level,raycast_partition,PARTITION,$(P))
+	$(call handoff_sdc_level,raycast_top,TOP,$(T))
+	@passed=$$(grep -c '^check .* pass:' $(HANDOFF_SDC_CHECK_DIR)/handoff_sdc.rpt); \
+	    failed=$$(grep -c '^check .* fail:' $(HANDOFF_SDC_CHECK_DIR)/handoff_sdc.rpt); \
+	    echo "handoff sdc: $$passed passed, $$failed failed" >> $(HANDOFF_SDC_CHECK_DIR)/handoff_sdc.rpt; \
+	    cat $(HANDOFF_SDC_CHECK_DIR)/handoff_sdc.rpt; \
+	    [ $$failed -eq 0 ] && [ $$passed -eq $(words $(HANDOFF_SDC_FILES)) ]
+
+# SDC CHECK SELF-TEST
+# Copies of the hand-off made of links, each with one fault: the partition's slow func SDC given as its
+# fast one, so that its budgets count from the slow corner's register, and the top's fast func SDC with
+# its drivers in the slow library, as written with both corners loaded. Each must fail on its own file
+# alone.
+HANDOFF_SDC_BROKEN := $(HANDOFF_SDC_CHECK_DIR)_broken
+
+handoff-sdc-check-self-test:
+	$(call own_need,$(HANDOFF)/raycast_partition/raycast_partition_func_slow.sdc $(HANDOFF)/raycast_top/raycast_top_func_fast.sdc)
+	rm -rf $(HANDOFF_SDC_BROKEN)
+	mkdir -p $(HANDOFF_SDC_BROKEN)
+	for case in corner library; do cp -rs $(abspath $(HANDOFF)) $(HANDOFF_SDC_BROKEN)/$$case || exit 1; done
+	rm $(HANDOFF_SDC_BROKEN)/corner/raycast_partition/raycast_partition_func_fast.sdc
+	cp $(HANDOFF)/raycast_partition/raycast_partition_func_slow.sdc $(HANDOFF_SDC_BROKEN)/corner/raycast_partition/raycast_partition_func_fast.sdc
+	rm $(HANDOFF_SDC_BROKEN)/library/raycast_top/raycast_top_func_fast.sdc
+	sed 's/^set_driving_cell /set_driving_cell -library $(basename $(notdir $(STDCELL_SLOW_LIB))) /' \
+	    $(HANDOFF)/raycast_top/raycast_top_func_fast.sdc > $(HANDOFF_SDC_BROKEN)/library/raycast_top/raycast_top_func_fast.sdc
+	@! cmp -s $(HANDOFF)/raycast_top/raycast_top_func_fast.sdc $(HANDOFF_SDC_BROKEN)/library/raycast_top/raycast_top_func_fast.sdc || \
+	    { echo "$@: no driver to name in the slow library"; exit 1; }
+	@for expected in "corner:raycast_partition func fast" "library:raycast_top func fast"; do \
+	    case=$${expected%%:*}; check=$${expected#*:}; \
+	    if $(MAKE) --no-print-directory handoff-sdc-check HANDOFF_SDC_SOURCE=$(HANDOFF_SDC_BROKEN)/$$case \
+	        HANDOFF_SDC_CHECK_DIR=$(HANDOFF_SDC_BROKEN)/$$case.run > $(HANDOFF_SDC_BROKEN)/$$case.log 2>&1; then \
+	        echo "$@: the $$case copy passed"; exit 1; fi; \
+	    grep "^check $$check fail" $(HANDOFF_SDC_BROKEN)/$$case.run/handoff_sdc.rpt || \
+	        { echo "$@: the $$case copy did not fail on its fault"; cat $(HANDOFF_SDC_BROKEN)/$$case.log; exit 1; }; \
+	    grep -x "handoff sdc: $$(( $(words $(HANDOFF_SDC_FILES)) - 1 )) passed, 1 failed" $(HANDOFF_SDC_BROKEN)/$$case.run/handoff_sdc.rpt || \
+	        { echo "$@: the $$case copy failed on other files too"; cat $(HANDOFF_SDC_BROKEN)/$$case.run/handoff_sdc.rpt; exit 1; }; \
+	done
+
+.PHONY: handoff-sdc-check handoff-sdc-check-self-test
+
 # VIEW CHECK
-# The top's slow Liberty view in a wrapper of one instance, against flat timing of both levels, port group
-# by port group. It checks the view, not the design, and runs outside CI.
+# Timing views against flat timing of both levels in func: the top's slow view at setup and hold and its
+# fast view at hold, port group by port group, and the partition's slow view at setup and fast view at
+# hold, at the boundary of each instance in the top. It checks the views, not the design, reads the
+# views and layouts that exist, and runs outside CI.
 VIEW_CHECK_DIR := $(OWN)/view_check
 VIEW_CHECK_SCRIPT := scripts/handoff_view_check.tcl
+VIEW_CHECK_FLAT := $(VIEW_CHECK_DIR)/flat/port_slack.rpt
+TOP_VIEW_DIR ?= $(HANDOFF)/raycast_top
+PARTITION_VIEW_DIR ?= $(P)/abstract
+VIEW_CHECK_VIEWS = $(TOP_VIEW_DIR)/raycast_top_slow.lib $(TOP_VIEW_DIR)/raycast_top_fast.lib $(TOP_VIEW_DIR)/raycast_top.v \
+	$(PARTITION_VIEW_DIR)/raycast_partition_slow.lib $(PARTITION_VIEW_DIR)/raycast_partition_fast.lib
+VIEW_CHECK_RECORD ?= runs/view_checks.rst
 
-# $(call view_side,FLAT_REPORT,FOLDER): times the view and compares it with a flat report.
-view_side = mkdir -p $(2) && VIEW_SIDE=view LEVEL=raycast_top SDC_FILE=$(TOP_SDC) REPORT_DIR=$(2) FLAT_REPORT=$(1) \
-	VIEW_LIB=$(HANDOFF)/raycast_top/raycast_top_slow.lib VIEW_NETLIST=$(HANDOFF)/raycast_top/raycast_top.v \
-	$(call layout,$(VIEW_CHECK_SCRIPT),$(2)/run.log)
+# $(call view_top,CORNER,LIBERTY,FOLDER[,FLAT_REPORT]): times the top's view of one corner in a wrapper against
+# the flat run.
+view_top = rm -f $(3)/port_slack.rpt && mkdir -p $(3) && VIEW_SIDE=top VIEW_CORNER=$(1) SDC_FILE=$(TOP_SDC) REPORT_DIR=$(3) \
+	FLAT_REPORT=$(or $(4),$(VIEW_CHECK_FLAT)) VIEW_LIB=$(2) VIEW_NETLIST=$(TOP_VIEW_DIR)/raycast_top.v \
+	$(call layout,$(VIEW_CHECK_SCRIPT),$(3)/run.log)
 
-handoff-view-check: $(HANDOFF)/raycast_top/raycast_top_slow.lib $(HANDOFF)/raycast_top/raycast_top.v
-	$(call own_need,$(P)/final/final.v $(P)/final/final.def $(T)/final/final.v $(T)/final/final.def)
+# $(call view_partition,SLOW,FAST,FOLDER): times the top's netlist on the partition's views against the flat run.
+view_partition = rm -f $(3)/port_slack.rpt && mkdir -p $(3) && $(call own_parasitics,$(T),TOP) && VIEW_SIDE=partition \
+	VIEW_SLOW_LIB=$(1) VIEW_FAST_LIB=$(2) FLAT_REPORT=$(VIEW_CHECK_FLAT) $(call own_timing_env,raycast_top,$(TOP_SDC),$(3)) \
+	$(call layout,$(VIEW_CHECK_SCRIPT),$(3)/run.log)
+
+# $(call view_show,FOLDER): prints a run's report, or the end of its log when it wrote none.
+view_show = cat $(1)/port_slack.rpt || { tail -n 5 $(1)/run.log; false; }
+
+handoff-view-check:
+	$(call own_need,$(P)/final/final.v $(P)/final/final.def $(T)/final/final.v $(T)/final/final.def $(VIEW_CHECK_VIEWS))
 	$(call own_timing,top,$(TOP_SDC),$(VIEW_CHECK_SCRIPT),$(VIEW_CHECK_DIR)/flat,port_slack.rpt,VIEW_SIDE=flat)
-	$(call view_side,$(VIEW_CHECK_DIR)/flat/port_slack.rpt,$(VIEW_CHECK_DIR)/view); \
-	    status=$$?; cat $(VIEW_CHECK_DIR)/view/port_slack.rpt || { tail -n 5 $(VIEW_CHECK_DIR)/view/run.log; exit 1; }; exit $$status
+	status=0; \
+	$(call view_top,slow,$(TOP_VIEW_DIR)/raycast_top_slow.lib,$(VIEW_CHECK_DIR)/top_slow) || status=1; \
+	$(call view_top,fast,$(TOP_VIEW_DIR)/raycast_top_fast.lib,$(VIEW_CHECK_DIR)/top_fast) || status=1; \
+	$(call view_partition,$(PARTITION_VIEW_DIR)/raycast_partition_slow.lib,$(PARTITION_VIEW_DIR)/raycast_partition_fast.lib,$(VIEW_CHECK_DIR)/partition) \
+	    || status=1; \
+	for run in top_slow top_fast partition; do $(call view_show,$(VIEW_CHECK_DIR)/$$run) || status=1; done; \
+	$(call own_parasitics,$(P),PARTITION) && $(call own_parasitics,$(T),TOP) && \
+	VIEW_SIDE=record REPORT_DIR=$(VIEW_CHECK_DIR) CHECK_DIR=$(VIEW_CHECK_DIR) VIEW_RECORD=$(VIEW_CHECK_RECORD) \
+	    LAYOUT_SOURCES="$(OWN_SOURCES)" VIEW_FILES="$(VIEW_CHECK_VIEWS)" \
+	    PARASITIC_FILES="$$TOP_NETLIST $$TOP_SPEF_SLOW $$TOP_SPEF_FAST $$PARTITION_NETLIST $$PARTITION_SPEF_SLOW $$PARTITION_SPEF_FAST" \
+	    tclsh $(VIEW_CHECK_SCRIPT) || status=1; \
+	grep -h '^view check ' $(addsuffix /port_slack.rpt,$(addprefix $(VIEW_CHECK_DIR)/,top_slow top_fast partition)); exit $$status
 
-# A flat report that gives the test inputs paths, which the view has none of, must fail.
-handoff-view-check-self-test: $(HANDOFF)/raycast_top/raycast_top_slow.lib $(HANDOFF)/raycast_top/raycast_top.v
-	$(call own_need,$(VIEW_CHECK_DIR)/flat/port_slack.rpt)
-	@mkdir -p $(VIEW_CHECK_DIR)/broken
-	sed 's/^slack test in none none$$/slack test in 1.0000 1.0000/' $(VIEW_CHECK_DIR)/flat/port_slack.rpt > $(VIEW_CHECK_DIR)/broken/flat.rpt
-	@! cmp -s $(VIEW_CHECK_DIR)/flat/port_slack.rpt $(VIEW_CHECK_DIR)/broken/flat.rpt || { echo "$@: no test group line to change"; exit 1; }
-	if $(call view_side,$(VIEW_CHECK_DIR)/broken/flat.rpt,$(VIEW_CHECK_DIR)/broken/view); then \
+# SELF-TEST
+# A flat report that gives the test inputs paths, which the view has none of, must fail. So must each
+# comparison on one wrong view: the top's fast view and the partition's fast view with their hold
+# constraints, and the partition's slow view with its setup constraints, lowered by VIEW_SHIFT.
+VIEW_SHIFT ?= 0.1
+VIEW_BROKEN := $(VIEW_CHECK_DIR)/broken
+
+# $(call view_shifted,LIBERTY,TYPE,OUTPUT): a copy of a view with every value of one constraint type lowered.
+view_shifted = VIEW_SIDE=shift REPORT_DIR=$(VIEW_BROKEN) VIEW_LIB=$(1) SHIFT_TYPE=$(2) SHIFT_AMOUNT=-$(VIEW_SHIFT) VIEW_OUTPUT=$(3) \
+	tclsh $(VIEW_CHECK_SCRIPT)
+
+handoff-view-check-self-test:
+	$(call own_need,$(VIEW_CHECK_FLAT) $(T)/final/final.def $(VIEW_CHECK_VIEWS))
+	@rm -rf $(VIEW_BROKEN)
+	@mkdir -p $(VIEW_BROKEN)
+	sed 's/^slack func_slow test in none none$$/slack func_slow test in 1.0000 1.0000/' $(VIEW_CHECK_FLAT) > $(VIEW_BROKEN)/flat.rpt
+	@! cmp -s $(VIEW_CHECK_FLAT) $(VIEW_BROKEN)/flat.rpt || { echo "$@: no test group line to change"; exit 1; }
+	if $(call view_top,slow,$(TOP_VIEW_DIR)/raycast_top_slow.lib,$(VIEW_BROKEN)/test_paths,$(VIEW_BROKEN)/flat.rpt); then \
 	    echo "$@: a test group with paths on the flat side alone passed"; exit 1; fi
-	grep '^check test in setup fail' $(VIEW_CHECK_DIR)/broken/view/port_slack.rpt
+	grep '^check func_slow test in setup fail' $(VIEW_BROKEN)/test_paths/port_slack.rpt
+	$(call view_shifted,$(TOP_VIEW_DIR)/raycast_top_fast.lib,hold_rising,$(VIEW_BROKEN)/raycast_top_fast.lib)
+	if $(call view_top,fast,$(VIEW_BROKEN)/raycast_top_fast.lib,$(VIEW_BROKEN)/top_fast); then \
+	    echo "$@: the top's fast view with hold lowered by $(VIEW_SHIFT) ns passed"; exit 1; fi
+	grep -m 3 '^check func_fast [a-z_]* in hold fail' $(VIEW_BROKEN)/top_fast/port_slack.rpt
+	$(call view_shifted,$(PARTITION_VIEW_DIR)/raycast_partition_slow.lib,setup_rising,$(VIEW_BROKEN)/raycast_partition_slow.lib)
+	$(call view_shifted,$(PARTITION_VIEW_DIR)/raycast_partition_fast.lib,hold_rising,$(VIEW_BROKEN)/raycast_partition_fast.lib)
+	if $(call view_partition,$(VIEW_BROKEN)/raycast_partition_slow.lib,$(VIEW_BROKEN)/raycast_partition_fast.lib,$(VIEW_BROKEN)/partition); then \
+	    echo "$@: the partition's views with setup and hold lowered by $(VIEW_SHIFT) ns passed"; exit 1; fi
+	grep -m 3 '^check u_partition_[a-z]* [a-z_]* in [a-z]* setup fail' $(VIEW_BROKEN)/partition/port_slack.rpt
+	grep -m 3 '^check u_partition_[a-z]* [a-z_]* in [a-z]* hold fail' $(VIEW_BROKEN)/partition/port_slack.rpt
 
 .PHONY: handoff handoff-self-test handoff-view-check handoff-view-check-self-test

@@ -4,9 +4,14 @@ foreach lef $::env(MACRO_LEFS) {
     read_lef $lef
 }
 
-set slow_libs [concat $::env(STDCELL_SLOW_LIB) $::env(MACRO_SLOW_LIBS)]
-set fast_libs [concat $::env(STDCELL_FAST_LIB) $::env(MACRO_FAST_LIBS)]
-foreach lib [concat $slow_libs $fast_libs] {
+# One corner a session, slow unless the view names another.
+set corner slow
+if {[info exists ::env(CORNER)]} {
+    set corner $::env(CORNER)
+}
+set corner_upper [string toupper $corner]
+set libs [concat $::env(STDCELL_${corner_upper}_LIB) $::env(MACRO_${corner_upper}_LIBS)]
+foreach lib $libs {
     read_liberty $lib
 }
 set_thread_count $::env(THREADS)
@@ -43,15 +48,11 @@ if {$view ni {func shift}} {
 }
 
 # PARASITICS
-# The hand-off's own SPEF, which is sign-off's extraction of this layout. Every loaded net of the
-# database must find its parasitics there, or the file is of another layout.
-set spef_slow $view_dir/${level}_slow.spef
-set spef_fast $view_dir/${level}_fast.spef
-read_spef -name slow $spef_slow
-read_spef -name fast $spef_fast
+# The hand-off's own SPEF of this corner, which is sign-off's extraction of this layout. Every loaded
+# net of the database must find its parasitics there, or the file is of another layout.
+read_spef -name $corner $view_dir/${level}_$corner.spef
 set_mode $view
-define_scene ${view}_slow -mode $view -liberty $slow_libs -spef slow
-define_scene ${view}_fast -mode $view -liberty $fast_libs -spef fast
+define_scene ${view}_$corner -mode $view -liberty $libs -spef $corner
 
 # A driver without loads has no net to annotate, so only loaded drivers count.
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
@@ -79,10 +80,11 @@ if {[llength $bare] || $partial} {
 puts "parasitics: every loaded driver annotated"
 
 # CONSTRAINTS
-# The SDC is read with the tree built, so that its port budgets name the register whose clock arrival
-# is nearest the mean at slow and at fast together. It is written out resolved, without the helper
-# that it sources.
+# The SDC is read with the tree built and one corner loaded, as sign-off reads it, so that its port
+# budgets name the register whose clock arrival is nearest the mean at this corner. It is written out
+# resolved, without the helper that it sources. With one library loaded, its drivers name their cell
+# alone, which resolves at every corner.
 set ::clock_tree_built 1
 set ::MODE $view
 read_sdc -mode $view $::env(SDC_FILE)
-write_sdc -mode $view -digits 4 $view_dir/${level}_$view.sdc
+write_sdc -mode $view -digits 4 $view_dir/${level}_${view}_$corner.sdc

@@ -62,6 +62,17 @@ def hold_figure(text):
     return float(match.group(1)) if match else None
 
 
+def verdict_figure(text, name):
+    """The failed count of a report's last line 'NAME: N passed, M failed', or None."""
+    if text is None:
+        return None
+    found = re.findall(rf"^{re.escape(name)}: (\d+) passed, (\d+) failed$", text, re.M)
+    if not found:
+        return None
+    passed, failed = (int(value) for value in found[-1])
+    return failed if passed + failed > 0 else None
+
+
 def bench_figures(pattern):
     """FIGURE lines of the newest workload log that has both."""
     logs = sorted(glob.glob(pattern), key=os.path.getmtime, reverse=True)
@@ -80,6 +91,8 @@ def main():
     parser.add_argument("--clock-latency", required=True)
     parser.add_argument("--hold-share", action="append", default=[], help="one report a level, partition first")
     parser.add_argument("--bench-logs", required=True, help="glob of the workload logs")
+    parser.add_argument("--partition-budgets", required=True, help="report of make partition-budgets")
+    parser.add_argument("--current-density", required=True, help="report of make current-density")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
@@ -87,6 +100,8 @@ def main():
     latency = latency_figures(read(args.clock_latency))
     holds = [hold_figure(read(path)) for path in args.hold_share]
     cycles, steps, bench_log = bench_figures(args.bench_logs)
+    budget_failed = verdict_figure(read(args.partition_budgets), "partition budgets")
+    density_failed = verdict_figure(read(args.current_density), "current density")
 
     # (target, limit text, figure, unit, passes, source)
     rows = []
@@ -111,6 +126,10 @@ def main():
         lambda value: value >= 0, "``make flat-timing``")
     add("boundary buses, four placements, hold", "at least 0", flat.get("boundary hold"), "ns",
         lambda value: value >= 0, "``make flat-timing``")
+    add("partition budgets, every port group of the four placements, both modes", "no row failed", budget_failed,
+        "rows", lambda value: value == 0, "``make partition-budgets``")
+    add("grid current density, both levels, workload and worst-case activity", "no row failed", density_failed,
+        "rows", lambda value: value == 0, "``make current-density``")
     bench_source = f"``{bench_log}``" if bench_log else "workload log"
     add("workload, 64 particles by 360 beams", f"at most {CYCLES:,} cycles", cycles, "cycles",
         lambda value: value <= CYCLES, bench_source)
