@@ -22,7 +22,7 @@ $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib) &: $(HAN
 	$$(handoff_routed)
 	mkdir -p $(HANDOFF)/$(1)
 	for corner in $(HANDOFF_CORNERS); do \
-	    cp $(2)/abstract/$(1)_$$corner.lib $(HANDOFF)/$(1)/$(1)_$$corner.lib || exit 1; \
+	    cp $(2)/abstract/$(1)_$$$$corner.lib $(HANDOFF)/$(1)/$(1)_$$$$corner.lib || exit 1; \
 	done
 endef
 

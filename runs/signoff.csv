@@ -1,29 +1,29 @@
 name,figure,value
-raycast_partition,cell_area_um2,397375
+raycast_partition,cell_area_um2,396612
 raycast_partition,core_area_um2,1.38584e+06
 raycast_partition,die_area_um2,1.46113e+06
 raycast_partition,excepted_endpoints,652
 raycast_partition,exceptions,6
-raycast_partition,hold_slack_ns,0.069165
+raycast_partition,hold_slack_ns,0.091053
 raycast_partition,max_delays_ns,8
 raycast_partition,period_ns,8.47
-raycast_partition,power_mw,34.1076
-raycast_partition,setup_slack_ns,0.916112
+raycast_partition,power_mw,33.9
+raycast_partition,setup_slack_ns,0.516816
 raycast_partition,synth_cells,14168
 raycast_partition,timed_endpoints,16870
-raycast_partition,wire_length_um,1.41525e+06
+raycast_partition,wire_length_um,1.41236e+06
 raycast_top,bench_cycles,25224
 raycast_top,bench_steps,280441
-raycast_top,cell_area_um2,310749
+raycast_top,cell_area_um2,310614
 raycast_top,core_area_um2,3.9072e+06
 raycast_top,die_area_um2,7.07945e+06
 raycast_top,excepted_endpoints,812
 raycast_top,exceptions,10
-raycast_top,hold_slack_ns,0.076578
+raycast_top,hold_slack_ns,0.088534
 raycast_top,max_delays_ns,8
 raycast_top,period_ns,8.47
-raycast_top,power_mw,156.176
-raycast_top,setup_slack_ns,0.981951
-raycast_top,synth_cells,8664
+raycast_top,power_mw,155.414
+raycast_top,setup_slack_ns,0.953622
+raycast_top,synth_cells,8679
 raycast_top,timed_endpoints,17784
-raycast_top,wire_length_um,1.21358e+06
+raycast_top,wire_length_um,1.20163e+06
