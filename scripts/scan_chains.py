@@ -285,6 +285,15 @@ def corrupt(path, output, how, seed):
     flops = list(re.finditer(r"^\s*sg13g2_sdf\w+\s+(\\\S+\s|\S+)\s*\((.*?)\);", text, re.S | re.M))
     if not flops:
         raise NetlistError(f"{path}: no scan flop to break")
+    # A flop whose scan data is its functional data (a pipeline stage stitched to the stage before it)
+    # shifts the same with its scan enable tied low, so the enable fault is planted only where they differ.
+    if how == "enable":
+        def net(body, pin):
+            found = re.search(rf"\.{pin}\((.*?)\)", body, re.S)
+            return found.group(1).strip() if found else None
+        flops = [flop for flop in flops if net(flop.group(0), "SCD") != net(flop.group(0), "D")]
+        if not flops:
+            raise NetlistError(f"{path}: no scan flop whose scan data differs from its data")
     victim = random.Random(seed).choice(flops)
     pin = "SCE" if how == "enable" else "SCD"
     body, count = re.subn(rf"\.{pin}\((.*?)\)", f".{pin}(1'b0)", victim.group(0), count=1)
