@@ -135,12 +135,61 @@ The block keeps no band free of metal inside its outline. Its signal pins and To
 Fill
 ----
 
-Neither level has metal, Activ or GatPoly fill. The rows are completed with the kit's filler cells, which are not density fill. The kit's density rules were run at neither level, so the block's density on any layer is unknown. The SoC's fill must:
+Neither level has metal, Activ or GatPoly fill. The rows are completed with the kit's filler cells, which are not density fill. The kit's density rules were run once on the unfilled GDS of each level. Only minimum densities fail, no maximum is reached, and every failing window has room for fill, so the block carries no fill of its own. Over the top's outline, with the four partitions and all SRAMs counted, the rules measure:
 
-- cover the block's area on every layer that the kit's density rules count, Activ and GatPoly included, in the kit's fill data types, and be checked with the SoC's own density run on the merged layout
-- keep the kit's fill spacing to every shape of the block, so that nothing touches a wire or a pin.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 22 40
 
-It must not add anything inside the SRAM outlines, whose layout is the kit's and was checked as a black box. The views carry no fill. Floating metal fill adds coupling capacitance that neither the SPEF nor the Liberty views include, so the SoC's timing after fill must be extracted from the filled layout.
+   * - layer
+     - whole outline (rule)
+     - worst 800 um window (rule)
+     - 800 um windows below the minimum
+   * - Activ
+     - 31.16 % (35 % min)
+     - passes (25 % min)
+     - none
+   * - GatPoly
+     - 19.81 %, passes (15 % min)
+     -
+     -
+   * - Metal1
+     - 28.41 % (35 % min)
+     - passes (25 % min)
+     - none
+   * - Metal2
+     - 18.93 % (35 % min)
+     - 9.33 % (25 % min)
+     - 26 of 35
+   * - Metal3
+     - 22.16 % (35 % min)
+     - 12.41 % (25 % min)
+     - 20 of 35
+   * - Metal4
+     - 22.73 % (35 % min)
+     - 12.35 % (25 % min)
+     - 20 of 35
+   * - Metal5
+     - 11.26 % (35 % min)
+     - 2.11 % (25 % min)
+     - 35 of 35
+   * - TopMetal1
+     - 9.35 % (25 % min)
+     -
+     -
+   * - TopMetal2
+     - 33.08 %, passes (25 % min)
+     -
+     -
+
+The windows are those of the block's own grid, from its south-west corner. The lowest lie over the spine (x = 1,291.68 to 1,672.32 um) and the partitions' inner strips beside it, where the spine SRAMs take most of the area and Metal5 is nearly empty. The figures and the room for fill in each window are in the run record "Density rules on the unfilled layouts". The SoC's fill must:
+
+- fill Metal2 to Metal5 over the whole block, to at least 25 % in every 800 um window. Metal3 over the spine has the least room: the windows between x = 800 and 2,000 um and y = 800 and 1,600 um reach about 26 % with the kit's fill pattern over all of their free area.
+- fill TopMetal1 from 9.35 % to at least 25 %, and Metal1 to Metal5 and Activ toward the global minimum of 35 %. With the kit's pattern the block's outline reaches 41 to 44 % on Metal1, Metal4 and Metal5 but only about 35 % on Metal2 and Metal3 and 36 % on Activ, which fits only where no cells are placed. Those three global minima therefore rest partly on the SoC's fill outside the block.
+- keep out of the 20 SRAM outlines on Activ, GatPoly and Metal1 to Metal4, which the SRAMs' abstracts obstruct and whose layout is the kit's. Metal5 and the TopMetal layers may be filled over them, as the partitions' Metal5 straps already are.
+- keep the kit's fill spacing to every shape of the block, so that nothing touches a wire or a pin, and be checked with the SoC's own density run on the merged layout, whose windows straddle the block differently.
+
+The views carry no fill. Floating metal fill adds coupling capacitance that neither the SPEF nor the Liberty views include, so the SoC's timing after fill must be extracted from the filled layout.
 
 Clocks
 ------
@@ -187,7 +236,7 @@ A core reset alone leaves the ring forwarding and answers every access to the en
 Port budgets
 ------------
 
-Every budget counts from the mean arrival of its clock at the port registers of its level, and not from the clock pin. At the top this arrival stands for the fabric's matched tree. In the hand-off SDC each budget is written against the clock pin of the port register whose arrival is nearest that mean.
+Every budget counts from the mean arrival of its clock at the port registers of its level, and not from the clock pin. At the top this arrival stands for the fabric's matched tree. In the hand-off SDC of each corner every budget is written against the clock pin of the port register whose arrival is nearest that mean at that corner.
 
 Top
 ~~~
@@ -285,7 +334,7 @@ Every partition port is registered on both sides. One constraint set serves all 
 
 The maxima are for ``func``. In ``shift`` they are 20 ns, and the minima are unchanged. The reasons, as section Timing budgets of the specification derives them:
 
-- Maximum, half the period. Both sides are registered, so the partition keeps 8.47 - 0.25 - 4.235 = 3.985 ns from the pin to its register, and as much from its clock to an output pin.
+- Maximum, half the period, for every group but scan. Both sides are registered, so the partition keeps 8.47 - 0.25 - 4.235 = 3.985 ns from the pin to its register, and as much from its clock to an output pin.
 - Input minimum, -0.5 ns. The clock plan allows a spread of 0.6 ns over all sinks of both levels, so the top's register can launch 0.6 ns early, less its own clock-to-output of about 0.1 ns at fast.
 - Output minimum, -0.6 ns. The top's capturing register can be clocked 0.6 ns late, so an output must stay stable for 0.6 ns after the edge.
 - The minima take no credit for the wire between the levels, so each level meets hold alone. Flat timing of both levels shows the real margin.
@@ -293,7 +342,7 @@ The maxima are for ``func``. In ``shift`` they are 20 ns, and the minima are unc
 
 Partition inputs are timed as driven by ``sg13g2_buf_4`` and outputs with 20 fF. The measured slack of each group in each of the four placements, in both modes, and the share of each budget that the top uses, are in the generated run record "Partition budgets".
 
-The scan group does not keep to its split. The top's scan ports are not registered, so a chain runs from the top's ``scan_in`` port through the west channel into a partition, and the top's port budget and the channel together take up to 4.61 ns of the partition's 4.235 ns in ``func`` and up to 20.86 ns of its 20 ns in ``shift`` (``make partition-budgets`` fails 7 of its 40 rows, all on the scan group). Flat timing of the whole chain passes with at least 1.03 ns of setup slack in ``func`` and 15.97 ns in ``shift``, so the chains work as built, but the partition's scan budget would have to be widened (about 5 ns outside in ``func`` and 30 ns in ``shift``) before it can stand alone as the one budget set. Every other group meets its split in all four placements.
+The scan group has budgets of its own, by mode, since the top's scan ports are not registered: a chain runs from the top's ``scan_in`` port through the west channel into a partition. Its outside is the top's own port budget plus 1.2 ns for the channel: ``scan_in`` 5.0 ns and ``scan_out`` 4.6 ns in ``func``, both 21.2 ns in ``shift``, with the same minima as every port. The channel measured up to 0.86 ns in the four placements. ``make partition-budgets`` holds every group of every placement to these budgets, in both modes, and is a step of ``make signoff`` (figures in the run record "Partition budgets").
 
 Load and weight streams
 -----------------------
@@ -410,7 +459,7 @@ Views
      - Outline, signal pins with their antenna areas, supply pins, and one obstruction over the whole outline on each layer that the level uses.
    * - Liberty
      - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
-     - Timing models of the routed layout at slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C), each written in a session of its own from sign-off's SPEF of that corner, in ``func``. The kit's SRAM views at fast are for -55 C.
+     - Timing models of the routed layout at slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C), each written in a session of its own from sign-off's SPEF of that corner, in ``func``. The partition's are the same files that the top's flow and the top's sign-off read. The kit's SRAM views at fast are for -55 C.
    * - netlist
      - ``LEVEL.v``, ``LEVEL.pg.v``
      - The final netlist without and with supply pins. Both leave out the filler cells, which have no signal pins.
@@ -418,22 +467,26 @@ Views
      - ``LEVEL_slow.spef``, ``LEVEL_typ.spef``, ``LEVEL_fast.spef``
      - Sign-off's own extraction of the same layout, at maximum, nominal and minimum RC.
    * - SDC
-     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
-     - The level's constraints for each mode, written out resolved. The partition's is the one budget set for all four placements.
+     - ``LEVEL_MODE_CORNER.sdc``, for ``func`` and ``shift`` at ``slow``, ``typ`` and ``fast``
+     - The level's constraints for one mode and one corner, written out resolved. The partition's are the one budget set for all four placements.
    * - reports
      - ``clock_latency.rst``, ``partition_budgets.rst``
      - Copies of the generated run records "Clock latency by sink group" and "Partition budgets".
 
-To time both levels flat, link ``raycast_top.v`` with ``raycast_partition.v``, read the top's SPEF, read the partition's SPEF once for each instance under its instance path, and read the top's SDC.
+Each SDC file serves its own corner and must be read with the Liberty and SPEF of that corner. Sign-off reads a level's SDC in one session for each mode and corner, and the register whose clock arrival is nearest the mean differs from corner to corner. The hand-off writes every file in the same way, from a session of that mode with that corner alone, so each port budget names the reference register of its own corner. The drivers name a cell without a library (``sg13g2_buf_4`` in the partition, ``sg13g2_buf_2`` at the top), so each resolves in the standard-cell library of whichever corner is loaded. ``make handoff-sdc-check`` reads every file back in a session of its corner and compares it, port by port, with the level's own SDC read there: input and output delays with their clocks and reference pins, drivers with the slew that they give, and loads.
+
+The Liberty views are written in ``func`` only. To time ``shift``, an integrator reads the hand-off netlist and SPEF with the ``shift`` SDC of each corner, or writes views of its own from them in ``shift``.
+
+To time both levels flat, link ``raycast_top.v`` with ``raycast_partition.v``, read the top's SPEF, read the partition's SPEF once for each instance under its instance path, and read the top's SDC of the same mode and corner.
 
 Checks skipped and open
 -----------------------
 
-- Density and fill. Neither level has fill, and the kit's density rules were run at neither level. Sign-off's DRC notes "density was not checked" at both. Section Fill says what the SoC's fill must add.
-- Timing views. The timing models leave out path exceptions given with ``-through`` or ``-to``. The top's constraints use ``-to`` only in the bounds between ``clk`` and ``ring_clk``, which cover paths between registers inside the block, so an exception that the SoC sets through or to the engine's ports must stand in the SoC's own constraints. The views are for ``func`` alone, so ``shift`` must be timed on the netlist with the SPEF and the ``shift`` SDC. The reset bound reads about 0.9 ns looser in the view than in flat timing and must be checked on the netlist too. Only the top's slow view was compared with flat timing, and outputs there agree within -0.22 and +0.09 ns (run record "Top: the slow Liberty view against flat timing"). The typical and fast views and the partition's views were not compared. The hand-off SDC counts the port budgets from one reference register chosen for both corners, while sign-off chooses one for each corner, and its ``set_driving_cell`` lines name the slow library's buffer.
+- Density and fill. Neither level has fill, and the whole sign-off of each level leaves the kit's density rules out. They were run once on the unfilled GDS of each level, where minimum densities alone fail, and section Fill says what the SoC's fill must add. The density of the filled layout is checked only by the SoC.
+- Timing views. The timing models leave out path exceptions given with ``-through`` or ``-to``. The top's constraints use ``-to`` only in the bounds between ``clk`` and ``ring_clk``, which cover paths between registers inside the block, so an exception that the SoC sets through or to the engine's ports must stand in the SoC's own constraints. The views are for ``func`` alone, so ``shift`` must be timed on the netlist with the SPEF and the ``shift`` SDC. The reset bound reads about 0.9 ns looser in the view than in flat timing and must be checked on the netlist too. The slow and fast views of both levels are compared with flat timing in ``func`` by ``make handoff-view-check`` (setup at slow, hold at fast): 110 comparisons in release 1.1, none outside its bound, with residuals from -0.178 to +0.045 ns, the largest optimistic one (+0.045 ns, against a bound of +0.05 ns) on the partition's slow view (run record "Timing views against flat timing"). The typical views and ``shift`` were not compared.
 - DRC and LVS of the top. The top's sign-off reads each partition and each SRAM as a black box. Its pins, and the spacing and shorts to its metal, are checked at the top. The partition's inside is checked by its own DRC and LVS, which passed on the same GDS file, and the SRAMs' layout is the kit's.
 - Scan. Only ``func`` and ``shift`` are timed, so capture with ``test_mode`` high and ``scan_en`` low is not timed in a mode of its own. No test patterns and no fault coverage are delivered.
-- Current density. Sign-off does not judge current density, and the project has no check of it, so the currents in the straps and at the feed points were not held to the kit's limits.
+- Current density. Sign-off does not judge current density. The project's own check (``make current-density``) holds the currents of sign-off's drop analysis in every supply segment and via of both levels, the feed points and the vias onto the partition pins included, to the technology LEF's DC limits, at the workload and at a toggle rate of 0.5 on every net. All 84 checks pass in release 1.1, and the highest share of a limit is 28.9 % at the worst case, in the partition's Metal1 (run record "Current density of the power grid", from the whole sign-off runs of both levels). Signal and clock nets are not held to a current limit. The cut layers' limits are read as a current per cut; read per square micron of cut area, the Via1 to Via4 stacks would stand up to 30 % over at the worst case, though under half of it at the workload (specification, section Current density).
 
 Antennas
 ~~~~~~~~

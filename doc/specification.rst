@@ -586,6 +586,44 @@ The static IR drop limit of 3 % per rail is shared between the levels, because t
 
 The strap widths and pitches are set in the power grid scripts. Sign-off measured a drop of 0.05 % in the partition, fed at its TopMetal1 pins, and 0.14 % at the top, fed at the ends of its TopMetal2 straps (whole sign-off of both levels with the lanes in the lane rows, check ir), 0.19 % added together.
 
+Current density
+~~~~~~~~~~~~~~~
+
+Sign-off does not judge current density, so the project's own check (``make current-density``) holds the grid to the DC limits of the technology LEF. It reads the current that sign-off's drop analysis found in every segment and via of VDD and VSS at each level, with the analysis's own feeds: the partition's TopMetal1 pins, and the ends of the top's TopMetal2 straps. A segment's width is taken from the special nets of the final DEF, or from the supply pin of the cell or block that it lies in. A via's current is shared evenly by the cuts of its array, counted from the DEF's via definitions. The segments at the top's feed points and the vias onto the partitions' pins are also reported as groups of their own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - layer
+     - limit
+     - per
+   * - Metal1
+     - 1 mA
+     - um of width
+   * - Metal2 to Metal5
+     - 2 mA
+     - um of width
+   * - TopMetal1
+     - 15 mA
+     - um of width
+   * - TopMetal2
+     - 16 mA
+     - um of width
+   * - Via1 to Via4
+     - 0.4 mA
+     - cut
+   * - TopVia1
+     - 1.4 mA
+     - cut
+   * - TopVia2
+     - 10 mA
+     - cut
+
+The currents are held to these limits twice: as the workload drew them, and scaled to a worst-case activity. For the worst case, every net but the clocks toggles in half the cycles and every clock runs, gated ones included. This is what random data would do with every clock gate open, and the function cannot keep it up, because idle lanes are gated and no data pattern is random at every register. The power at that rate, from the final netlist with sign-off's typical extraction in ``func``, is 84.2 mW for the partition, 2.47 times the workload's 34.1 mW, and 59.8 mW for the top's own cells and memories, 3.03 times their 19.7 mW. The top's currents are scaled by the larger of the two ratios, because the analysis gives one current for a segment and not the share of each block in it. Scaling keeps the workload's distribution of current, which is a fair model for straps and feeds that many cells share, and a rough one for a single rail.
+
+Every check passes at both activities. In release 1.1, at the worst case, the highest share of a limit is 28.9 % in the partition's Metal1, in the supply pins of cells that join the rails, then 26.3 % in the top's Metal1, 16.6 % in the partition pins' TopMetal1 at the top, 8.8 % in the TopVia2 arrays onto the partition pins, 7.8 % in TopMetal2 and 4.7 % in the Via1 to Via4 stacks (whole sign-off of both levels in the release's ``make signoff``, run record "Current density of the power grid"). The drop analysis of the top models no grid inside a partition, so the partition's own straps count at its own level, where its TopMetal1 pins are the feed and carry no current, and the same pins count at the top. Signal and clock nets are not held to a current limit. The cut layers' values (0.4 mA on Via1 to Via4, 1.4 on TopVia1, 10 on TopVia2) are read as a current per cut, as ratings of single vias; the LEF standard states a cut layer's value per square micron of cut area, and read that way Via1 to Via4 would allow 0.0144 mA a cut, under which the via stacks would stand up to 30 % over at the worst case (the top's, 11 % in the partition) and under half of it at the workload. This reading is a weakness of the check and is listed as open.
+
 Clock plan
 ----------
 
@@ -669,7 +707,32 @@ Every partition port is registered on both sides, so each side gets half the per
 
 The min budgets take no credit for the wire between the levels, so each level meets hold alone, and flat timing across both levels shows the real margin. One constraint set must hold in all four placements. The partition is one design with one pin placement, so its constraints do not depend on its orientation, and flat timing checks each placement.
 
-The scan ports are the exception to "registered on both sides". The top's ``scan_in`` and ``scan_out`` ports are not registered, so the top's port budget (3.8 ns in, 3.4 ns out) and the west channel come before the partition's pin. The generated run record "Partition budgets" measures up to 4.61 ns of the 4.24 ns split in ``func`` and 20.86 ns of the 20 ns in ``shift``, while flat timing of the chains passes with at least 1.03 ns and 15.97 ns of setup slack. A partition budget that stands alone for the scan ports needs about 5 ns outside in ``func`` and 30 ns in ``shift``. The constraints keep the half-period split after the RTL freeze, and this is an open item.
+The scan ports are the exception to "registered on both sides". The top's ``scan_in`` and ``scan_out`` ports are not registered: the top's own port budget and the channel from the top's port to the partition's pin come before the partition's pin. So the scan group is budgeted from that structure, by mode, rather than by halves. Of the two ways out (budget the group from its structure, or register the scan boundary in the top beside each partition), the budget is chosen: it leaves the RTL, the chain lengths of the interface note and the shift simulation as they are, and the partition keeps ample margin inside.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 14 50
+
+   * - budget
+     - ``func``
+     - ``shift``
+     - reason
+   * - ``scan_in``, max
+     - 5.0 ns
+     - 21.2 ns
+     - the top's input budget (3.8 ns, 20 ns) plus 1.2 ns for the channel
+   * - ``scan_out``, max
+     - 4.6 ns
+     - 21.2 ns
+     - the top's output budget (3.4 ns, 20 ns) plus 1.2 ns for the channel
+   * - min
+     - -0.5 / -0.6 ns
+     - -0.5 / -0.6 ns
+     - as for every port
+
+The channel took up to 0.81 ns in ``func`` (``scan_in[0]`` of ``u_partition_se``) and 0.86 ns in ``shift`` (``scan_out[1]`` of ``u_partition_ne``) in the four placements of release 1.0 (run record "Partition budgets" of that release), so 1.2 ns leaves at least 0.34 ns. The partition then keeps 8.47 - 0.25 - 5.0 = 3.22 ns inside for ``scan_in`` in ``func``, where its path is the input buffer and the hold delay cells before the first scan flop, and 3.62 ns for ``scan_out``. The partition's sign-off configuration holds the same scan budgets by mode. No other group's budget changed. ``make partition-budgets`` measures the top's side of every group in the four placements against these budgets, and is a step of ``make signoff``.
+
+Each partition port has a buffer of its own, a ``sg13g2_buf_4`` held at that size. A port register serves the whole partition and sits among its loads, up to about 700 um from its pin (``u_map_write.word`` among the banks' data pins), so the port's buffer drives that wire; a ``sg13g2_buf_1`` there took 0.62 ns at a 0.75 ns slew (run record "Partition: the map-write input path and the port buffers").
 
 External ports
 ~~~~~~~~~~~~~~
@@ -702,7 +765,39 @@ Hold buffers
 
 Hold buffers must stay under 10 % of cell area at each level. We expect them on the SRAM address and data pins (about 300 per partition) and on the boundary buses (about 190 partition ports). At two delay cells of 16.3 um2 on each of about 500 pins, a partition would use about 16,000 um2, about 4 % of its cell area.
 
-The last routed runs have 1,315 hold cells in the partition, 3.6 % of its cell area, and 63 at the top, 0.22 % (run records "Partition: first routed runs" and "Top: first routed runs", sections "Results").
+Release 1.1 has 1,012 hold cells in the partition, 3.16 % of its cell area, and 71 at the top, 0.30 % (run record "Partition: the map-write input path and the port buffers"). Most of the partition's are on its ports and SRAM pins, where the minimum budgets of -0.5 and -0.6 ns ask for about 0.4 to 0.7 ns of delay at fast, which the delay cells give at about 2.7 times that at slow.
+
+Timing views
+~~~~~~~~~~~~
+
+The Liberty views of both levels are held to flat timing of the routed layouts in ``func``, with sign-off's parasitics on both sides. The top's slow view is compared at setup and hold, and its fast view at hold, port group by port group. The partition's slow view (setup) and fast view (hold) stand in for the four instances in the top's netlist, and every path through an instance's dispatch, result, map-write and scan pins is compared with the same path timed flat. The residual is the view's slack less the flat slack, once the arrival of the register that the top's port budgets count from is taken out. A view may be pessimistic by what it cannot carry, but it may be optimistic only by what its tables round off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 14 48
+
+   * - comparison
+     - optimistic, at most
+     - pessimistic, at most
+     - reason
+   * - top, slow view, setup and hold
+     - 0.05 ns
+     - 0.30 ns
+     - A view cannot credit the clock path that a flat path shares with its reference register or with its other end. The credit is the OCV spread of that path, 0.10 of at most 3.03 ns of insertion at slow.
+   * - top, fast view, hold
+     - 0.05 ns
+     - 0.13 ns
+     - the same credit at fast, 0.10 of at most 1.275 ns
+   * - partition, slow view, setup
+     - 0.05 ns
+     - 0.30 ns
+     - as for the top. Only a path that leaves an instance and enters it again (the scan chain's loop through the top) shares the partition's own tree.
+   * - partition, fast view, hold
+     - 0.05 ns
+     - 0.13 ns
+     - as for the top's fast view
+
+The optimistic bound covers the interpolation of the view's tables in input slew and load. Nothing else in a view should make it optimistic, since its arcs are written from the same extraction, derates and clock tree as the flat run. ``make handoff-view-check`` fails when a residual leaves its bound, and writes the generated run record "Timing views against flat timing". In release 1.1 the views are the ones that the top's flow and sign-off read, written from sign-off's extraction, and all 110 comparisons lie within their bounds, from -0.178 to +0.045 ns; the largest optimistic residual, +0.045 ns, is on the partition's slow view, 0.005 ns inside its bound. Release 1.0's views, with the partition's written from the flow's own extraction, left the bounds on the top's scan outputs (+0.092 ns) and on the partition's map-write outputs (+0.065 to +0.071 ns).
 
 Throughput
 ----------

@@ -145,3 +145,51 @@ cell area without fill.
      - 0
      - 0
      - layouts byte for byte those of 86cfe29
+   * - issue 12, item 1: partition scan budgets by mode from their structure, port buffers held at ``sg13g2_buf_4`` (run records "Partition budgets" and "Partition: the map-write input path and the port buffers"; release 1.1)
+     - GDS, whole sign-off of both levels (SIGNOFF PASS), ``make partition-budgets`` 40 of 40, flat timing 13 of 13
+     - partition sign-off +0.517 (map-write path +1.476, was +0.915), flat +1.062
+     - 0
+     - partition +0.091, flat +0.089; hold cells 3.16 % (was 3.56 %)
+     - 0
+     - 0
+     - 1,271.52 x 1,149.12 um, 396,612 um2
+   * - issue 12, item 2: one set of partition views from sign-off's extraction, read by the top's flow, the top's sign-off and the hand-off (run record "Timing views against flat timing"; release 1.1)
+     - top GDS and whole sign-off (SIGNOFF PASS); ``make handoff-view-check`` 110 compared, 0 failed
+     - top sign-off +0.954; view residuals -0.178 to +0.045
+     - 0
+     - top +0.089
+     - 0
+     - 0
+     - 2,964.00 x 2,388.48 um, 310,614 um2
+   * - issue 12, item 3: hand-off SDC per mode and corner, drivers without a library (release 1.1, ``make handoff-sdc-check``)
+     - 12 files checked against the levels' own constraints, 12 passed; self-test fails on both faults
+     -
+     -
+     -
+     -
+     -
+     -
+   * - issue 12, item 4: current density of the supply grid against the technology LEF (run record "Current density of the power grid"; release 1.1)
+     - ``make current-density`` 84 of 84 at the workload and at a toggle rate of 0.5, a step of ``make signoff``
+     - worst 28.9 % of a limit (partition Metal1, worst case)
+     -
+     -
+     -
+     -
+     -
+   * - issue 12, item 5: the kit's density rules through sign-off on the unfilled GDS (run record "Density rules on the unfilled layouts"; releases 1.0 and 1.1)
+     - drc with density, SIGNOFF FAIL at both levels on minimum densities only, all mendable by the SoC's fill
+     -
+     -
+     -
+     -
+     - minimum density only
+     -
+   * - release 1.1: ``make signoff`` from a clean checkout of commit 08afad4 (run record "Release 1.1")
+     - GDS, whole sign-off of both levels (SIGNOFF PASS at each), own checks 14 of 14, ``signoff run --release`` PASS at both levels, hand-off views
+     - partition +0.517, top +0.954
+     - 0
+     - partition +0.091, top +0.089
+     - 0
+     - 0
+     - as the rows above
