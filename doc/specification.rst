@@ -909,3 +909,34 @@ The design follows the plan except in the points below. Each change answers a ru
      - from Metal1
      - from Metal2
      - Metal1 holds the cells' pins and rails at both levels (section Power and routing).
+
+Planned change: dropout beams (release 1.2)
+-------------------------------------------
+
+Release 1.1 does not have this change; it is planned as a functional ECO on the routed top of release 1.1 and has not been started beyond this section.
+
+Rule. A beam whose range is 0 as loaded is a dropout: it is traced, counted and reported as before, but the entry added to the log-weight is 0. Result count, weight stream, cycle counts and every port stay as they are.
+
+Where it goes. The scorer's stage 1 (index and weight read) holds the measured range of each result. A flag that the measured range is 0 goes down the pipeline beside the table index, one register a stage, and clears the 16-bit entry where stage 3 captures it, so the addition, the forwarding of the younger sums and the first-hit flags are untouched. The partition is not changed.
+
+Bound on the change, stated before the work, against sign-off's frozen figures of the top:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - figure
+     - at most
+     - reason
+   * - cells added
+     - 40
+     - a 10-bit zero detect (about 4 cells), two flag registers, 16 gates at the entry's register inputs, and a few repair buffers
+   * - cells removed, resized or moved among the signed-off ones
+     - 0
+     - the patch is placed in free sites beside the scorer; a signed-off cell that must change is named with its reason
+   * - nets rerouted
+     - 45
+     - the 16 entry inputs, the measured range bits that feed the detect, the flag chain and its clock and reset
+   * - flops added to the clock tree
+     - 2
+     - the flag registers, on existing leaf nets of the tree, which is not rebuilt
