@@ -169,3 +169,43 @@ The first routed runs changed the plan in the points below, so they were worked 
      - minor
      - A spine of 380.64 um (793 sites) and a die of 2,964.00 x 2,388.48 um (1.24 : 1), derived in the specification (section Sizes).
      - Top placement, spine rows at 51.7 % (run record "Top: first routed runs"). Floorplan check of the top.
+
+Changes for release 1.1
+-----------------------
+
+Release 1.0 was rebuilt and signed off unchanged, and the points below are what a block integrator sends back. Each was worked through in the same way, with the RTL frozen.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The partition's constraints split every port's period in halves, but the top side of ``scan_in`` and ``scan_out`` is the top's own port budget plus the channel, unregistered: it took up to 4.61 ns of 4.235 ns in ``func`` and 20.86 of 20 ns in ``shift``, so no one constraint set held in all four placements. The worst setup path, ``map_write_data[59]``, crossed about 700 um from a ``sg13g2_buf_1`` port buffer at a 0.75 ns slew.
+     - serious
+     - Scan budgets by mode from their structure (the top's budget plus 1.2 ns for the channel), in the constraints and the partition's sign-off configuration; port buffers of ``sg13g2_buf_4`` held at that size.
+     - ``make partition-budgets``, 40 of 40, a step of ``make signoff``; flat timing in both modes; run records "Partition budgets", "Partition: the map-write input path and the port buffers" and "Release 1.1".
+   * - R2
+     - The top's flow and sign-off read partition views made from the flow's extraction, while the hand-off shipped views from sign-off's; the hand-off's were 0.19 ns optimistic at the outputs in the earlier form, and the partition's and fast views were never compared with flat timing.
+     - serious
+     - One set of partition views, written one session a corner from sign-off's extraction by a make stage, read by the top's flow, the top's sign-off and the hand-off; the slow and fast views of both levels compared with flat timing within stated bounds.
+     - ``make handoff-view-check``, 110 compared, 0 failed, and its self-test; run record "Timing views against flat timing".
+   * - R3
+     - The hand-off SDC counted budgets from one reference register for both corners and named the slow library in ``set_driving_cell``, so it did not read at typical or fast.
+     - minor
+     - One SDC a mode and corner, written with that corner alone, drivers naming their cell only; the integration notes say how to time ``shift``.
+     - ``make handoff-sdc-check``, 12 of 12, and its self-test; run record "Release 1.1".
+   * - R4
+     - Neither sign-off nor the project checked the supply grid's current density.
+     - minor
+     - An own check of the currents of sign-off's drop analysis against the technology LEF's DC limits, at the workload and at a toggle rate of 0.5.
+     - ``make current-density``, 84 of 84, a step of ``make signoff``; run record "Current density of the power grid".
+   * - R5
+     - The kit's density rules had never been run on either level.
+     - minor
+     - Run once through sign-off on each level's unfilled GDS; only minimum densities fail, each with room for the SoC's fill; the integration notes say what the fill must do.
+     - ``make density-rules``; run record "Density rules on the unfilled layouts".
