@@ -190,7 +190,7 @@ Release 1.0 was rebuilt and signed off unchanged, and the points below are what 
      - Scan budgets by mode from their structure (the top's budget plus 1.2 ns for the channel), in the constraints and the partition's sign-off configuration; port buffers of ``sg13g2_buf_4`` held at that size.
      - ``make partition-budgets``, 40 of 40, a step of ``make signoff``; flat timing in both modes; run records "Partition budgets", "Partition: the map-write input path and the port buffers" and "Release 1.1".
    * - R2
-     - The top's flow and sign-off read partition views made from the flow's extraction, while the hand-off shipped views from sign-off's; the hand-off's were 0.19 ns optimistic at the outputs in the earlier form, and the partition's and fast views were never compared with flat timing.
+     - The top's flow and sign-off read partition views made from the flow's extraction, while the hand-off shipped views from sign-off's; views made with the flow's extraction had read 0.19 ns optimistic at the outputs, and the partition's views and the fast views had never been compared with flat timing.
      - serious
      - One set of partition views, written one session a corner from sign-off's extraction by a make stage, read by the top's flow, the top's sign-off and the hand-off; the slow and fast views of both levels compared with flat timing within stated bounds.
      - ``make handoff-view-check``, 110 compared, 0 failed, and its self-test; run record "Timing views against flat timing".
