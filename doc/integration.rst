@@ -135,7 +135,7 @@ The block keeps no band free of metal inside its outline. Its signal pins and To
 Fill
 ----
 
-Neither level has metal, Activ or GatPoly fill. The rows are completed with the kit's filler cells, which are not density fill. The kit's density rules were run once on the unfilled GDS of each level. Only minimum densities fail, no maximum is reached, and every failing window has room for fill, so the block carries no fill of its own. Over the top's outline, with the four partitions and all SRAMs counted, the rules measure:
+Neither level has metal, Activ or GatPoly fill. The rows are completed with the kit's filler cells, which are not density fill. The kit's density rules were run once on the unfilled GDS of each level. Only minimum densities fail, no maximum is reached, and every failing window has room for fill, so the block carries no fill of its own. Over the top's outline, with the four partitions and all SRAMs counted, the rules measure on the layouts of release 1.0 (those of release 1.1 fail the same rules in the same windows and differ by under one point, the worst Metal2 window falling to 8.55 %; run record "Density rules on the unfilled layouts", section Release 1.1 layouts):
 
 .. list-table::
    :header-rows: 1
