@@ -226,14 +226,22 @@ ci-flow: $(P)/place/checks.rpt
 $(P)/place/picture.sha256: $(P)/place/placed.odb FORCE
 	$(call stamp,$(P)/place/placed.def $(PARTITION_FLOW)/picture.tcl $(PARTITION_INPUTS))
 
-runs/raycast_partition_place.png: $(P)/place/picture.sha256
+# The pictures are drawn into the stage folders and copied to runs/ whenever the committed copy differs,
+# so that a picture that git has replaced is restored although the stage's stamp is unchanged.
+runs/raycast_partition_place.png: $(P)/place/raycast_partition_place.png FORCE
+	cmp -s $< $@ || cp $< $@
+
+$(P)/place/raycast_partition_place.png: $(P)/place/picture.sha256
 	$(PARTITION_ENV) STAGE_INPUT=$(P)/place/placed.def PICTURE=$@ \
 	$(call picture,$(PARTITION_FLOW)/picture.tcl,$(P)/place/picture.log)
 
 $(P)/final/picture.sha256: $(P)/final/final.odb FORCE
 	$(call stamp,$(P)/final/final.def $(PARTITION_FLOW)/picture.tcl $(PARTITION_INPUTS))
 
-runs/raycast_partition.png: $(P)/final/picture.sha256
+runs/raycast_partition.png: $(P)/final/raycast_partition.png FORCE
+	cmp -s $< $@ || cp $< $@
+
+$(P)/final/raycast_partition.png: $(P)/final/picture.sha256
 	$(PARTITION_ENV) STAGE_INPUT=$(P)/final/final.def PICTURE=$@ \
 	$(call picture,$(PARTITION_FLOW)/picture.tcl,$(P)/final/picture.log)
 
@@ -324,7 +332,10 @@ $(T)/congestion/congestion.rpt: $(T)/congestion/inputs.sha256
 $(T)/place/picture.sha256: $(T)/place/placed.odb FORCE
 	$(call stamp,$(T)/place/placed.def $(TOP_FLOW)/picture.tcl $(TOP_INPUTS))
 
-runs/raycast_top_place.png: $(T)/place/picture.sha256
+runs/raycast_top_place.png: $(T)/place/raycast_top_place.png FORCE
+	cmp -s $< $@ || cp $< $@
+
+$(T)/place/raycast_top_place.png: $(T)/place/picture.sha256
 	$(TOP_ENV) STAGE_INPUT=$(T)/place/placed.def PICTURE=$@ \
 	$(call picture,$(TOP_FLOW)/picture.tcl,$(T)/place/picture.log)
 
@@ -369,7 +380,10 @@ $(T)/final/final.gds: $(T)/final/gds.sha256
 $(T)/final/picture.sha256: $(T)/final/final.odb FORCE
 	$(call stamp,$(T)/final/final.def $(TOP_FLOW)/picture.tcl $(TOP_INPUTS))
 
-runs/raycast_top.png: $(T)/final/picture.sha256
+runs/raycast_top.png: $(T)/final/raycast_top.png FORCE
+	cmp -s $< $@ || cp $< $@
+
+$(T)/final/raycast_top.png: $(T)/final/picture.sha256
 	$(TOP_ENV) STAGE_INPUT=$(T)/final/final.def PICTURE=$@ \
 	$(call picture,$(TOP_FLOW)/picture.tcl,$(T)/final/picture.log)
 

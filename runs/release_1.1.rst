@@ -105,6 +105,8 @@ Notes
 - The committed pictures were drawn again in the same checkout after the release runs: their stage
   stamps matched the first pass, which had drawn them, so ``make signoff`` kept the files of the
   checkout, which were release 1.0's. The stamp of a committed picture does not see a picture that
-  git has replaced; this is a weakness of the stage stamps.
+  git has replaced. A later commit draws the pictures into the stage folders and copies them to ``runs/``
+  whenever the committed copy differs; replacing the top's picture with release 1.0's and running
+  ``make top-picture`` restored it.
 - The release bars count only each level's own testbench. The checkers inside the levels run in
   ``make bench-checkers``, which passed in ``make signoff``.
