@@ -89,7 +89,8 @@
       "+test=reset_ring_sweep",
       "+test=reset_random +seed=1",
       "+test=reset_random +seed=2",
-      "+test=midload"
+      "+test=midload",
+      "+test=dropout"
     ]
   },
   "spec": "doc/specification.rst",

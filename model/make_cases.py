@@ -33,8 +33,12 @@ PALLET_PHASE = 1
 PARTITION_MAX_RANGE = 200
 PARTITION_JOBS = 600
 
+DROPOUT_PARTICLES = 16
+DROPOUT_READINGS = {4: 0x0400, 22: 0xFC00, 31: 1, 40: 0xFFFF, 359: 2}
+
 OUTPUTS = ("map.hex", "directions.hex", "likelihood.hex",
            "workload_poses.hex", "workload_ranges.hex", "workload_weights.hex", "workload_params.hex",
+           "dropout_ranges.hex", "dropout_weights.hex", "dropout_params.hex",
            "partition_jobs.hex", "partition_results.hex", "partition_params.hex")
 
 
@@ -141,10 +145,23 @@ def workload_ranges(generator, clearance, directions, true_pose):
         else:
             ranges.append(WORKLOAD_MAX_RANGE)
 
-    # dropouts, two of them above the 10-bit range
+    # readings at the maximum range or beyond, two of them above the 10-bit range
     for count, beam in enumerate(generator.sample(range(BEAMS), 6)):
         ranges[beam] = 0xFFFF if count < 2 else WORKLOAD_MAX_RANGE
     return ranges
+
+
+# DROPOUTS
+# The workload's ranges with runs of three dropouts, single ones, and beam 0 dropped. Some readings whose low
+# ten bits are 0, or that are close to 0, are placed where they are not dropped.
+def dropout_ranges(ranges):
+    dropped = list(ranges)
+    for beam in range(BEAMS):
+        if beam % 9 < 3 or beam % 13 == 5:
+            dropped[beam] = 0
+    for beam, value in DROPOUT_READINGS.items():
+        dropped[beam] = value
+    return dropped
 
 
 # PARTITION JOBS
@@ -233,6 +250,15 @@ def generate(folder, report=False):
     write_hex(folder, "workload_params.hex",
               [PARTICLES, BEAMS, beam_angle, WORKLOAD_MAX_RANGE, steps, jobs], 8)
 
+    # dropouts on the workload's map and first poses
+    dropped = dropout_ranges(ranges)
+    dropout_weights, dropout_steps = model.scan(poses[:DROPOUT_PARTICLES], dropped, beam_angle, WORKLOAD_MAX_RANGE,
+                                                directions, likelihood, clearance)
+    write_hex(folder, "dropout_ranges.hex", model.range_words(dropped), 8)
+    write_hex(folder, "dropout_weights.hex", dropout_weights, 8)
+    write_hex(folder, "dropout_params.hex",
+              [DROPOUT_PARTICLES, BEAMS, beam_angle, WORKLOAD_MAX_RANGE, dropout_steps, DROPOUT_PARTICLES * BEAMS], 8)
+
     # partition bench
     partition = partition_jobs(generator, clearance, directions, obstacle)
     results = [model.trace(job, clearance, PARTITION_MAX_RANGE) for job in partition]
@@ -247,6 +273,7 @@ def generate(folder, report=False):
 
     if report:
         print("workload steps %d jobs %d mean steps a beam %.2f" % (steps, jobs, steps / jobs))
+        print("dropout case: %d of %d beams dropped, steps %d" % (dropped.count(0), BEAMS, dropout_steps))
         reasons = [result.reason for result in results]
         starts = sum(1 for result in results if result.steps == 1 and result.reason == model.HIT)
         print("partition jobs %d: hit %d (start in obstacle %d), maximum range %d, off map %d" % (

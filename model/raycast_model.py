@@ -120,6 +120,9 @@ def score_index(measured, expected, max_range):
 
 
 def score(measured, expected, max_range, likelihood):
+    # a dropout, range 0 as loaded, adds nothing
+    if measured == 0:
+        return 0
     return signed(likelihood[score_index(measured, expected, max_range)], 16)
 
 

@@ -148,9 +148,28 @@ class ScoreTest(unittest.TestCase):
         likelihood[31] = 0x8000
         clearance = uniform_map(0)
         poses = [(0, 0, 0)]
-        weights, steps = model.scan(poses, [0] * 4, 0, 1023, DIRECTIONS, likelihood, clearance)
+        weights, steps = model.scan(poses, [2] * 4, 0, 1023, DIRECTIONS, likelihood, clearance)
         self.assertEqual(weights, [(4 * -32768) & 0xFFFFFFFF])
         self.assertEqual(steps, 4)
+
+    def test_dropout_adds_nothing(self):
+        likelihood = [-100 - entry for entry in range(64)]
+        clearance = uniform_map(40)
+        clearance[64][20] = 0
+        poses = [(64, 64 * 128 + 64, 0)]
+        self.assertEqual(model.score(0, 80, 1023, likelihood), 0)
+        self.assertEqual(model.score(1, 80, 1023, likelihood), -111)
+        self.assertEqual(model.score(0, 0, 0, likelihood), 0)
+
+        # dropouts first, between and last, and 0xFFFF and 0x0400 clamping to the maximum-range entry
+        ranges = [0, 80, 0, 0, 81, 0xFFFF, 0x0400, 0]
+        weights, steps = model.scan(poses, ranges, 0, 1023, DIRECTIONS, likelihood, clearance)
+        self.assertEqual(weights, [model.unsigned(-131 - 131 - 163 - 163, 32)])
+        self.assertEqual(steps, 3 * len(ranges))
+
+        weights, steps = model.scan(poses, [0] * 5, 0, 1023, DIRECTIONS, likelihood, clearance)
+        self.assertEqual(weights, [0])
+        self.assertEqual(steps, 15)
 
 
 # WORD FORMATS

@@ -139,6 +139,9 @@ always @(posedge clk) begin
     index_measured <= merged[27:18];
 end
 
+// A measured range of 0 is a dropout: the beam is traced and counted, but adds 0 to its log-weight.
+wire        dropout = (index_measured == 10'd0);
+
 // Index 63 for a reading at or past the maximum range, else the clamped quarter-cell error plus 31.
 wire [10:0] difference = {1'b0, index_measured} - {1'b0, index_expected};
 wire [8:0]  quotient = difference[10:2];
@@ -162,6 +165,7 @@ end
 reg         table_valid;
 reg  [7:0]  table_particle;
 reg  [5:0]  table_index;
+reg         table_dropout;
 wire [1023:0] table_bits;
 reg  [255:0] hit_seen;
 wire [15:0] table_clk;
@@ -200,6 +204,7 @@ end
 always @(posedge clk) begin
     table_particle <= index_particle;
     table_index <= index;
+    table_dropout <= dropout;
 end
 
 // STAGE 3: FORWARD AND ADD
@@ -233,7 +238,7 @@ end
 // updates when this result adds.
 always @(posedge clk) begin
     add_particle <= table_particle;
-    add_entry <= table_bits[16*table_index +: 16];
+    add_entry <= table_dropout ? 16'd0 : table_bits[16*table_index +: 16];
     add_seen <= hit_seen[table_particle];
     match_write <= add_valid & (add_particle == table_particle);
     match_retire <= write_valid & (write_particle == table_particle);
