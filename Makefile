@@ -356,11 +356,40 @@ $(T)/route/route.odb: $(T)/route/inputs.sha256
 	$(TOP_ENV) ROUTE_THREADS=$(ROUTE_THREADS) STAGE_DIR=$(@D) STAGE_INPUT=$(T)/cts/cts.odb SDC_FILE=$(TOP_SDC) \
 	$(call layout,$(TOP_FLOW)/route.tcl,$(@D)/route.log)
 
-$(T)/final/inputs.sha256: $(T)/route/route.odb FORCE
+# RELEASE 1.2 PATCH
+# Release 1.2's top is release 1.1's routed top with the dropout patch of the scorer. The start is
+# built by this same flow from release 1.1's scorer, kept in rtl/release_1.1, in a folder of its own,
+# and the patch stage adds the new logic to it without moving a placed cell. TOP_ECO=0 routes the top
+# from its RTL instead.
+TOP_ECO ?= 1
+T_BASE ?= build/raycast_top_base
+TOP_BASE_RTL = $(subst rtl/beam_scorer.v,rtl/release_1.1/beam_scorer.v,$(TOP_RTL))
+
+ifeq ($(TOP_ECO),1)
+TOP_FINAL_INPUT := $(T)/eco/eco.odb
+TOP_PLACED_DEF := $(T_BASE)/place/placed.def
+
+$(T_BASE)/final/final.odb: FORCE
+	$(MAKE) --no-print-directory TOP_ECO=0 T=$(T_BASE) TOP_RTL="$(TOP_BASE_RTL)" $@
+
+$(T_BASE)/final/final.def $(T_BASE)/place/placed.def: $(T_BASE)/final/final.odb
+
+$(T)/eco/inputs.sha256: $(T_BASE)/final/final.odb $(T)/synth/synth.v FORCE
+	$(call stamp,$(T_BASE)/final/final.def $(T)/synth/synth.v $(TOP_SDC) $(TOP_FLOW)/eco.tcl $(TOP_SCENES) $(TOP_INPUTS))
+
+$(T)/eco/eco.odb: $(T)/eco/inputs.sha256
+	$(TOP_ENV) ROUTE_THREADS=$(ROUTE_THREADS) STAGE_DIR=$(@D) STAGE_INPUT=$(T_BASE)/final/final.odb NETLIST=$(T)/synth/synth.v \
+	SDC_FILE=$(TOP_SDC) $(call layout,$(TOP_FLOW)/eco.tcl,$(@D)/eco.log)
+else
+TOP_FINAL_INPUT := $(T)/route/route.odb
+TOP_PLACED_DEF := $(T)/place/placed.def
+endif
+
+$(T)/final/inputs.sha256: $(TOP_FINAL_INPUT) FORCE
 	$(call stamp,$< $(TOP_SDC) $(TOP_FLOW)/final.tcl $(TOP_SCENES) $(TOP_INPUTS))
 
 $(T)/final/final.odb: $(T)/final/inputs.sha256
-	$(TOP_ENV) STAGE_DIR=$(@D) STAGE_INPUT=$(T)/route/route.odb SDC_FILE=$(TOP_SDC) \
+	$(TOP_ENV) STAGE_DIR=$(@D) STAGE_INPUT=$(TOP_FINAL_INPUT) SDC_FILE=$(TOP_SDC) \
 	$(call layout,$(TOP_FLOW)/final.tcl,$(@D)/final.log)
 
 $(T)/final/final.def $(T)/final/final.v: $(T)/final/final.odb
@@ -412,7 +441,7 @@ top-final: $(T)/final/final.odb $(T)/final/final.gds
 top-picture: runs/raycast_top_place.png runs/raycast_top.png
 
 # One whole sign-off at a time on the machine; the timing groups alone take minutes.
-TOP_SIGNOFF_VARS = -D level_dir=$(T) -D partition_dir=$(P)
+TOP_SIGNOFF_VARS = -D level_dir=$(T) -D partition_dir=$(P) -D base_dir=$(T_BASE)
 top-timing: $(T)/final/final.gds
 	signoff run signoff/raycast_top.toml $(TOP_SIGNOFF_VARS) --only slack,electrical,clocks --out build/signoff_t/timing
 
@@ -772,7 +801,7 @@ region-utilization:
 RUN ?= the layouts built at commit $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEAD -- . ':(exclude)runs' || echo ' with uncommitted changes')
 cell-counts:
 	python3 scripts/cell_counts.py --partition-synth $(P)/synth/synth.v --partition-placed $(P)/place/placed.def \
-	    --partition-final $(P)/final/final.def --top-synth $(T)/synth/synth.v --top-placed $(T)/place/placed.def \
+	    --partition-final $(P)/final/final.def --top-synth $(T)/synth/synth.v --top-placed $(TOP_PLACED_DEF) \
 	    --top-final $(T)/final/final.def --run "$(RUN)" --output runs/cell_counts.rst
 
 .PHONY: cell-counts

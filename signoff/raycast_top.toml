@@ -6,11 +6,20 @@ design = "designs/raycast_top.json"
 level_dir = "build/raycast_top"
 partition_dir = "build/raycast_partition"
 partition_signoff = "build/signoff_p/full"
+base_dir = "build/raycast_top_base"
 
 [files]
 synth = "$level_dir/synth/synth.v"
 def = "$level_dir/final/final.def"
 gds = "$level_dir/final/final.gds"
+
+# Release 1.2 is release 1.1's routed top with the dropout patch of the scorer, which must leave the
+# rest of the layout as it was.
+[frozen]
+start = "$base_dir/final/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = ["u_scorer.table_dropout$_DFF_P_"]
+reason = "the dropout flag is the one register that the patch adds; it hangs on clknet_leaf_111_clk, an existing leaf with free fanout, and the tree is not rebuilt"
 
 # Feed points as the power grid stage writes them: both ends of each TopMetal2 strap, on the west and
 # east edges, where the package feeds the top.
