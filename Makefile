@@ -475,6 +475,7 @@ ci:
 	@$(call ci_step,top_function,$(CI_MAKE) ci-top-function)
 	@$(call ci_step,bench_checkers,$(CI_MAKE) bench-checkers)
 	@$(call ci_step,bench_checkers_self_test,$(CI_MAKE) own-bench-checkers-self-test)
+	@$(call ci_step,dropout_self_test,$(CI_MAKE) own-dropout-self-test)
 	@$(call ci_step,partition_flow,$(CI_MAKE) ci-flow)
 	@$(call ci_step,partition_equivalence,$(CI_MAKE) partition-equivalence)
 	@$(call ci_step,partition_floorplan,$(CI_MAKE) partition-floorplan-check)
@@ -783,6 +784,47 @@ own-bench-checkers-self-test:
 
 .PHONY: bench-checkers own-bench-checkers-self-test
 
+# DROPOUT SELF-TEST
+# Wrong scorers must fail the top bench's dropout run, and the unbroken RTL must pass it. Release 1.1's
+# scorer is taken as it is, and the other faults are edits of the current scorer.
+DROPOUT_BROKEN := $(OWN)/dropout_broken
+DROPOUT_FAULTS ?= release_1.1 early_flag skipped_write full_scale no_forwarding
+DROPOUT_RUN := +test=dropout +period_ns=8.47
+# A run takes about 6 s; the limit is in seconds.
+DROPOUT_TIME_LIMIT := 600
+
+# $(call dropout_run,FOLDER,SCORER): builds the top bench in FOLDER with SCORER for rtl/beam_scorer.v and
+# runs the dropout run, leaving its exit status and first error line in status and error.
+dropout_run = rm -f $(1)/run.log; \
+	$(call verilate,raycast_top_tb,$(CHECKER_OPTIONS) $(CHECKER_MODELS) $(subst rtl/beam_scorer.v,$(2),$(TOP_CHECKER_RTL)) \
+	    tb/raycast_top_tb.sv,$(1)/obj,$(1)/build.log) || { tail -n 20 $(1)/build.log; echo "$@: no bench built with $(2)"; exit 1; }; \
+	timeout $(DROPOUT_TIME_LIMIT) $(1)/obj/simulation $(DROPOUT_RUN) $(call verilated_run,$(SEED)) > $(1)/run.log 2>&1; \
+	status=$$?; error=$$(grep -m 1 -E '^ERROR |BENCH FAIL|%Error' $(1)/run.log)
+
+own-dropout-self-test:
+	$(call own_need,$(TOP_CHECKER_RTL) $(CHECKER_MODELS) tb/raycast_top_tb.sv rtl/release_1.1/beam_scorer.v)
+	@for fault in $(DROPOUT_FAULTS); do \
+	    scorer=$(DROPOUT_BROKEN)/$$fault/beam_scorer.v; mkdir -p $(DROPOUT_BROKEN)/$$fault; \
+	    if [ $$fault = release_1.1 ]; then cp rtl/release_1.1/beam_scorer.v $$scorer; \
+	    else python3 scripts/scorer_faults.py --fault $$fault rtl/beam_scorer.v $$scorer || exit 1; fi; \
+	    ! cmp -s rtl/beam_scorer.v $$scorer || { echo "$@: fault $$fault leaves the scorer unchanged"; exit 1; }; \
+	done
+	@mkdir -p $(DROPOUT_BROKEN)/unbroken
+	@$(call dropout_run,$(DROPOUT_BROKEN)/unbroken,rtl/beam_scorer.v); \
+	    if [ $$status -ne 0 ] || [ -n "$$error" ] || ! grep -q '^BENCH PASS$$' $(DROPOUT_BROKEN)/unbroken/run.log; then \
+	        echo "$@: the unbroken scorer failed the dropout run, exit status $$status $$error"; exit 1; fi; \
+	    echo "dropout unbroken: BENCH PASS"
+	@missed=; for fault in $(DROPOUT_FAULTS); do \
+	    $(call dropout_run,$(DROPOUT_BROKEN)/$$fault,$(DROPOUT_BROKEN)/$$fault/beam_scorer.v); \
+	    if [ -n "$$error" ]; then echo "dropout fault $$fault: caught ($$error)"; \
+	    elif [ $$status -eq 0 ] && grep -q '^BENCH PASS$$' $(DROPOUT_BROKEN)/$$fault/run.log; then \
+	        echo "dropout fault $$fault: missed"; missed="$$missed $$fault"; \
+	    else echo "dropout fault $$fault: no verdict, exit status $$status"; missed="$$missed $$fault"; fi; \
+	done; \
+	[ -z "$$missed" ] || { echo "$@: not caught:$$missed"; exit 1; }
+
+.PHONY: own-dropout-self-test
+
 # REGION UTILIZATION
 # The floorplan check reads the routed layouts here, and only its utilization line is held to account.
 region-utilization:
@@ -820,7 +862,7 @@ targets:
 	    --bench-logs 'build/signoff_*/*/bench/run.test=workload*.log' --output runs/targets.rst
 
 own-self-test: own-scan-self-test own-four-state-self-test own-flat-timing-self-test own-clock-latency-self-test own-hold-share-self-test \
-	own-outline-self-test own-bench-checkers-self-test own-partition-budgets-self-test own-current-density-self-test
+	own-outline-self-test own-bench-checkers-self-test own-dropout-self-test own-partition-budgets-self-test own-current-density-self-test
 
 .PHONY: partition-scan-sim top-scan-sim four-state-sim flat-timing clock-latency partition-clock-latency hold-share \
 	region-utilization targets own-self-test own-scan-self-test own-four-state-self-test own-flat-timing-self-test \
