@@ -102,7 +102,7 @@ The host sends tables and the map over the load stream after arming a load over 
    * - 1
      - ranges
      - 0 to 255
-     - ``[15:0]`` range of beam 2a, ``[31:16]`` range of beam 2a + 1, in quarter cells; ``[63:32]`` ignored
+     - ``[15:0]`` range of beam 2a, ``[31:16]`` range of beam 2a + 1, in quarter cells, 0 for a beam without a return; ``[63:32]`` ignored
    * - 2
      - poses
      - 0 to 255
@@ -231,6 +231,8 @@ Scan
 ----
 
 A scan scores P particles against B beams. It sends the maximum range to the partitions, clears every particle's first-hit flag, dispatches the P x B beam jobs in the order particle 0 beam 0, particle 0 beam 1, and so on, adds each result's likelihood entry to its particle's log-weight, and streams the P log-weights out. Results come back in any order. The first result of each particle in a scan starts from 0, so no weight is carried over between scans.
+
+A beam whose range is loaded as 0 is a dropout. From release 1.2 it adds 0 to the log-weight, and its job, result and steps are as for any other beam. A range above 1,023 reads as 1,023, beyond any maximum range, and is not a dropout.
 
 Partition ports
 ---------------

@@ -44,7 +44,9 @@ The scorer takes the measured range m and the expected range e of each result an
 - i = 63 if m >= MAX_RANGE (the sensor saw nothing within range).
 - Otherwise d = m - e in quarter cells, q = floor(d / 4) clamped to -31 to 31, and i = q + 31.
 
-The entry is sign-extended to 32 bits and added to the particle's log-weight, wrapping at 32 bits. The stop reason is reported but does not enter the score. The table is loaded by the host, typically with the logarithm of a mixture of a hit model around d = 0, a short-reading term for d < 0, a random term, and the maximum-range term in entry 63.
+The entry is sign-extended to 32 bits and added to the particle's log-weight, wrapping at 32 bits. The stop reason is reported but does not enter the score.
+
+A beam whose range is 0 as loaded is a dropout, which is how scanners report a beam without a return. It is traced, counted and reported as any other beam, but it adds 0 to the log-weight. A loaded range above 1,023 saturates to 1,023 and is not a dropout. Release 1.1 and earlier scored a dropout through the table like any other reading. The table is loaded by the host, typically with the logarithm of a mixture of a hit model around d = 0, a short-reading term for d < 0, a random term, and the maximum-range term in entry 63.
 
 Units
 -----
@@ -910,14 +912,21 @@ The design follows the plan except in the points below. Each change answers a ru
      - from Metal2
      - Metal1 holds the cells' pins and rails at both levels (section Power and routing).
 
-Planned change: dropout beams (release 1.2)
--------------------------------------------
+Dropout beams (release 1.2)
+---------------------------
 
-Release 1.1 does not have this change; it is planned as a functional ECO on the routed top of release 1.1 and has not been started beyond this section.
+Release 1.2 adds the dropout rule of section Score. Result count, weight stream, cycle counts and every port stay as they are. The change is a functional ECO on the routed top of release 1.1. The partition is not changed, and its layout, views and sign-off are those of release 1.1.
 
-Rule. A beam whose range is 0 as loaded is a dropout: it is traced, counted and reported as before, but the entry added to the log-weight is 0. Result count, weight stream, cycle counts and every port stay as they are.
+Where it goes. The scorer's stage 1 (index and weight read) holds the measured range of each result. The flag that it is 0 is registered beside the table index (``table_dropout``) and clears the 16-bit entry where stage 3 captures it, so the addition, the forwarding of the younger sums and the first-hit flags are untouched. One flag register is enough, since stage 1 takes the flag straight from ``index_measured``.
 
-Where it goes. The scorer's stage 1 (index and weight read) holds the measured range of each result. A flag that the measured range is 0 goes down the pipeline beside the table index, one register a stage, and clears the 16-bit entry where stage 3 captures it, so the addition, the forwarding of the younger sums and the first-hit flags are untouched. The partition is not changed.
+The patch. The top's flow builds release 1.1's routed top again from release 1.1's scorer and patches it. The new RTL is synthesized, and the patch stage first checks that the new netlist adds the register ``table_dropout`` and no other, and drops none. It then adds, in the sites of fill cells and without moving a placed cell:
+
+- a zero detect of ``index_measured`` (two NOR4, a NOR2 and an AND3) beside the stage 1 registers,
+- the flag register, a scan flop on ``clknet_leaf_111_clk``, the one register leaf near the scorer with free fanout (5 of 8 sinks), whose arrival (3.013 ns slow, 1.278 ns fast) matches the stage registers', with a tie cell at its reset,
+- two buffers, each driving eight of the sixteen gates, within the fanout limit of 8,
+- one NOR2B gate in front of each ``add_entry`` register, which passes the old data unless the flag is set.
+
+The flag is stitched into the scan chain between two registers of its own leaf and takes the nearest scan enable net with free fanout. Only the nets whose pins changed lose their wires before the incremental route. Equivalence with the resynthesized netlist and with the RTL is sign-off's.
 
 Bound on the change, stated before the work, against sign-off's frozen figures of the top:
 
@@ -940,3 +949,25 @@ Bound on the change, stated before the work, against sign-off's frozen figures o
    * - flops added to the clock tree
      - 2
      - the flag registers, on existing leaf nets of the tree, which is not rebuilt
+
+Result, from sign-off's frozen check of the top in the release run (run record "Release 1.2"):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - figure
+     - result
+     - against the bound
+   * - cells added
+     - 24
+     - within: 4 in the detect, the flag register and its tie cell, 2 buffers and 16 gates; no repair cell was needed
+   * - cells removed, resized or moved
+     - 0
+     - within
+   * - nets rerouted
+     - 67
+     - over by 22. The bound counted each entry input once, but each gate splits one into two nets. The patch itself touches 53 nets (24 new, 29 whose pins changed), and the router moved 14 neighbouring nets, one of them a leaf of a gated clock, to clear Metal2 shorts with the new wires.
+   * - flops added to the clock tree
+     - 1
+     - within; listed under ``except`` of the clock tree item, with its reason
