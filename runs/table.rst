@@ -193,3 +193,19 @@ cell area without fill.
      - 0
      - 0
      - as the rows above
+   * - issue 13: dropout beams as a patch of release 1.1's routed top (specification, section Dropout beams (release 1.2); run record "Release 1.2")
+     - patch stage on the rebuilt release 1.1 top, final views of the top, whole sign-off with the frozen check
+     - top +0.954
+     - 0
+     - top +0.089
+     - 0
+     - 0
+     - 24 cells added, none moved; 67 nets rerouted
+   * - release 1.2: ``make signoff`` from a clean checkout of commit cb7e2ba (run record "Release 1.2")
+     - GDS, whole sign-off of both levels (SIGNOFF PASS at each), own checks 14 of 14, ``signoff run --release`` at both levels, hand-off views
+     - partition +0.517, top +0.954
+     - 0
+     - partition +0.091, top +0.089
+     - 0
+     - 0
+     - as the rows above
