@@ -209,3 +209,44 @@ Release 1.0 was rebuilt and signed off unchanged, and the points below are what 
      - minor
      - Run once through sign-off on each level's unfilled GDS; only minimum densities fail, each with room for the SoC's fill; the integration notes say what the fill must do.
      - ``make density-rules``; run record "Density rules on the unfilled layouts".
+
+Changes for release 1.2
+-----------------------
+
+Release 1.2 adds one rule to the scorer as a functional ECO on release 1.1's routed top. The points below are what came up while making it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - A beam without a return, loaded as range 0, was scored through the short-reading end of the likelihood table, which pulled every particle down alike and added noise.
+     - serious
+     - A dropout flag beside the table index clears the entry at stage 3 (specification, section Score), made as a patch of the routed top that moves no placed cell.
+     - Top bench run ``+test=dropout`` and ``make own-dropout-self-test`` (five wrong scorers caught); sign-off's equiv against the resynthesized netlist, rtl against the new RTL and frozen against release 1.1's top; run record "Release 1.2".
+   * - D2
+     - Every register leaf of the clock tree near the scorer already drives 8 sinks, the fanout limit, so the flag register could not join the leaf of the stage registers beside it.
+     - minor
+     - The flag register hangs on ``clknet_leaf_111_clk`` (5 sinks, about 180 um west of the stage 1 registers), whose arrival matches theirs to within 0.02 ns; the tree is not rebuilt and its one added sink is named under ``except`` in the frozen check.
+     - Sign-off's clocks, slack and frozen checks of the top; ``make clock-latency``.
+   * - D3
+     - The flag drives sixteen entry gates, twice the fanout limit, and the scan chain through the flag adds a load of its own.
+     - minor
+     - One flag register, two buffers of eight gates each; the flag's output also feeds the next register's scan input.
+     - Sign-off's electrical check of the top; ``make top-scan-sim`` on the new netlist, chain 4 one flop longer (3,339).
+   * - D4
+     - The bound on the change counted 45 nets rerouted, but each entry gate splits one net into two, and the router moved 14 neighbouring nets: sign-off counts 67.
+     - minor
+     - None. The overrun is reported against the bound in the specification and the README, not hidden by a later bound.
+     - Sign-off's frozen figures of the top; run record "Release 1.2".
+   * - D5
+     - Sign-off's mutants check drew no mutant in the new lines, so its figures say nothing about the dropout rule.
+     - minor
+     - An own check breaks the scorer in five ways and requires the dropout run to fail on each.
+     - ``make own-dropout-self-test``, in CI.
+
