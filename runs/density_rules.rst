@@ -383,3 +383,9 @@ Release 1.1 layouts
      - 9.30 %
 
 Every figure moved by less than one point. The fill room above was estimated on the release 1.0 layouts only; it was not estimated again for release 1.1, whose worst local windows at the top are up to 0.8 points lower (M2Fil.h 8.55 %, M4Fil.h 11.55 %).
+
+Release 1.2 layouts
+-------------------
+
+``make density-rules`` ran again in the clean checkout of release 1.2 (commit cb7e2ba), whose partition is release 1.1's and whose top is release 1.1's with the dropout patch: 868 s and 2,650 s, the top's beside a CI run. The verdicts are the same, SIGNOFF FAIL at both levels on minimum densities alone, with the same rules failing in the same number of windows as on release 1.1's layouts (partition: M2Fil.h to M4Fil.h 2 of 6 windows each, M5Fil.h 6 of 6; top: M2Fil.h 26, M3Fil.h and M4Fil.h 20, M5Fil.h 35), and no maximum reached. The coverage ratios were not read out again.
+

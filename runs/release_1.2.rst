@@ -44,8 +44,14 @@ Outside ``make signoff``, in the same checkout:
 - ``make handoff-view-check``: the top's slow view 20 compared, its fast view 10, the partition's views
   80, none failed, with residuals from -0.178 to +0.045 ns as in release 1.1 (run record "Timing
   views against flat timing").
-- ``make density-rules`` was not run again. The patch adds 24 cells in former fill sites and a few
-  short wires, on layouts whose density failures are minimum densities with room for the SoC's fill.
+- Self-tests afterwards, on the same build: ``make own-self-test`` (the new dropout self-test among
+  them) and ``make handoff-self-test``, ``make handoff-sdc-check-self-test`` and
+  ``make handoff-view-check-self-test`` passed.
+- ``make density-rules`` ran last, beside a CI run (partition 868 s, top 2,650 s). SIGNOFF FAIL at both
+  levels on minimum densities alone, the same rules in the same number of windows as on release 1.1's
+  layouts (top: M2Fil.h 26, M3Fil.h and M4Fil.h 20, M5Fil.h 35; partition: M2Fil.h to M4Fil.h 2,
+  M5Fil.h 6, and the global minimum densities). No maximum is reached (run record "Density rules on
+  the unfilled layouts").
 
 The patch
 ---------
@@ -146,6 +152,5 @@ forwarding for a dropout) and the dropout run fails on each and passes on the RT
 Not run or open
 ---------------
 
-- ``make density-rules``, for the reason above.
 - The view check compares ``func`` only, as in release 1.1.
 - The nets rerouted are over the bound stated before the work, for the reasons above.
