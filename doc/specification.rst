@@ -622,9 +622,13 @@ Sign-off does not judge current density, so the project's own check (``make curr
      - 10 mA
      - cut
 
-The currents are held to these limits twice: as the workload drew them, and scaled to a worst-case activity. For the worst case, every net but the clocks toggles in half the cycles and every clock runs, gated ones included. This is what random data would do with every clock gate open, and the function cannot keep it up, because idle lanes are gated and no data pattern is random at every register. The power at that rate, from the final netlist with sign-off's typical extraction in ``func``, is 84.2 mW for the partition, 2.47 times the workload's 34.1 mW, and 59.8 mW for the top's own cells and memories, 3.03 times their 19.7 mW. The top's currents are scaled by the larger of the two ratios, because the analysis gives one current for a segment and not the share of each block in it. Scaling keeps the workload's distribution of current, which is a fair model for straps and feeds that many cells share, and a rough one for a single rail.
+The currents are held to these limits twice: as the workload drew them, and scaled to a worst-case activity. For the worst case, every net but the clocks toggles in half the cycles and every clock runs, gated ones included. This is what random data would do with every clock gate open, and the function cannot keep it up, because idle lanes are gated and no data pattern is random at every register. The power at that rate, from the final netlist with sign-off's typical extraction in ``func``, is 84.2 mW for the partition, 2.48 times the workload's 33.9 mW, and 59.8 mW for the top's own cells and memories, 3.02 times their 19.8 mW. The top's currents are scaled by the larger of the two ratios, because the analysis gives one current for a segment and not the share of each block in it. Scaling keeps the workload's distribution of current, which is a fair model for straps and feeds that many cells share, and a rough one for a single rail.
 
-Every check passes at both activities. In release 1.1, at the worst case, the highest share of a limit is 28.9 % in the partition's Metal1, in the supply pins of cells that join the rails, then 26.3 % in the top's Metal1, 16.6 % in the partition pins' TopMetal1 at the top, 8.8 % in the TopVia2 arrays onto the partition pins, 7.8 % in TopMetal2 and 4.7 % in the Via1 to Via4 stacks (whole sign-off of both levels in the release's ``make signoff``, run record "Current density of the power grid"). The drop analysis of the top models no grid inside a partition, so the partition's own straps count at its own level, where its TopMetal1 pins are the feed and carry no current, and the same pins count at the top. Signal and clock nets are not held to a current limit. The cut layers' values (0.4 mA on Via1 to Via4, 1.4 on TopVia1, 10 on TopVia2) are read as a current per cut, as ratings of single vias; the LEF standard states a cut layer's value per square micron of cut area, and read that way Via1 to Via4 would allow 0.0144 mA a cut, under which the via stacks would stand up to 30 % over at the worst case (the top's, 11 % in the partition) and under half of it at the workload. This reading is a weakness of the check and is listed as open.
+Every check passes at both activities. In release 1.2, at the worst case, the highest share of a limit is 28.9 % in the partition's Metal1, in the supply pins of cells that join the rails, then 26.3 % in the top's Metal1, 16.6 % in the partition pins' TopMetal1 at the top, 8.8 % in the TopVia2 arrays onto the partition pins, 7.8 % in TopMetal2 and 4.7 % in the Via1 to Via4 stacks (whole sign-off of both levels in the release's ``make signoff``, run record "Current density of the power grid"). The drop analysis of the top models no grid inside a partition, so the partition's own straps count at its own level, where its TopMetal1 pins are the feed and carry no current, and the same pins count at the top. Signal and clock nets are not held to a current limit.
+
+The limits are the kit's electromigration ratings, which the technology LEF repeats as its DCCURRENTDENSITY values. The SG13G2 Process Specification (section 2.15, Maximum Current Densities) rates the metals in mA per um of width and the vias in mA per via, and the SG13G2 Layout Rules allow one cut size on each cut layer (0.19 um on Via1 to Via4, 0.42 um on TopVia1, 0.90 um on TopVia2, rules V1.a, Vn.a, TV1.a and TV2.a). A rating per via is then a rating per cut, and the check reads the cut layers that way. The LEF/DEF Language Reference (section Layer (Cut), keyword DCCURRENTDENSITY) defines a cut layer's value per square micron of cut area, so the kit's LEF carries its per-via ratings in a field of another unit. Read per area, Via1 to Via4 would allow 0.0144 mA a cut, and the worst stacks would reach about 130 % of that at the worst case in the top and 111 % in the partition, and 44 % at the workload (the record's figures per cut over 0.0144 mA). TopVia1 and TopVia2 would stay under 20 %.
+
+The document gives two more conditions that the check does not follow. Metal1 lines of 0.36 um or narrower are rated at a fixed 0.36 mA, and Metal2 to Metal5 lines up to 0.3 um at 0.6 mA, which is more than width times the density. The check applies the density at every width, so it is the stricter for the cells' 0.26 um supply pins. The ratings hold for 11 years at 105 °C (attachment A, item A.v), and no rating is given at the slow corner's 125 °C, so the check applies them as they stand.
 
 Clock plan
 ----------

@@ -764,6 +764,12 @@ def write_record(path, levels, details, worst, passed, failed, lef):
         out.append(f"- {level.name}: the run ``{level.run}`` (verdict {level.report.get('verdict')}), which judged "
                    f"``{level.def_path}`` (SHA-256 {level.def_digest[:12]})")
     out.append("")
+    out.append("The cut layers' values are read per cut because the kit rates its vias that way: the SG13G2 Process "
+               "Specification, section 2.15 (Maximum Current Densities), gives them in mA per via, and the SG13G2 "
+               "Layout Rules allow one cut size on each cut layer. The LEF/DEF Language Reference (section Layer "
+               "(Cut), DCCURRENTDENSITY) defines the value per square micron of cut area instead, and the kit's LEF "
+               "carries the per-via ratings in that field.")
+    out.append("")
     out.append("Activity")
     out.append("--------")
     out.append("")
@@ -819,6 +825,7 @@ def write_record(path, levels, details, worst, passed, failed, lef):
     out.append("- The worst case keeps the workload's distribution of current over the grid and scales it as a "
                "whole.")
     out.append("- Signal and clock nets are held to no current limit.")
+    out.append("- The kit's ratings are for 11 years at 105 C. No rating at 125 C is given, and none is derived here.")
     out.append("")
     with open(path, "w") as handle:
         handle.write("\n".join(out))
