@@ -2,8 +2,8 @@
 # The views of both levels, from the final databases and abstracts and from each level's whole sign-off
 # run, whose extraction gives the SPEF. Stamps and logs stay out of the hand-off folder, so that it
 # holds the listed views alone.
-HANDOFF := build/handoff
-HANDOFF_WORK := build/handoff_work
+HANDOFF ?= build/handoff
+HANDOFF_WORK ?= $(HANDOFF)_work
 HANDOFF_SCRIPT := flow/handoff.tcl
 HANDOFF_WRITER := python3 scripts/handoff_manifest.py
 HANDOFF_CORNERS := slow typ fast
@@ -109,8 +109,10 @@ $(eval $(call handoff_level,raycast_top,TOP,$(T),build/signoff_t/full))
 HANDOFF_VIEWS := $(HANDOFF_PARTITION_VIEWS) $(HANDOFF_TOP_VIEWS)
 
 # MANIFEST
-# The clock latency report must be there. The budget report is copied where it exists.
-$(HANDOFF)/MANIFEST.txt: $(HANDOFF_VIEWS) scripts/handoff_manifest.py $(wildcard $(addprefix runs/,$(HANDOFF_REPORTS)))
+# The clock latency report must be there. The budget report is copied where it exists. The manifest is
+# written only after the views have passed the view check below.
+$(HANDOFF)/MANIFEST.txt: $(HANDOFF_VIEWS) $(HANDOFF_WORK)/view_check.txt scripts/handoff_manifest.py \
+	$(wildcard $(addprefix runs/,$(HANDOFF_REPORTS)))
 	@test -s runs/clock_latency.rst || { echo "$@: no runs/clock_latency.rst, which make clock-latency writes"; exit 1; }
 	@for level in raycast_partition raycast_top; do \
 	    test -s $(HANDOFF_WORK)/$$level/parasitics.txt || { echo "$@: no record of $$level's parasitics"; exit 1; }; \
@@ -121,6 +123,7 @@ $(HANDOFF)/MANIFEST.txt: $(HANDOFF_VIEWS) scripts/handoff_manifest.py $(wildcard
 	done
 	$(HANDOFF_WRITER) manifest --root $(HANDOFF) --output $@ \
 	    --note "$$(cat $(HANDOFF_WORK)/raycast_partition/parasitics.txt)" --note "$$(cat $(HANDOFF_WORK)/raycast_top/parasitics.txt)" \
+	    --note "$$(cat $(HANDOFF_WORK)/view_check.txt)" \
 	    $(if $(wildcard runs/partition_budgets.rst),,--note "runs/partition_budgets.rst does not exist, so this hand-off has no budget report.") \
 	    $(patsubst $(HANDOFF)/%,%,$(HANDOFF_VIEWS)) $(foreach report,$(HANDOFF_REPORTS),$(if $(wildcard runs/$(report)),$(report)))
 
@@ -249,18 +252,23 @@ handoff-sdc-check-self-test:
 .PHONY: handoff-sdc-check handoff-sdc-check-self-test
 
 # VIEW CHECK
-# Timing views against flat timing of both levels in func: the top's slow view at setup and hold and its
-# fast view at hold, port group by port group, and the partition's slow view at setup and fast view at
-# hold, at the boundary of each instance in the top. It checks the views, not the design, reads the
-# views and layouts that exist, and runs outside CI.
-VIEW_CHECK_DIR := $(OWN)/view_check
+# Timing views against flat timing of both levels in func and in shift: the top's slow view at setup and
+# hold and its fast view at hold, port group by port group, and the partition's slow view at setup and
+# fast view at hold, at the boundary of each instance in the top. Each level's fast view must also have
+# every clock-to-output arc below the slow view's. It checks the views, not the design, and reads the
+# views and layouts that exist. make handoff runs it before the manifest, and CI does not.
+VIEW_CHECK_DIR ?= $(OWN)/view_check
 VIEW_CHECK_SCRIPT := scripts/handoff_view_check.tcl
 VIEW_CHECK_FLAT := $(VIEW_CHECK_DIR)/flat/port_slack.rpt
 TOP_VIEW_DIR ?= $(HANDOFF)/raycast_top
-PARTITION_VIEW_DIR ?= $(P)/abstract
+PARTITION_VIEW_DIR ?= $(HANDOFF)/raycast_partition
 VIEW_CHECK_VIEWS = $(TOP_VIEW_DIR)/raycast_top_slow.lib $(TOP_VIEW_DIR)/raycast_top_fast.lib $(TOP_VIEW_DIR)/raycast_top.v \
 	$(PARTITION_VIEW_DIR)/raycast_partition_slow.lib $(PARTITION_VIEW_DIR)/raycast_partition_fast.lib
+VIEW_CHECK_REPORTS = $(addprefix $(VIEW_CHECK_DIR)/,top_slow/port_slack.rpt top_fast/port_slack.rpt partition/port_slack.rpt \
+	corners/raycast_partition.rpt corners/raycast_top.rpt)
 VIEW_CHECK_RECORD ?= runs/view_checks.rst
+# A sentence naming the run in the record, such as the release that it checks.
+VIEW_CHECK_RUN ?=
 
 # $(call view_top,CORNER,LIBERTY,FOLDER[,FLAT_REPORT]): times the top's view of one corner in a wrapper against
 # the flat run.
@@ -273,8 +281,12 @@ view_partition = rm -f $(3)/port_slack.rpt && mkdir -p $(3) && $(call own_parasi
 	VIEW_SLOW_LIB=$(1) VIEW_FAST_LIB=$(2) FLAT_REPORT=$(VIEW_CHECK_FLAT) $(call own_timing_env,raycast_top,$(TOP_SDC),$(3)) \
 	$(call layout,$(VIEW_CHECK_SCRIPT),$(3)/run.log)
 
-# $(call view_show,FOLDER): prints a run's report, or the end of its log when it wrote none.
-view_show = cat $(1)/port_slack.rpt || { tail -n 5 $(1)/run.log; false; }
+# $(call view_corners,LEVEL,SLOW,FAST,FOLDER): the clock-to-output arcs of a level's slow and fast views.
+view_corners = rm -f $(4)/$(1).rpt && mkdir -p $(4) && VIEW_SIDE=corners VIEW_LEVEL=$(1) VIEW_SLOW_LIB=$(2) VIEW_FAST_LIB=$(3) \
+	REPORT_DIR=$(4) tclsh $(VIEW_CHECK_SCRIPT)
+
+# $(call view_show,REPORT): prints a report, or the end of its run's log when it wrote none.
+view_show = cat $(1) || { tail -n 5 $$(dirname $(1))/run.log; false; }
 
 handoff-view-check:
 	$(call own_need,$(P)/final/final.v $(P)/final/final.def $(T)/final/final.v $(T)/final/final.def $(VIEW_CHECK_VIEWS))
@@ -284,43 +296,66 @@ handoff-view-check:
 	$(call view_top,fast,$(TOP_VIEW_DIR)/raycast_top_fast.lib,$(VIEW_CHECK_DIR)/top_fast) || status=1; \
 	$(call view_partition,$(PARTITION_VIEW_DIR)/raycast_partition_slow.lib,$(PARTITION_VIEW_DIR)/raycast_partition_fast.lib,$(VIEW_CHECK_DIR)/partition) \
 	    || status=1; \
-	for run in top_slow top_fast partition; do $(call view_show,$(VIEW_CHECK_DIR)/$$run) || status=1; done; \
+	$(call view_corners,raycast_partition,$(PARTITION_VIEW_DIR)/raycast_partition_slow.lib,$(PARTITION_VIEW_DIR)/raycast_partition_fast.lib,$(VIEW_CHECK_DIR)/corners) \
+	    || status=1; \
+	$(call view_corners,raycast_top,$(TOP_VIEW_DIR)/raycast_top_slow.lib,$(TOP_VIEW_DIR)/raycast_top_fast.lib,$(VIEW_CHECK_DIR)/corners) || status=1; \
+	for report in $(VIEW_CHECK_REPORTS); do $(call view_show,$$report) || status=1; done; \
 	$(call own_parasitics,$(P),PARTITION) && $(call own_parasitics,$(T),TOP) && \
-	VIEW_SIDE=record REPORT_DIR=$(VIEW_CHECK_DIR) CHECK_DIR=$(VIEW_CHECK_DIR) VIEW_RECORD=$(VIEW_CHECK_RECORD) \
+	VIEW_SIDE=record REPORT_DIR=$(VIEW_CHECK_DIR) CHECK_DIR=$(VIEW_CHECK_DIR) VIEW_RECORD=$(VIEW_CHECK_RECORD) VIEW_RUN="$(VIEW_CHECK_RUN)" \
 	    LAYOUT_SOURCES="$(OWN_SOURCES)" VIEW_FILES="$(VIEW_CHECK_VIEWS)" \
 	    PARASITIC_FILES="$$TOP_NETLIST $$TOP_SPEF_SLOW $$TOP_SPEF_FAST $$PARTITION_NETLIST $$PARTITION_SPEF_SLOW $$PARTITION_SPEF_FAST" \
 	    tclsh $(VIEW_CHECK_SCRIPT) || status=1; \
-	grep -h '^view check ' $(addsuffix /port_slack.rpt,$(addprefix $(VIEW_CHECK_DIR)/,top_slow top_fast partition)); exit $$status
+	grep -h '^view check ' $(VIEW_CHECK_REPORTS); exit $$status
+
+# The hand-off's own run of the check, which its manifest waits for. A failed check leaves no manifest.
+$(HANDOFF_WORK)/view_check.txt: $(HANDOFF_VIEWS) $(VIEW_CHECK_SCRIPT) scripts/flat_setup.tcl scripts/partition_ports.tcl $(TOP_SDC)
+	@rm -f $@ $(HANDOFF)/MANIFEST.txt
+	$(MAKE) --no-print-directory handoff-view-check TOP_VIEW_DIR=$(HANDOFF)/raycast_top PARTITION_VIEW_DIR=$(HANDOFF)/raycast_partition
+	grep -h '^view check ' $(VIEW_CHECK_REPORTS) | paste -sd ';' | sed 's/;/; /g' > $@
 
 # SELF-TEST
-# A flat report that gives the test inputs paths, which the view has none of, must fail. So must each
-# comparison on one wrong view: the top's fast view and the partition's fast view with their hold
-# constraints, and the partition's slow view with its setup constraints, lowered by VIEW_SHIFT.
-VIEW_SHIFT ?= 0.1
+# A flat report that gives the test inputs paths in both modes, which the view has none of, must fail in
+# both. So must each comparison on one wrong view, in func and in shift: the top's fast view and the
+# partition's fast view with their hold constraints, and the partition's slow view with its setup
+# constraints, lowered by VIEW_OFFSET. So must a fast partition view whose clock-to-output lies
+# VIEW_LATE later, beyond the slow view's.
+VIEW_OFFSET ?= 0.1
+VIEW_LATE ?= 3.0
 VIEW_BROKEN := $(VIEW_CHECK_DIR)/broken
 
-# $(call view_shifted,LIBERTY,TYPE,OUTPUT): a copy of a view with every value of one constraint type lowered.
-view_shifted = VIEW_SIDE=shift REPORT_DIR=$(VIEW_BROKEN) VIEW_LIB=$(1) SHIFT_TYPE=$(2) SHIFT_AMOUNT=-$(VIEW_SHIFT) VIEW_OUTPUT=$(3) \
+# $(call view_offset,LIBERTY,TYPE,AMOUNT,OUTPUT): a copy of a view with every value of one timing type moved.
+view_offset = VIEW_SIDE=offset REPORT_DIR=$(VIEW_BROKEN) VIEW_LIB=$(1) OFFSET_TYPE=$(2) OFFSET_AMOUNT=$(3) VIEW_OUTPUT=$(4) \
 	tclsh $(VIEW_CHECK_SCRIPT)
 
 handoff-view-check-self-test:
 	$(call own_need,$(VIEW_CHECK_FLAT) $(T)/final/final.def $(VIEW_CHECK_VIEWS))
 	@rm -rf $(VIEW_BROKEN)
 	@mkdir -p $(VIEW_BROKEN)
-	sed 's/^slack func_slow test in none none$$/slack func_slow test in 1.0000 1.0000/' $(VIEW_CHECK_FLAT) > $(VIEW_BROKEN)/flat.rpt
-	@! cmp -s $(VIEW_CHECK_FLAT) $(VIEW_BROKEN)/flat.rpt || { echo "$@: no test group line to change"; exit 1; }
+	sed -E 's/^slack (func|shift)_slow test in none none$$/slack \1_slow test in 1.0000 1.0000/' $(VIEW_CHECK_FLAT) > $(VIEW_BROKEN)/flat.rpt
+	@test $$(diff $(VIEW_CHECK_FLAT) $(VIEW_BROKEN)/flat.rpt | grep -c '^>') -eq 2 || { echo "$@: no test group line of each mode to change"; exit 1; }
 	if $(call view_top,slow,$(TOP_VIEW_DIR)/raycast_top_slow.lib,$(VIEW_BROKEN)/test_paths,$(VIEW_BROKEN)/flat.rpt); then \
 	    echo "$@: a test group with paths on the flat side alone passed"; exit 1; fi
-	grep '^check func_slow test in setup fail' $(VIEW_BROKEN)/test_paths/port_slack.rpt
-	$(call view_shifted,$(TOP_VIEW_DIR)/raycast_top_fast.lib,hold_rising,$(VIEW_BROKEN)/raycast_top_fast.lib)
+	grep -E '^check (func|shift)_slow test in setup fail' $(VIEW_BROKEN)/test_paths/port_slack.rpt
+	@test $$(grep -c -E '^check (func|shift)_slow test in setup fail' $(VIEW_BROKEN)/test_paths/port_slack.rpt) -eq 2 || \
+	    { echo "$@: the test group did not fail in both modes"; exit 1; }
+	$(call view_offset,$(TOP_VIEW_DIR)/raycast_top_fast.lib,hold_rising,-$(VIEW_OFFSET),$(VIEW_BROKEN)/raycast_top_fast.lib)
 	if $(call view_top,fast,$(VIEW_BROKEN)/raycast_top_fast.lib,$(VIEW_BROKEN)/top_fast); then \
-	    echo "$@: the top's fast view with hold lowered by $(VIEW_SHIFT) ns passed"; exit 1; fi
-	grep -m 3 '^check func_fast [a-z_]* in hold fail' $(VIEW_BROKEN)/top_fast/port_slack.rpt
-	$(call view_shifted,$(PARTITION_VIEW_DIR)/raycast_partition_slow.lib,setup_rising,$(VIEW_BROKEN)/raycast_partition_slow.lib)
-	$(call view_shifted,$(PARTITION_VIEW_DIR)/raycast_partition_fast.lib,hold_rising,$(VIEW_BROKEN)/raycast_partition_fast.lib)
+	    echo "$@: the top's fast view with hold lowered by $(VIEW_OFFSET) ns passed"; exit 1; fi
+	for mode in func shift; do \
+	    grep -m 3 "^check $${mode}_fast [a-z_]* in hold fail" $(VIEW_BROKEN)/top_fast/port_slack.rpt || \
+	        { echo "$@: no $$mode row of the top's fast view failed"; exit 1; }; \
+	done
+	$(call view_offset,$(PARTITION_VIEW_DIR)/raycast_partition_slow.lib,setup_rising,-$(VIEW_OFFSET),$(VIEW_BROKEN)/raycast_partition_slow.lib)
+	$(call view_offset,$(PARTITION_VIEW_DIR)/raycast_partition_fast.lib,hold_rising,-$(VIEW_OFFSET),$(VIEW_BROKEN)/raycast_partition_fast.lib)
 	if $(call view_partition,$(VIEW_BROKEN)/raycast_partition_slow.lib,$(VIEW_BROKEN)/raycast_partition_fast.lib,$(VIEW_BROKEN)/partition); then \
-	    echo "$@: the partition's views with setup and hold lowered by $(VIEW_SHIFT) ns passed"; exit 1; fi
-	grep -m 3 '^check u_partition_[a-z]* [a-z_]* in [a-z]* setup fail' $(VIEW_BROKEN)/partition/port_slack.rpt
-	grep -m 3 '^check u_partition_[a-z]* [a-z_]* in [a-z]* hold fail' $(VIEW_BROKEN)/partition/port_slack.rpt
+	    echo "$@: the partition's views with setup and hold lowered by $(VIEW_OFFSET) ns passed"; exit 1; fi
+	for mode in func shift; do for check in setup hold; do \
+	    grep -m 3 "^check $$mode u_partition_[a-z]* [a-z_]* in [a-z]* $$check fail" $(VIEW_BROKEN)/partition/port_slack.rpt || \
+	        { echo "$@: no $$mode $$check row of the partition's views failed"; exit 1; }; \
+	done; done
+	$(call view_offset,$(PARTITION_VIEW_DIR)/raycast_partition_fast.lib,rising_edge,$(VIEW_LATE),$(VIEW_BROKEN)/raycast_partition_late.lib)
+	if $(call view_corners,raycast_partition,$(PARTITION_VIEW_DIR)/raycast_partition_slow.lib,$(VIEW_BROKEN)/raycast_partition_late.lib,$(VIEW_BROKEN)/corners); then \
+	    echo "$@: a fast partition view with its clock-to-output $(VIEW_LATE) ns later passed"; exit 1; fi
+	grep -m 3 '^check clock_to_output raycast_partition fail' $(VIEW_BROKEN)/corners/raycast_partition.rpt
 
 .PHONY: handoff handoff-self-test handoff-view-check handoff-view-check-self-test

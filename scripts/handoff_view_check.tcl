@@ -2,6 +2,7 @@ set side $::env(VIEW_SIDE)
 set report_dir $::env(REPORT_DIR)
 file mkdir $report_dir
 set partitions {u_partition_nw u_partition_sw u_partition_ne u_partition_se}
+set modes {func shift}
 
 # PORT GROUPS OF THE TOP
 # Each group: the clock of its budgets, its inputs and its outputs. Scan chain 5 shifts on ring_clk.
@@ -25,16 +26,16 @@ set bounds {
     partition_fast {hold {0.05 0.13}}
 }
 
-# LIBERTY COPY WITH SHIFTED CONSTRAINTS
+# LIBERTY COPY WITH AN OFFSET
 # Every value of the timing groups of one type, moved by a fixed amount. It makes the wrong views of the
 # self-test, and runs in a plain Tcl shell.
-if {$side eq "shift"} {
+if {$side eq "offset"} {
     set in [open $::env(VIEW_LIB)]
     set lines [split [read $in] "\n"]
     close $in
-    set type $::env(SHIFT_TYPE)
-    set amount $::env(SHIFT_AMOUNT)
-    set shifted 0
+    set type $::env(OFFSET_TYPE)
+    set amount $::env(OFFSET_AMOUNT)
+    set moved 0
     set inside 0
     set out {}
     foreach line $lines {
@@ -46,22 +47,134 @@ if {$side eq "shift"} {
             regexp {^([^"]*")([^"]*)(".*)$} $line -> head numbers tail
             set numbers [join [lmap value [split $numbers ,] { format %.5f [expr {$value + $amount}] }] ,]
             set line "$head$numbers$tail"
-            incr shifted
+            incr moved
         }
         lappend out $line
     }
-    if {!$shifted} {
+    if {!$moved} {
         error "no $type values in $::env(VIEW_LIB)"
     }
     set handle [open $::env(VIEW_OUTPUT) w]
     puts -nonewline $handle [join $out "\n"]
     close $handle
-    puts "shifted $shifted rows of $type by $amount ns into $::env(VIEW_OUTPUT)"
+    puts "moved $moved rows of $type by $amount ns into $::env(VIEW_OUTPUT)"
     exit
 }
 
+# SLOW AND FAST VIEWS
+# Each clock-to-output arc of a fast view must lie below the same arc of the slow view. A view written
+# in a session that holds both corners carries the slow clock-to-output, and fails here. Each table is
+# taken at its smallest value, at the smallest slew and load. It runs in a plain Tcl shell.
+if {$side eq "corners"} {
+    # {library voltage temperature arcs}, the arcs by "pin related_pin early|late table".
+    proc output_arcs {path} {
+        set in [open $path]
+        set lines [split [read $in] "\n"]
+        close $in
+        set library ""
+        set voltage ""
+        set temperature ""
+        set arcs {}
+        set pin ""
+        set related ""
+        set type ""
+        set early 0
+        set table ""
+        set numbers ""
+        foreach line $lines {
+            regexp {^\s*library\s*\(\s*"?([A-Za-z0-9_]+)"?\s*\)} $line -> library
+            regexp {^\s*nom_voltage\s*:\s*([-0-9.]+)} $line -> voltage
+            regexp {^\s*nom_temperature\s*:\s*([-0-9.]+)} $line -> temperature
+            if {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> pin]} {
+                set type ""
+                continue
+            }
+            if {[regexp {^\s*timing\s*\(\s*\)} $line]} {
+                set related ""
+                set type ""
+                set early 0
+                continue
+            }
+            regexp {^\s*related_pin\s*:\s*"?([^";]+)"?} $line -> related
+            regexp {^\s*timing_type\s*:\s*([a-z_]+)} $line -> type
+            # The view keeps its early times in the groups with an sdf_cond.
+            if {[regexp {^\s*sdf_cond\s*:} $line]} {
+                set early 1
+            }
+            if {[regexp {^\s*(cell_rise|cell_fall)\s*\(} $line -> table]} {
+                set numbers ""
+                continue
+            }
+            if {$table eq "" || ![regexp {values|^\s*"} $line]} continue
+            append numbers [regsub -all {[^-0-9.,e]} [regsub {^.*values\s*\(} $line ""] ","]
+            if {![string match *)* $line]} continue
+            if {$type in {rising_edge falling_edge}} {
+                set values [lsearch -all -inline -not [split $numbers ,] ""]
+                if {![llength $values]} {
+                    error "an empty $table table of $pin in $path"
+                }
+                set key [list $pin $related [expr {$early ? "early" : "late"}] $table]
+                if {[dict exists $arcs $key]} {
+                    error "two $table tables of $pin from $related in $path"
+                }
+                dict set arcs $key [tcl::mathfunc::min {*}$values]
+            }
+            set table ""
+        }
+        if {$library eq "" || $voltage eq "" || $temperature eq ""} {
+            error "no library name, nominal voltage or temperature in $path"
+        }
+        list $library $voltage $temperature $arcs
+    }
+
+    set level $::env(VIEW_LEVEL)
+    lassign [output_arcs $::env(VIEW_SLOW_LIB)] slow_library slow_voltage slow_temperature slow_arcs
+    lassign [output_arcs $::env(VIEW_FAST_LIB)] fast_library fast_voltage fast_temperature fast_arcs
+    if {![dict size $slow_arcs]} {
+        error "no clock-to-output arcs in $::env(VIEW_SLOW_LIB)"
+    }
+    set report [open $report_dir/$level.rpt w]
+    puts $report "Clock-to-output arcs of $level, slow view $::env(VIEW_SLOW_LIB) against fast view $::env(VIEW_FAST_LIB)."
+    puts $report "library slow $slow_library $slow_voltage $slow_temperature"
+    puts $report "library fast $fast_library $fast_voltage $fast_temperature"
+    set compared 0
+    set failed 0
+    set closest {}
+    set closest_ratio -1
+    dict for {key fast_value} $fast_arcs {
+        if {![dict exists $slow_arcs $key]} {
+            puts $report "check clock_to_output $level fail: $key is in the fast view alone"
+            incr failed
+        }
+    }
+    dict for {key slow_value} $slow_arcs {
+        if {![dict exists $fast_arcs $key]} {
+            puts $report "check clock_to_output $level fail: $key is in the slow view alone"
+            incr failed
+            continue
+        }
+        set fast_value [dict get $fast_arcs $key]
+        incr compared
+        set ratio [expr {$slow_value > 0 ? $fast_value / $slow_value : 1.0}]
+        if {$ratio > $closest_ratio} {
+            set closest_ratio $ratio
+            set closest [list $key $slow_value $fast_value]
+        }
+        if {$fast_value >= $slow_value} {
+            puts $report "check clock_to_output $level fail: $key is $fast_value ns in the fast view and $slow_value ns in the slow one"
+            incr failed
+        }
+    }
+    lassign $closest key slow_value fast_value
+    puts $report "closest $level [join $key { }] $slow_value $fast_value [format %.3f $closest_ratio]"
+    puts $report "view check corners $level: $compared compared, $failed failed"
+    close $report
+    exit [expr {$failed ? 1 : 0}]
+}
+
 # RUN RECORD
-# Written in a plain Tcl shell from the reports of the flat run and of the three runs on views.
+# Written in a plain Tcl shell from the reports of the flat run, of the three runs on views and of the
+# comparison of the slow and fast views.
 if {$side eq "record"} {
     set check_dir $::env(CHECK_DIR)
     set comparisons {
@@ -70,34 +183,56 @@ if {$side eq "record"} {
         partition_slow partition "Partition, slow view"
         partition_fast partition "Partition, fast view"
     }
-    set rows {}
-    foreach {comparison folder title} $comparisons {
-        set path $check_dir/$folder/residuals.txt
-        if {![file exists $path] || ![file exists $check_dir/$folder/port_slack.rpt]} {
-            error "no report of the run on $folder"
-        }
-        set handle [open $check_dir/$folder/port_slack.rpt]
-        set text [read $handle]
-        close $handle
-        if {![regexp "view check \[a-z_\]+: (\[0-9\]+) compared, (\[0-9\]+) failed" $text]} {
-            error "the run on $folder did not finish its comparison"
+    proc read_file {path} {
+        if {![file exists $path]} {
+            error "no report $path"
         }
         set handle [open $path]
-        foreach line [split [read $handle] "\n"] {
+        set text [read $handle]
+        close $handle
+        return $text
+    }
+
+    set rows {}
+    foreach {comparison folder title} $comparisons {
+        if {![regexp {view check [a-z_]+: [0-9]+ compared, [0-9]+ failed} [read_file $check_dir/$folder/port_slack.rpt]]} {
+            error "the run on $folder did not finish its comparison"
+        }
+        foreach line [split [read_file $check_dir/$folder/residuals.txt] "\n"] {
             if {[llength $line] && [lindex $line 0] eq $comparison} {
                 lappend rows $line
             }
         }
-        close $handle
     }
     set unselected {}
-    set handle [open $check_dir/flat/port_slack.rpt]
-    foreach line [split [read $handle] "\n"] {
+    foreach line [split [read_file $check_dir/flat/port_slack.rpt] "\n"] {
         if {[lindex $line 0] eq "unselected"} {
             lappend unselected "``[lindex $line end]``"
         }
     }
-    close $handle
+    set unselected [lsort -unique -dictionary $unselected]
+
+    # Slow and fast views of each level.
+    set levels {raycast_partition raycast_top}
+    set corner_rows {}
+    foreach level $levels {
+        set text [read_file $check_dir/corners/$level.rpt]
+        if {![regexp -line "^view check corners $level: (\[0-9\]+) compared, (\[0-9\]+) failed$" $text -> compared failed]} {
+            error "the comparison of the slow and fast views of $level did not finish"
+        }
+        foreach corner {slow fast} {
+            if {![regexp -line "^library $corner (\\S+) (\\S+) (\\S+)$" $text -> library($corner) voltage($corner) temperature($corner)]} {
+                error "no $corner library in the comparison of $level"
+            }
+        }
+        if {![regexp -line "^closest $level (\\S+) (\\S+) (\\S+) (\\S+) (\\S+) (\\S+) (\\S+)$" $text -> pin related kind table slow fast ratio]} {
+            error "no closest arc in the comparison of $level"
+        }
+        lappend corner_rows [list $level "$library(slow), $voltage(slow) V, $temperature(slow) C" \
+            "$library(fast), $voltage(fast) V, $temperature(fast) C" $compared "``$pin`` from ``$related``, $kind $table" \
+            $slow $fast [expr {$failed ? "fail" : "pass"}]]
+        set corner_failed($level) $failed
+    }
 
     proc table_row {record values} {
         set marker "* -"
@@ -113,9 +248,14 @@ if {$side eq "record"} {
     puts $record "Timing views against flat timing"
     puts $record "================================"
     puts $record ""
-    puts $record "This file is generated by \`\`make handoff-view-check\`\` (\`\`scripts/handoff_view_check.tcl\`\`). It compares the"
-    puts $record "Liberty views with flat timing of the routed layouts $::env(LAYOUT_SOURCES). Flat timing linked both levels'"
-    puts $record "netlists with sign-off's parasitics:"
+    puts $record "This file is generated by \`\`make handoff-view-check\`\` (\`\`scripts/handoff_view_check.tcl\`\`), which"
+    puts $record "\`\`make handoff\`\` runs before it writes the manifest. It compares the Liberty views with flat timing of"
+    puts $record "the routed layouts $::env(LAYOUT_SOURCES)."
+    if {[info exists ::env(VIEW_RUN)] && $::env(VIEW_RUN) ne ""} {
+        puts $record $::env(VIEW_RUN)
+    }
+    puts $record ""
+    puts $record "Flat timing linked both levels' netlists with sign-off's parasitics:"
     puts $record ""
     foreach path $::env(PARASITIC_FILES) {
         puts $record "- \`\`$path\`\` (SHA-256 [short_sum $path])"
@@ -127,17 +267,19 @@ if {$side eq "record"} {
         puts $record "- \`\`$path\`\` (SHA-256 [short_sum $path])"
     }
     puts $record ""
-    puts $record "Both levels are timed in \`\`func\`\` under the top's constraints, setup at slow and hold at fast, since the views"
-    puts $record "are written for \`\`func\`\` alone. The top's slow view is compared at setup and hold and its fast view at hold, each"
-    puts $record "as the one instance of a wrapper, port group by port group. The partition's slow and fast views stand in for"
-    puts $record "the four instances in the top's routed netlist with the top's parasitics. Every path through an instance's"
-    puts $record "pins is compared with the same paths timed flat, by port group and direction. Pins that a path joins to a"
-    puts $record "port of the top, the ends of the scan chains, are kept apart in the port rows, because their paths count"
-    puts $record "from the reference register of the top's port budgets, which the two runs pick among different flops."
+    puts $record "Both levels are timed under the top's constraints in \`\`func\`\` and in \`\`shift\`\`, setup at slow and hold at"
+    puts $record "fast. The views are written in \`\`func\`\`, and the same files serve both modes, so the \`\`shift\`\` columns"
+    puts $record "show whether they hold for scan shift at 40 ns with \`\`scan_en\`\` and \`\`test_mode\`\` high. The top's slow"
+    puts $record "view is compared at setup and hold and its fast view at hold, each as the one instance of a wrapper, port"
+    puts $record "group by port group. The partition's slow and fast views stand in for the four instances in the top's"
+    puts $record "routed netlist with the top's parasitics. Every path through an instance's pins is compared with the"
+    puts $record "same paths timed flat, by port group and direction. Pins that a path joins to a port of the top, the"
+    puts $record "ends of the scan chains, are kept apart in the port rows, because their paths count from the reference"
+    puts $record "register of the top's port budgets, which the two runs pick among different flops."
     puts $record ""
     puts $record "The residual is the view's slack less the flat slack, with the reference register's arrival taken out."
     puts $record "It is positive where the view is optimistic. A check fails when a residual leaves its bound, or when"
-    puts $record "one side has paths and the other none."
+    puts $record "one side has paths and the other none. The bounds are the same in both modes."
     puts $record ""
     puts $record ".. list-table:: Bounds of the residual, ns"
     puts $record "   :header-rows: 1"
@@ -149,40 +291,87 @@ if {$side eq "record"} {
         }
     }
     puts $record ""
+
     set total_failed 0
     foreach {comparison folder title} $comparisons {
-        set compared 0
-        set failed 0
+        set table {}
+        set summaries {}
+        foreach mode $modes {
+            set compared 0
+            set failed 0
+            set residual_values {}
+            foreach line $rows {
+                lassign $line name line_mode row check flat_slack view_slack residual verdict
+                if {$name ne $comparison || $line_mode ne $mode} continue
+                dict set table [list $row $check] $mode [list $flat_slack $view_slack $residual $verdict]
+                incr compared
+                incr failed [expr {$verdict ne "pass"}]
+                if {$residual ne "-"} {
+                    lappend residual_values $residual
+                }
+            }
+            if {![llength $residual_values]} {
+                error "$title: no residual in $mode"
+            }
+            lappend summaries [format "In \`\`%s\`\` %d compared, %d failed, with residuals from %.3f to %+.3f ns." $mode \
+                $compared $failed [tcl::mathfunc::min {*}$residual_values] [tcl::mathfunc::max {*}$residual_values]]
+            incr total_failed $failed
+        }
         puts $record $title
         puts $record [string repeat - [string length $title]]
         puts $record ""
         puts $record ".. list-table:: Slack, ns"
         puts $record "   :header-rows: 1"
         puts $record ""
-        table_row $record {row check flat view residual verdict}
-        foreach row $rows {
-            lassign $row name key check flat_slack view_slack residual verdict
-            if {$name ne $comparison} continue
-            table_row $record [list [regsub {^func_[a-z]+ } $key ""] $check $flat_slack $view_slack $residual $verdict]
-            incr compared
-            incr failed [expr {$verdict ne "pass"}]
+        table_row $record {row check "func flat" "func view" "func residual" "shift flat" "shift view" "shift residual" verdict}
+        dict for {row_check by_mode} $table {
+            set values $row_check
+            set verdicts {}
+            foreach mode $modes {
+                if {[dict exists $by_mode $mode]} {
+                    lassign [dict get $by_mode $mode] flat_slack view_slack residual verdict
+                    lappend values $flat_slack $view_slack $residual
+                    if {$verdict ne "pass"} {
+                        lappend verdicts "$verdict in $mode"
+                    }
+                } else {
+                    lappend values - - -
+                }
+            }
+            lappend values [expr {[llength $verdicts] ? [join $verdicts ", "] : "pass"}]
+            table_row $record $values
         }
         puts $record ""
-        set residual_values [lmap row $rows { expr {[lindex $row 0] eq $comparison && [lindex $row 5] ne "-" ? [lindex $row 5] : [continue]} }]
-        if {![llength $residual_values]} {
-            error "$title: no residual"
-        }
-        puts $record [format "%d compared, %d failed. Residuals lie between %.3f and %+.3f ns." $compared $failed \
-            [tcl::mathfunc::min {*}$residual_values] [tcl::mathfunc::max {*}$residual_values]]
+        puts $record [join $summaries " "]
         puts $record ""
-        incr total_failed $failed
     }
+
+    puts $record "Slow and fast views"
+    puts $record "-------------------"
+    puts $record ""
+    puts $record "Each level's views are written one corner a session, since a session that holds several corners writes"
+    puts $record "the slow clock-to-output into every view. Every clock-to-output table of the fast view must therefore"
+    puts $record "lie below the same table of the slow view, each taken at its smallest slew and load. The table gives the"
+    puts $record "arc whose fast value comes closest to its slow one."
+    puts $record ""
+    puts $record ".. list-table:: Clock-to-output, slow view against fast view"
+    puts $record "   :header-rows: 1"
+    puts $record ""
+    table_row $record {level "slow view" "fast view" "tables compared" "closest arc" "slow, ns" "fast, ns" verdict}
+    foreach row $corner_rows {
+        table_row $record $row
+    }
+    puts $record ""
+    foreach level $levels {
+        incr total_failed $corner_failed($level)
+    }
+
     if {[llength $unselected]} {
         puts $record "Pins that no path passes in the flat run, and which are left out: [join $unselected {, }]."
         puts $record ""
     }
     puts $record "The reset and test inputs of the top carry no residual, since the reset is bounded without a clock"
-    puts $record "and the test inputs are held by case analysis. Neither the typical views nor the \`\`shift\`\` mode were compared."
+    puts $record "and the test inputs are held by case analysis. The typical views were not compared."
     close $record
     exit [expr {$total_failed ? 1 : 0}]
 }
@@ -270,8 +459,8 @@ proc reference_lines {report scenes} {
 # PARTITION BOUNDARY
 source [file dirname [info script]]/partition_ports.tcl
 
-# Paths through the pins of each partition instance, by port group and direction, setup at slow and hold
-# at fast. Pins that a path joins to a port of the top are kept apart, because those paths count from
+# Paths through the pins of each partition instance in one mode, by port group and direction, setup at
+# slow and hold at fast. Pins that a path joins to a port of the top are kept apart, because those paths count from
 # the top's reference register, which differs between a flat run and one on the views.
 proc boundary_selection {pins direction view} {
     if {$view && $direction eq "in"} {
@@ -287,7 +476,7 @@ proc port_selection {direction} {
     list -to [all_outputs]
 }
 
-proc boundary_slacks {report view} {
+proc boundary_slacks {report mode view} {
     foreach partition $::partitions {
         foreach group $::data_groups {
             set pins {in {} out {}}
@@ -300,9 +489,9 @@ proc boundary_slacks {report view} {
                 foreach pin [dict get $pins $direction] {
                     set selection [concat [port_selection $direction] [boundary_selection $pin $direction $view]]
                     set ::unselected 0
-                    set kind [expr {[worst_slack func_slow max {*}$selection] eq "none" ? "register" : "port"}]
+                    set kind [expr {[worst_slack ${mode}_slow max {*}$selection] eq "none" ? "register" : "port"}]
                     if {$::unselected} {
-                        puts $report "unselected $partition $group $direction [get_full_name $pin]"
+                        puts $report "unselected $mode $partition $group $direction [get_full_name $pin]"
                         continue
                     }
                     dict lappend kinds $kind $pin
@@ -310,16 +499,16 @@ proc boundary_slacks {report view} {
                 dict for {kind members} $kinds {
                     if {![llength $members]} continue
                     set selection [boundary_selection $members $direction $view]
-                    set setup [worst_slack func_slow max {*}$selection]
-                    set hold [worst_slack func_fast min {*}$selection]
+                    set setup [worst_slack ${mode}_slow max {*}$selection]
+                    set hold [worst_slack ${mode}_fast min {*}$selection]
                     if {$kind eq "port"} {
                         # A pin that carries paths of registers as well would hide them behind the port's.
                         set ported [concat [port_selection $direction] $selection]
-                        if {[worst_slack func_slow max {*}$ported] != $setup || [worst_slack func_fast min {*}$ported] != $hold} {
-                            error "$partition $group $direction: pins with paths to ports and to registers"
+                        if {[worst_slack ${mode}_slow max {*}$ported] != $setup || [worst_slack ${mode}_fast min {*}$ported] != $hold} {
+                            error "$mode $partition $group $direction: pins with paths to ports and to registers"
                         }
                     }
-                    puts $report "boundary $partition $group $direction $kind $setup $hold"
+                    puts $report "boundary $mode $partition $group $direction $kind $setup $hold"
                 }
             }
         }
@@ -332,11 +521,15 @@ if {$side eq "flat"} {
     source [file dirname [info script]]/flat_setup.tcl
     check_groups
     set report [open $report_dir/port_slack.rpt w]
-    puts $report "Port and boundary slack of raycast_top in func, flat with [join $partitions {, }] as netlists."
-    reference_lines $report {func_slow func_fast}
-    group_slacks $report func_slow
-    group_slacks $report func_fast
-    boundary_slacks $report 0
+    puts $report "Port and boundary slack of raycast_top in [join $modes { and }], flat with [join $partitions {, }] as netlists."
+    reference_lines $report {func_slow func_fast shift_slow shift_fast}
+    foreach mode $modes {
+        group_slacks $report ${mode}_slow
+        group_slacks $report ${mode}_fast
+    }
+    foreach mode $modes {
+        boundary_slacks $report $mode 0
+    }
     close $report
     exit
 }
@@ -346,7 +539,6 @@ if {$side eq "flat"} {
 if {$side eq "top"} {
     set corner $::env(VIEW_CORNER)
     set comparison top_$corner
-    set scene func_$corner
     set in [open $::env(VIEW_NETLIST)]
     set text [read $in]
     close $in
@@ -374,13 +566,17 @@ if {$side eq "top"} {
     check_groups
 
     set ::clock_tree_built 1
-    set ::MODE func
-    read_sdc -mode func $::env(SDC_FILE)
-    define_scene $scene -mode func -liberty $libs
+    foreach mode $modes {
+        set ::MODE $mode
+        read_sdc -mode $mode $::env(SDC_FILE)
+        define_scene ${mode}_$corner -mode $mode -liberty $libs
+    }
 
     set report [open $report_dir/port_slack.rpt w]
-    puts $report "Port-path slack of raycast_top in $scene, from the view $::env(VIEW_LIB) in a wrapper."
-    group_slacks $report $scene
+    puts $report "Port-path slack of raycast_top in [join $modes { and }] at $corner, from the view $::env(VIEW_LIB) in a wrapper."
+    foreach mode $modes {
+        group_slacks $report ${mode}_$corner
+    }
     close $report
 
 # PARTITION VIEWS
@@ -388,7 +584,6 @@ if {$side eq "top"} {
 # partition's Liberty views.
 } elseif {$side eq "partition"} {
     set comparison partition
-    set scenes {func_slow func_fast}
     foreach corner {slow fast} {
         set upper [string toupper $corner]
         set libs($corner) [concat $::env(STDCELL_${upper}_LIB) $::env(MACRO_${upper}_LIBS) $::env(VIEW_${upper}_LIB)]
@@ -409,23 +604,33 @@ if {$side eq "top"} {
     }
     check_groups
 
+    # Read once to create the modes and again once the scenes have parasitics, as in the flat run.
     set ::clock_tree_built 0
-    set ::MODE func
-    read_sdc -mode func $::env(SDC_FILE)
-    foreach corner {slow fast} {
-        define_scene func_$corner -mode func -liberty $libs($corner)
-        read_spef -corner func_$corner $::env(TOP_SPEF_[string toupper $corner])
+    foreach mode $modes {
+        set ::MODE $mode
+        read_sdc -mode $mode $::env(SDC_FILE)
+    }
+    foreach mode $modes {
+        foreach corner {slow fast} {
+            define_scene ${mode}_$corner -mode $mode -liberty $libs($corner)
+            read_spef -corner ${mode}_$corner $::env(TOP_SPEF_[string toupper $corner])
+        }
     }
     set ::clock_tree_built 1
-    read_sdc -mode func $::env(SDC_FILE)
+    foreach mode $modes {
+        set ::MODE $mode
+        read_sdc -mode $mode $::env(SDC_FILE)
+    }
 
     set report [open $report_dir/port_slack.rpt w]
-    puts $report "Boundary slack of [join $partitions {, }] in raycast_top, from the views $::env(VIEW_SLOW_LIB) and $::env(VIEW_FAST_LIB)."
-    reference_lines $report $scenes
-    boundary_slacks $report 1
+    puts $report "Boundary slack of [join $partitions {, }] in raycast_top in [join $modes { and }], from the views $::env(VIEW_SLOW_LIB) and $::env(VIEW_FAST_LIB)."
+    reference_lines $report {func_slow func_fast shift_slow shift_fast}
+    foreach mode $modes {
+        boundary_slacks $report $mode 1
+    }
     close $report
 } else {
-    error "VIEW_SIDE is $side, not flat, top, partition or shift"
+    error "VIEW_SIDE is $side, not flat, top, partition, corners, record or offset"
 }
 
 # COMPARISON
@@ -461,8 +666,8 @@ proc read_report {path} {
                 dict set slacks "$scene $group $direction" [list $setup $hold]
             }
             boundary {
-                lassign $line - partition group direction kind setup hold
-                dict set slacks "$partition $group $direction $kind" [list $setup $hold]
+                lassign $line - mode partition group direction kind setup hold
+                dict set slacks "$mode $partition $group $direction $kind" [list $setup $hold]
             }
         }
     }
@@ -504,11 +709,12 @@ dict for {key slacks} $view {
         error "the flat report has no row $key"
     }
     if {$comparison eq "partition"} {
-        lassign $key partition group direction kind
+        lassign $key mode partition group direction kind
         set clock [expr {$kind eq "port" ? "clk" : "-"}]
-        set checks {setup func_slow partition_slow hold func_fast partition_fast}
+        set checks [list setup ${mode}_slow partition_slow hold ${mode}_fast partition_fast]
     } else {
         lassign $key scene group direction
+        set mode [lindex [split $scene _] 0]
         set clock [dict get $clocks $group]
         set checks {}
         foreach check [dict keys [dict get $bounds $comparison]] {
@@ -520,6 +726,7 @@ dict for {key slacks} $view {
         set view_slack [lindex $slacks $index]
         set flat_slack [lindex [dict get $flat $key] $index]
         set name "$key $check"
+        set row [lrange $key 1 end]
         if {$view_slack eq "none" && $flat_slack eq "none"} {
             puts $report [format $row_format $key $check none none - - -]
             continue
@@ -527,7 +734,7 @@ dict for {key slacks} $view {
         if {$view_slack eq "none" || $flat_slack eq "none"} {
             puts $report [format $row_format $key $check $flat_slack $view_slack - - -]
             puts $report "check $name fail: paths on one side only"
-            puts $residuals [list $bound_name $key $check $flat_slack $view_slack - fail]
+            puts $residuals [list $bound_name $mode $row $check $flat_slack $view_slack - fail]
             incr failed
             continue
         }
@@ -548,7 +755,7 @@ dict for {key slacks} $view {
             set verdict fail
             incr failed
         }
-        puts $residuals [list $bound_name $key $check $flat_slack $view_slack [format %.3f $residual] $verdict]
+        puts $residuals [list $bound_name $mode $row $check $flat_slack $view_slack [format %.3f $residual] $verdict]
     }
 }
 puts $report "view check $comparison: $compared compared, $failed failed"
