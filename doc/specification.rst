@@ -158,7 +158,7 @@ A lane is a barrel of six stages, and each context comes back to stage 1 six cyc
      - Byte select for each granted lane at the bank, return multiplexer to the lane, clearance register.
    * - 5
      - multiply
-     - Clearance times dx and times dy.
+     - Clearance times dx and times dy, compressed in carry-save form and summed into one 16-bit step per axis.
    * - 6
      - add
      - Position and distance update and the three stop tests of section Function. The context either writes its result towards the result queue or returns to stage 1 with the next position.
@@ -166,6 +166,12 @@ A lane is a barrel of six stages, and each context comes back to stage 1 six cyc
 A context that is denied a bank keeps its state unchanged, passes stages 3 to 6 without effect and requests again on its next turn.
 
 Each lane has one clock gate for its six contexts. The gate is enabled only in a cycle in which one of the contexts holds a job or a job enters the lane, so it closes at the first clock edge after the lane's last context is freed. A context is freed when its result enters the result queue, so in a partition whose every accepted job has left as a result, every lane is gated off.
+
+A context has two parts. The position, the distance, the stop reason and the done flag (41 bits) change as the beam is traced, and they travel round the barrel. The direction, the measured range and the particle (42 bits) are fixed from the job until the result leaves, so each context keeps them in a held slot of its own, written once when its job enters stage 1. A lane has six held slots, each behind its own clock gate, which is enabled only in the cycle in which a job enters that slot. A turn counter that steps with the barrel names the slot. A context that entered at count k is in stage s when the count is (k + s) mod 6, so stage 4 reads dx and dy from slot (count - 4) mod 6 and stage 6 reads the measured range and the particle from slot (count) mod 6.
+
+Release 1.2 carried all 83 bits through the six stages and clocked every one of them in every cycle of a busy lane. The lane registers took 21.4 mW of the partition's 33.9 mW, most of it the internal power of their clock pins (run record "Power breakdown", release 1.2). The held slots take 42 x 6 = 252 of a lane's registers off the lane clock, which is open in about 95 % of the workload's cycles, and onto gates that open about once a job.
+
+Stage 5 also sums the carry-save products, so stage 6 adds one word to each coordinate. Release 1.2 registered the two carry-save words and their carry (33 bits an axis) and added three words in stage 6. The one-word step saves 34 registers a lane, which pays for the read multiplexers of the held slots, so the netlist stays under the outline's 52 % (51.03 % at the floorplan, against 51.99 % for release 1.2).
 
 Bank arbitration
 ~~~~~~~~~~~~~~~~
@@ -468,7 +474,7 @@ Each region is sized for 52 % cell utilization (cell area over the rows left bes
 
 The partition's height is 304 rows (1,149.12 um), for two facing bank pairs with their 120 um bands and the lane rows between them (section Inside the partition). Its width was derived from the netlist. We took the netlist's cell area with every flop at its scan flop's area, added 7 % for the port and repair buffers of placement, as the first placement showed, and divided by 0.52. At ``LANES`` = 5 that gave 349,247 um2 from the netlist and 718,642 um2 of rows. The bank column (784.48 um, its keep-out and one site) keeps 234,386 um2 of rows in the bands and lane rows, so the inner strip takes the rest over the 1,134 um core and is 427 um wide. With 20 sites at the west edge and the east margin of 39.84 um the die is 9.60 + 427.12 + 794.96 + 39.84 = 1,271.52 um wide. At ``LANES`` = 4 the same rule gave 1,161.12 um.
 
-The floorplan scripts now hold these outlines as fixed values, with the core and margins as built, and the macro and partition positions that follow from them. A netlist change (an ECO or a synthesis setting) therefore moves no instance, channel or pin of the top. The partition's floorplan stage still computes the rows that the netlist would fill at placement by the rule above, prints the figures and stops above 52 %. The frozen netlist fills 51.99 % of the 718,740 um2 of rows. The top's floorplan stage stops when the partition's view is not 1,271.52 x 1,149.12 um.
+The floorplan scripts now hold these outlines as fixed values, with the core and margins as built, and the macro and partition positions that follow from them. A netlist change (an ECO or a synthesis setting) therefore moves no instance, channel or pin of the top. The partition's floorplan stage still computes the rows that the netlist would fill at placement by the rule above, prints the figures and stops above 52 %. The frozen netlist of release 1.2 filled 51.99 % of the 718,740 um2 of rows, and release 1.3's fills 51.03 % (section Step recurrence). The top's floorplan stage stops when the partition's view is not 1,271.52 x 1,149.12 um.
 
 The spine's macros with keep-out are 2 x 436.6 x 138.8 um (ranges and directions), 616.5 x 138.8 um (poses) and 722.8 x 157.0 um (log-weights), 0.32 mm2 in all. The top's placed cells take about 0.30 mm2, which at 52 % need 0.58 mm2 of rows. The spine's rows run over the full height less 10.08 um at each end (2,368.32 um), so the spine needs (0.58 + 0.32) mm2 / 2,368 um, about 380 um, and is set at 793 sites (380.64 um). The plan's 350 um spine was sized for 0.26 mm2 of cells and would leave only about 0.51 mm2 of rows. At placement the spine's rows were 51.7 % full (run record "Top: first routed runs").
 

@@ -20,17 +20,22 @@ module trace_lane (
     input  wire [7:0]  clearance
 );
 
-// Context fields, with the job word in the middle so that a job loads as one slice.
+// Context fields that change as a beam is traced. They travel round the barrel.
 localparam T_LSB        = 0;
 localparam X_LSB        = 10;
 localparam Y_LSB        = 24;
-localparam DX_LSB       = 38;
-localparam DY_LSB       = 50;
-localparam MEASURED_LSB = 62;
-localparam PARTICLE_LSB = 72;
-localparam REASON_LSB   = 80;
-localparam DONE_BIT     = 82;
-localparam WIDTH        = 83;
+localparam REASON_LSB   = 38;
+localparam DONE_BIT     = 40;
+localparam WIDTH        = 41;
+
+// Fields that a beam keeps from its job until its result leaves. They stay in the held slot of its
+// context, so they are written once instead of being clocked round the barrel.
+localparam DX_LSB       = 0;
+localparam DY_LSB       = 12;
+localparam MEASURED_LSB = 24;
+localparam PARTICLE_LSB = 34;
+localparam HELD_WIDTH   = 42;
+localparam CONTEXTS     = 6;
 
 wire             lane_clk;
 reg              s1_busy;
@@ -54,13 +59,13 @@ reg  [7:0]       s4_clearance;
 reg              s5_hit;
 reg  [9:0]       s5_distance;        // t + clearance, valid unless past_max
 reg              s5_past_max;
-reg  [15:0]      s5_sum_x;           // clearance * dx / 64 in carry-save form
-reg  [15:0]      s5_carry_x;
-reg              s5_carry_in_x;
-reg  [15:0]      s5_sum_y;
-reg  [15:0]      s5_carry_y;
-reg              s5_carry_in_y;
+reg  [15:0]      s5_step_x;          // floor(clearance * dx / 64)
+reg  [15:0]      s5_step_y;
 reg  [WIDTH-1:0] stage6_context;
+reg  [2:0]       turn;               // counts 0 to 5 with the barrel
+wire [HELD_WIDTH*CONTEXTS-1:0] held;
+reg  [HELD_WIDTH-1:0] s4_held;
+reg  [HELD_WIDTH-1:0] s6_held;
 
 // LANE CLOCK GATE
 wire lane_live = s1_busy | s2_busy | s3_busy | s4_busy | s5_busy | s6_busy;
@@ -72,6 +77,54 @@ clock_gate u_lane_gate (
     .gated_clk (lane_clk)
 );
 
+// HELD SLOTS
+// The context written from a job in stage 1 at phase k comes back to stage 1 at phase k every six
+// cycles, so its held slot is the one whose phase bit was set when the job was taken. A stage s
+// cycles later finds it where phase bit (slot + s) mod 6 is set. A job is taken only on a lane clock
+// edge, so the slot gates hang on the main clock, which keeps one gate between the root and each slot.
+always @(posedge lane_clk or negedge rst_n) begin
+    if (!rst_n)
+        turn <= 3'd0;
+    else if (turn == 3'd5)
+        turn <= 3'd0;
+    else
+        turn <= turn + 3'd1;
+end
+
+wire [CONTEXTS-1:0] phase = 6'b000001 << turn;
+
+genvar slot;
+generate
+    for (slot = 0; slot < CONTEXTS; slot = slot + 1) begin : held_slot
+        wire                  held_clk;
+        reg  [HELD_WIDTH-1:0] fields;
+
+        clock_gate u_field_gate (
+            .clk       (clk),
+            .enable    (inject & phase[slot]),
+            .test_mode (test_mode),
+            .gated_clk (held_clk)
+        );
+
+        always @(posedge held_clk) begin
+            fields <= job[69:28];
+        end
+
+        assign held[HELD_WIDTH*slot +: HELD_WIDTH] = fields;
+    end
+endgenerate
+
+integer index;
+
+always @* begin
+    s4_held = {HELD_WIDTH{1'b0}};
+    s6_held = {HELD_WIDTH{1'b0}};
+    for (index = 0; index < CONTEXTS; index = index + 1) begin
+        s4_held = s4_held | ({HELD_WIDTH{phase[(index + 4) % CONTEXTS]}} & held[HELD_WIDTH*index +: HELD_WIDTH]);
+        s6_held = s6_held | ({HELD_WIDTH{phase[index]}} & held[HELD_WIDTH*index +: HELD_WIDTH]);
+    end
+end
+
 // STAGE 1 ADDRESS
 // A finished context hands its result to its slot here, and the freed context can take a job at once.
 wire       s6_done = s6_context[DONE_BIT];
@@ -80,10 +133,10 @@ wire [9:0] s6_expected = (s6_reason == 2'd0) ? s6_context[T_LSB +: 10] : max_ran
 
 assign result_push = s6_busy & s6_done;
 assign slot_free = ~s6_busy | (s6_done & ~result_slot_full);
-assign result_word = {s6_reason, s6_context[MEASURED_LSB +: 10], s6_expected, s6_context[PARTICLE_LSB +: 8]};
+assign result_word = {s6_reason, s6_held[MEASURED_LSB +: 10], s6_expected, s6_held[PARTICLE_LSB +: 8]};
 
 wire             stage1_busy = inject | (s6_busy & ~slot_free);
-wire [WIDTH-1:0] stage1_context = inject ? {3'b000, job, 10'd0} : s6_context;
+wire [WIDTH-1:0] stage1_context = inject ? {3'b000, job[27:0], 10'd0} : s6_context;
 wire             stage1_request = stage1_busy & ~stage1_context[DONE_BIT];
 wire [1:0]       stage1_bank = {stage1_context[Y_LSB + 7], stage1_context[X_LSB + 10]};
 
@@ -92,8 +145,8 @@ assign request_address = {s1_context[Y_LSB + 8 +: 6], s1_context[X_LSB + 11 +: 3
 assign request_offset = s1_context[X_LSB + 7 +: 3];
 
 // STAGE 5 MULTIPLY
-// The products are kept in carry-save form, and stage 6 adds them into the position in one
-// three-input sum. This keeps the long carry chain out of stage 5.
+// The products leave the compressor in carry-save form and are summed here, so that stage 6 adds
+// one word into the position and each lane registers 16 bits a coordinate instead of 33.
 wire [15:0] product_sum_x;
 wire [15:0] product_carry_x;
 wire        product_carry_in_x;
@@ -103,7 +156,7 @@ wire        product_carry_in_y;
 
 carry_save_product u_product_x (
     .clearance (s4_clearance),
-    .direction (s4_context[DX_LSB +: 12]),
+    .direction (s4_held[DX_LSB +: 12]),
     .sum       (product_sum_x),
     .carry     (product_carry_x),
     .carry_in  (product_carry_in_x)
@@ -111,18 +164,21 @@ carry_save_product u_product_x (
 
 carry_save_product u_product_y (
     .clearance (s4_clearance),
-    .direction (s4_context[DY_LSB +: 12]),
+    .direction (s4_held[DY_LSB +: 12]),
     .sum       (product_sum_y),
     .carry     (product_carry_y),
     .carry_in  (product_carry_in_y)
 );
 
+wire [15:0] step_x = product_sum_x + product_carry_x + {15'd0, product_carry_in_x};
+wire [15:0] step_y = product_sum_y + product_carry_y + {15'd0, product_carry_in_y};
+
 wire [10:0] t_sum = {1'b0, s4_context[T_LSB +: 10]} + {3'b000, s4_clearance};
 
 // STAGE 6 ADD AND STOP TESTS
 // The sums are x + floor(clearance * dx / 64) in 16 bits, so bits 15 and 14 flag a position off the map.
-wire [15:0] x_sum = {2'b00, s5_context[X_LSB +: 14]} + s5_sum_x + s5_carry_x + {15'd0, s5_carry_in_x};
-wire [15:0] y_sum = {2'b00, s5_context[Y_LSB +: 14]} + s5_sum_y + s5_carry_y + {15'd0, s5_carry_in_y};
+wire [15:0] x_sum = {2'b00, s5_context[X_LSB +: 14]} + s5_step_x;
+wire [15:0] y_sum = {2'b00, s5_context[Y_LSB +: 14]} + s5_step_y;
 wire        off_map = x_sum[15] | x_sum[14] | y_sum[15] | y_sum[14];
 wire        stop = s5_hit | s5_past_max | off_map;
 wire [1:0]  stop_reason = s5_hit ? 2'd0 : (s5_past_max ? 2'd1 : 2'd2);
@@ -183,12 +239,8 @@ always @(posedge lane_clk) begin
     s5_hit <= s4_clearance < 8'd4;
     s5_distance <= t_sum[9:0];
     s5_past_max <= t_sum >= {1'b0, max_range};
-    s5_sum_x <= product_sum_x;
-    s5_carry_x <= product_carry_x;
-    s5_carry_in_x <= product_carry_in_x;
-    s5_sum_y <= product_sum_y;
-    s5_carry_y <= product_carry_y;
-    s5_carry_in_y <= product_carry_in_y;
+    s5_step_x <= step_x;
+    s5_step_y <= step_y;
 end
 
 endmodule
