@@ -27,5 +27,6 @@ foreach mode {func shift} {
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use {sg13g2_sdfbbp_* sg13g2_lgcp_* sg13g2_slgcp_* sg13g2_sighold sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+# The clock layers hold for the trunk, the nets that reach no clock pin.
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 set block [ord::get_db_block]

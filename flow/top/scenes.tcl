@@ -30,5 +30,6 @@ set_opt_config -keep_port_buffers 1
 set_dont_use {sg13g2_sdfbbp_* sg13g2_lgcp_* sg13g2_slgcp_* sg13g2_sighold sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
 
 # Signals route up to TopMetal1 outside the partitions. Metal1 is left to the cells' pins and rails.
-set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+# The clock layers hold for the trunk, the nets that reach no clock pin.
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal4-TopMetal1
 set block [ord::get_db_block]
