@@ -357,11 +357,11 @@ $(T)/route/route.odb: $(T)/route/inputs.sha256
 	$(call layout,$(TOP_FLOW)/route.tcl,$(@D)/route.log)
 
 # RELEASE 1.2 PATCH
-# Release 1.2's top is release 1.1's routed top with the dropout patch of the scorer. The start is
-# built by this same flow from release 1.1's scorer, kept in rtl/release_1.1, in a folder of its own,
-# and the patch stage adds the new logic to it without moving a placed cell. TOP_ECO=0 routes the top
-# from its RTL instead.
-TOP_ECO ?= 1
+# Release 1.2's top was release 1.1's routed top with the dropout patch of the scorer. With TOP_ECO=1
+# the start is built by this same flow from release 1.1's scorer, kept in rtl/release_1.1, in a folder
+# of its own, and the patch stage adds the new logic to it without moving a placed cell. Release 1.3
+# lays the top out from its RTL, so the patch is off by default; release 1.2 builds from its own commit.
+TOP_ECO ?= 0
 T_BASE ?= build/raycast_top_base
 TOP_BASE_RTL = $(subst rtl/beam_scorer.v,rtl/release_1.1/beam_scorer.v,$(TOP_RTL))
 
@@ -441,7 +441,7 @@ top-final: $(T)/final/final.odb $(T)/final/final.gds
 top-picture: runs/raycast_top_place.png runs/raycast_top.png
 
 # One whole sign-off at a time on the machine; the timing groups alone take minutes.
-TOP_SIGNOFF_VARS = -D level_dir=$(T) -D partition_dir=$(P) -D base_dir=$(T_BASE)
+TOP_SIGNOFF_VARS = -D level_dir=$(T) -D partition_dir=$(P)
 top-timing: $(T)/final/final.gds
 	signoff run signoff/raycast_top.toml $(TOP_SIGNOFF_VARS) --only slack,electrical,clocks --out build/signoff_t/timing
 
@@ -859,6 +859,7 @@ targets:
 	python3 scripts/targets.py --flat-timing $(FLAT_TIMING_DIR)/flat_timing.rpt --clock-latency $(CLOCK_LATENCY_DIR)/clock_latency.rpt \
 	    --hold-share $(OWN)/hold_share/raycast_partition.txt --hold-share $(OWN)/hold_share/raycast_top.txt \
 	    --partition-budgets $(PARTITION_BUDGETS_DIR)/partition_budgets.rpt --current-density $(CURRENT_DENSITY_DIR)/current_density.rpt \
+	    --signoff-report $(PARTITION_SIGNOFF_RUN)/report.json --signoff-report $(TOP_SIGNOFF_RUN)/report.json \
 	    --bench-logs 'build/signoff_*/*/bench/run.test=workload*.log' --output runs/targets.rst
 
 own-self-test: own-scan-self-test own-four-state-self-test own-flat-timing-self-test own-clock-latency-self-test own-hold-share-self-test \

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import glob
+import json
 import os
 import re
 import sys
@@ -10,6 +11,7 @@ SKEW_NS = 0.8
 HOLD_SHARE_PCT = 10.0
 CYCLES = 30000
 STEPS = 253440
+POWER_MW = {"partition": 30.5, "top": 139.8}
 
 
 def read(path):
@@ -62,6 +64,18 @@ def hold_figure(text):
     return float(match.group(1)) if match else None
 
 
+def power_figure(path):
+    """Sign-off's power at the workload, from a whole run's report.json, or None."""
+    text = read(path)
+    if text is None:
+        return None
+    try:
+        figure = json.loads(text).get("figures", {}).get("power_mw")
+    except json.JSONDecodeError:
+        return None
+    return float(figure) if isinstance(figure, (int, float)) else None
+
+
 def verdict_figure(text, name):
     """The failed count of a report's last line 'NAME: N passed, M failed', or None."""
     if text is None:
@@ -93,6 +107,8 @@ def main():
     parser.add_argument("--bench-logs", required=True, help="glob of the workload logs")
     parser.add_argument("--partition-budgets", required=True, help="report of make partition-budgets")
     parser.add_argument("--current-density", required=True, help="report of make current-density")
+    parser.add_argument("--signoff-report", action="append", default=[],
+                        help="report.json of a level's whole sign-off run, partition first")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
@@ -130,6 +146,10 @@ def main():
         "rows", lambda value: value == 0, "``make partition-budgets``")
     add("grid current density, both levels, workload and worst-case activity", "no row failed", density_failed,
         "rows", lambda value: value == 0, "``make current-density``")
+    reports = args.signoff_report + [None] * (2 - len(args.signoff_report))
+    for level, path in zip(("partition", "top"), reports):
+        add(f"power at the workload, {level} (release 1.3)", f"at most {POWER_MW[level]} mW", power_figure(path), "mW",
+            lambda value, level=level: value <= POWER_MW[level], f"sign-off's power, ``{path}``")
     bench_source = f"``{bench_log}``" if bench_log else "workload log"
     add("workload, 64 particles by 360 beams", f"at most {CYCLES:,} cycles", cycles, "cycles",
         lambda value: value <= CYCLES, bench_source)

@@ -63,3 +63,9 @@ name = "scan_*"
 modes = ["shift"]
 input_ns = [-0.5, 21.2]
 output_ns = [-0.6, 21.2]
+
+# Release 1.3 recovers at least 10 % of release 1.2's 33.9 mW at the workload (the specification,
+# section Power).
+[[goal]]
+figure = "power_mw"
+max = 30.5
