@@ -198,7 +198,7 @@ The scorer takes one result a cycle from the four result ports in a rotating ord
 #. Otherwise 0, if the particle's first-hit flag shows no earlier result in this scan.
 #. Otherwise the SRAM read data.
 
-Read data is never used when a write to the same word is in flight. The 256 first-hit flags are cleared at scan start, so the first result of each particle starts from 0 and no weight is carried over between scans. The weight stream starts once the P x B-th result has been written, and reads the SRAM in particle order.
+Read data is never used when a write to the same word is in flight. The 256 first-hit flags are cleared at scan start, so the first result of each particle starts from 0 and no weight is carried over between scans. The flags sit in 16 groups of 16 by the particle's upper four bits, each behind a clock gate that opens for a scan start or a result of one of its particles. Release 1.2 clocked all 256 in every cycle, 1.23 mW at the workload with almost no change of state (run record "Power breakdown", release 1.2, row T70). A scan of 64 particles now clocks four of the groups. The weight stream starts once the P x B-th result has been written, and reads the SRAM in particle order.
 
 Ring node
 ~~~~~~~~~

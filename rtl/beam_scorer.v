@@ -167,7 +167,7 @@ reg  [7:0]  table_particle;
 reg  [5:0]  table_index;
 reg         table_dropout;
 wire [1023:0] table_bits;
-reg  [255:0] hit_seen;
+wire [255:0] hit_seen;
 wire [15:0] table_clk;
 
 generate
@@ -294,14 +294,35 @@ always @(posedge clk) begin
 end
 
 // FIRST-HIT FLAGS
-always @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-        hit_seen <= 256'd0;
-    else if (scan_start)
-        hit_seen <= 256'd0;
-    else if (add_valid)
-        hit_seen[add_particle] <= 1'b1;
-end
+// Sixteen flags share a clock gate, which opens for a scan start or a result of one of their particles.
+// A scan of 64 particles then leaves twelve of the groups unclocked.
+wire [15:0] seen_clk;
+
+generate
+    for (part = 0; part < 16; part = part + 1) begin : seen_group_register
+        localparam [3:0] GROUP = part;
+
+        reg [15:0] flags;
+
+        clock_gate u_seen_gate (
+            .clk       (clk),
+            .enable    (scan_start | (add_valid & (add_particle[7:4] == GROUP))),
+            .test_mode (test_mode),
+            .gated_clk (seen_clk[part])
+        );
+
+        always @(posedge seen_clk[part] or negedge rst_n) begin
+            if (!rst_n)
+                flags <= 16'd0;
+            else if (scan_start)
+                flags <= 16'd0;
+            else
+                flags[add_particle[3:0]] <= 1'b1;
+        end
+
+        assign hit_seen[16*part +: 16] = flags;
+    end
+endgenerate
 
 // SCAN PROGRESS
 // Streaming starts once every issued job is merged and the last write has left the pipeline.
