@@ -40,30 +40,34 @@ set_load 0.02 [all_outputs]
 # PORT BUDGETS
 # Both sides of every port but scan are registered, so each side gets half the period (4.24 ns in func, 20 ns in
 # shift), counted from the mean clock arrival at the port registers here.
-# Hold carries the clock mismatch between the levels. The partition's flops (1.3 ns of top trunk plus
-# 2.2 ns inside) and the top's own flops (3.5 ns) meet on paper, but the plan allows a spread of 0.6 ns
-# over all sinks of both levels. An input can therefore launch 0.6 ns early, less the outside register's
-# 0.1 ns clock-to-output at fast (-0.5 ns), and an output must hold 0.6 ns past the edge here for a
-# register that is clocked that late.
+# The min budgets are the earliest outside arrival (inputs) and the hold that the outside needs past the
+# pin (outputs), measured flat across both levels at fast and slow from the mean clock arrival at the
+# port registers here, less 5 % of that arrival for OCV and 0.1 ns of margin (make hold-budgets). The
+# result outputs are set at slow, where the scorer's result buffers are clocked 0.2 ns after this
+# level's port registers. Each value is 0.05 ns under the least derived one, for the trees of a new layout.
 set port_max_delay [expr {$clock_period / 2}]
-set input_min_delay -0.5
-set output_min_delay -0.6
+set input_min_delay -0.1
+set output_min_delay -0.1
+set result_output_min_delay -0.25
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-proc port_budget {inputs outputs} {
+proc port_budget {inputs outputs {output_min ""}} {
     global outside port_max_delay input_min_delay output_min_delay
+    if {$output_min eq ""} {
+        set output_min $output_min_delay
+    }
     set_input_delay {*}$outside -max $port_max_delay [get_ports $inputs]
     set_input_delay {*}$outside -min $input_min_delay [get_ports $inputs]
     set_output_delay {*}$outside -max $port_max_delay [get_ports $outputs]
-    set_output_delay {*}$outside -min $output_min_delay [get_ports $outputs]
+    set_output_delay {*}$outside -min $output_min [get_ports $outputs]
 }
 
 # DISPATCH
 port_budget {dispatch_valid dispatch_data[*]} dispatch_ready
 
 # RESULT
-port_budget result_ready {result_valid result_data[*]}
+port_budget result_ready {result_valid result_data[*]} $result_output_min_delay
 
 # MAP WRITE
 port_budget {map_write_valid map_write_data[*]} map_write_ready

@@ -24,14 +24,23 @@ sdc = ["constraints/raycast_partition.sdc"]
 vars = { MODE = "shift" }
 
 # Port budgets of the partition, counted from the mean clock arrival at its port registers.
-# Both sides are registered, so each side gets about half of the period; the negative minimum
-# carries the allowed clock mismatch between the top's and the partition's port registers.
+# Both sides are registered, so each side gets about half of the period. The minimum budgets are derived
+# from flat timing of both levels (the specification, section Partition ports); the result outputs have
+# the loosest, and the other outputs are held tighter below.
 [[timing.port]]
 name = "*"
-input_ns = [-0.5, 4.2]
-output_ns = [-0.6, 4.2]
+input_ns = [-0.1, 4.2]
+output_ns = [-0.25, 4.2]
 driver = "sg13g2_buf_4"
 load_ff = 20
+
+[[timing.port]]
+name = "dispatch_ready"
+output_ns = [-0.1, 4.2]
+
+[[timing.port]]
+name = "map_write_ready"
+output_ns = [-0.1, 4.2]
 
 [[allow]]
 what = "constant_output"
@@ -55,14 +64,14 @@ reason = "scan flops are swapped after the floorplan and stitched after global p
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [-0.5, 5.0]
-output_ns = [-0.6, 4.6]
+input_ns = [-0.1, 5.0]
+output_ns = [-0.1, 4.6]
 
 [[timing.port]]
 name = "scan_*"
 modes = ["shift"]
-input_ns = [-0.5, 21.2]
-output_ns = [-0.6, 21.2]
+input_ns = [-0.1, 21.2]
+output_ns = [-0.1, 21.2]
 
 # Release 1.3 recovers at least 10 % of release 1.2's 33.9 mW at the workload (the specification,
 # section Power).
