@@ -245,6 +245,17 @@ $(P)/final/raycast_partition.png: $(P)/final/picture.sha256
 	$(PARTITION_ENV) STAGE_INPUT=$(P)/final/final.def PICTURE=$@ \
 	$(call picture,$(PARTITION_FLOW)/picture.tcl,$(P)/final/picture.log)
 
+# The partition's clock tree alone, from the final layout.
+$(P)/final/clock_picture.sha256: $(P)/final/final.odb FORCE
+	$(call stamp,$(P)/final/final.def $(PARTITION_FLOW)/clock_picture.tcl $(PARTITION_INPUTS))
+
+runs/raycast_partition_clock.png: $(P)/final/raycast_partition_clock.png FORCE
+	cmp -s $< $@ || cp $< $@
+
+$(P)/final/raycast_partition_clock.png: $(P)/final/clock_picture.sha256
+	$(PARTITION_ENV) STAGE_INPUT=$(P)/final/final.def PICTURE=$@ \
+	$(call picture,$(PARTITION_FLOW)/clock_picture.tcl,$(P)/final/clock_picture.log)
+
 partition-synth: $(P)/synth/synth.v
 partition-floorplan: $(P)/floorplan/floorplan.odb
 partition-pdn: $(P)/pdn/pdn.odb
@@ -253,7 +264,7 @@ partition-cts: $(P)/cts/cts.odb
 partition-route: $(P)/route/route.odb
 partition-final: $(P)/final/final.odb $(P)/final/final.gds
 partition-abstract: $(PARTITION_ABSTRACT)
-partition-picture: runs/raycast_partition_place.png runs/raycast_partition.png
+partition-picture: runs/raycast_partition_place.png runs/raycast_partition.png runs/raycast_partition_clock.png
 
 # SIGN-OFF
 # One whole run at a time on the machine; the timing groups alone take minutes. RECORD=1 renews the
@@ -863,7 +874,8 @@ targets:
 	    --bench-logs 'build/signoff_*/*/bench/run.test=workload*.log' --output runs/targets.rst
 
 own-self-test: own-scan-self-test own-four-state-self-test own-flat-timing-self-test own-clock-latency-self-test own-hold-share-self-test \
-	own-outline-self-test own-bench-checkers-self-test own-dropout-self-test own-partition-budgets-self-test own-current-density-self-test
+	own-outline-self-test own-bench-checkers-self-test own-dropout-self-test own-partition-budgets-self-test own-current-density-self-test \
+	own-power-breakdown-self-test own-hold-budgets-self-test
 
 .PHONY: partition-scan-sim top-scan-sim four-state-sim flat-timing clock-latency partition-clock-latency hold-share \
 	region-utilization targets own-self-test own-scan-self-test own-four-state-self-test own-flat-timing-self-test \
@@ -880,7 +892,7 @@ SIGNOFF_STEPS := partition_signoff top_signoff partition_scan_sim top_scan_sim f
 signoff:
 	@mkdir -p $(SIGNOFF_OUT)
 	@rm -f $(SIGNOFF_OUT)/steps.txt
-	$(CI_MAKE) partition-final partition-abstract runs/raycast_partition.png
+	$(CI_MAKE) partition-final partition-abstract runs/raycast_partition.png runs/raycast_partition_clock.png
 	@$(call signoff_step,partition_signoff,$(CI_MAKE) partition-signoff)
 	$(CI_MAKE) top-final runs/raycast_top.png
 	@$(call signoff_step,top_signoff,$(CI_MAKE) top-signoff)
@@ -893,6 +905,8 @@ signoff:
 	@$(call signoff_step,hold_share,$(CI_MAKE) hold-share)
 	@$(call signoff_step,partition_budgets,$(CI_MAKE) partition-budgets)
 	@$(call signoff_step,current_density,$(CI_MAKE) current-density)
+	@$(call signoff_step,hold_budgets,$(CI_MAKE) hold-budgets)
+	@$(call signoff_step,power_breakdown,$(CI_MAKE) power-breakdown)
 	@$(call signoff_step,region_utilization,$(CI_MAKE) region-utilization)
 	@$(call signoff_step,targets,$(CI_MAKE) targets)
 	@$(call signoff_step,cell_counts,$(CI_MAKE) cell-counts)
@@ -909,6 +923,8 @@ signoff_step = start=$$(date +%s); echo "signoff: step $(1)"; \
 .PHONY: signoff
 include flow/handoff.mk
 include flow/current_density.mk
+include flow/hold_budgets.mk
+include flow/power_breakdown.mk
 include flow/density_rules.mk
 
 # PORT PATH
