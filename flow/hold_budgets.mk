@@ -1,8 +1,9 @@
 # HOLD BUDGETS
 # The partition's minimum port budgets derived again from flat timing of both routed levels, and the hold
 # cells of each level by what they serve. The partition alone is then timed with the derived budgets,
-# which must leave every port's flat hold slack at least the margin above the partition's own. Nothing in
-# the constraints or the sign-off configuration is changed.
+# which must leave every port's flat hold slack at least the margin above the partition's own, and each
+# group's min delays in its constraints must be at most the derived budgets. Nothing in the constraints
+# or the sign-off configuration is changed.
 HOLD_BUDGETS_DIR ?= $(OWN)/hold_budgets
 HOLD_MARGIN ?= 0.1
 HOLD_BUDGETS_THREADS ?= 2
@@ -29,11 +30,12 @@ hold-budgets-check:
 	@grep -q '^hold budget check: [0-9]* passed, 0 failed$$' $(HOLD_CHECK_DIR)/hold_budgets_check.rpt
 
 # The top's netlist with one partition's dispatch_valid left unconnected must stop the derivation, since
-# that input then has no figure. Flat slacks 0.5 ns lower at one port must fail the check of its group.
+# that input then has no figure. Flat slacks 0.5 ns lower at one port must fail the check of its group,
+# and constraints with a min input delay of 0.5 ns must fail the comparison of the dispatch inputs.
 HOLD_BUDGETS_BROKEN ?= $(OWN)/hold_budgets_broken
 
 own-hold-budgets-self-test:
-	$(call own_need,$(P)/final/final.def $(T)/final/final.def $(HOLD_BUDGETS_DIR)/budgets.txt $(HOLD_BUDGETS_DIR)/flat_slacks.txt)
+	$(call own_need,$(P)/final/final.def $(T)/final/final.def $(PARTITION_SDC) $(HOLD_BUDGETS_DIR)/budgets.txt $(HOLD_BUDGETS_DIR)/flat_slacks.txt)
 	@mkdir -p $(HOLD_BUDGETS_BROKEN)
 	top=$$(python3 scripts/level_parasitics.py --def $(T)/final/final.def --corner fast) && set -- $$top && \
 	    sed '/raycast_partition u_partition_nw /,/;/ s/\.dispatch_valid([^)]*)/.dispatch_valid()/' $$1 > $(HOLD_BUDGETS_BROKEN)/top.v && \
@@ -49,6 +51,13 @@ own-hold-budgets-self-test:
 	    HOLD_CHECK_FLAT=$(HOLD_BUDGETS_BROKEN)/flat_slacks.txt HOLD_CHECK_DIR=$(HOLD_BUDGETS_BROKEN)/lowered \
 	    > $(HOLD_BUDGETS_BROKEN)/lowered.log 2>&1; then echo "$@: flat slacks 0.5 ns lower passed"; exit 1; fi
 	grep '^check map_write input func_fast fail' $(HOLD_BUDGETS_BROKEN)/lowered/hold_budgets_check.rpt
+	sed 's/^set input_min_delay .*/set input_min_delay 0.5/' $(PARTITION_SDC) > $(HOLD_BUDGETS_BROKEN)/raised.sdc
+	@! cmp -s $(PARTITION_SDC) $(HOLD_BUDGETS_BROKEN)/raised.sdc || { echo "$@: no input_min_delay to raise"; exit 1; }
+	if $(MAKE) --no-print-directory hold-budgets-check PARTITION_SDC=$(HOLD_BUDGETS_BROKEN)/raised.sdc \
+	    HOLD_CHECK_BUDGETS=$(HOLD_BUDGETS_DIR)/budgets.txt HOLD_CHECK_FLAT=$(HOLD_BUDGETS_DIR)/flat_slacks.txt \
+	    HOLD_CHECK_DIR=$(HOLD_BUDGETS_BROKEN)/raised > $(HOLD_BUDGETS_BROKEN)/raised.log 2>&1; then \
+	    echo "$@: a min input delay of 0.5 ns passed"; exit 1; fi
+	grep '^constraint dispatch input fail min delay 0.500 ' $(HOLD_BUDGETS_BROKEN)/raised/hold_budgets_check.rpt
 
 .PHONY: hold-budgets hold-budgets-check own-hold-budgets-self-test
 

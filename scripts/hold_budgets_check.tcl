@@ -44,11 +44,63 @@ if {![dict size $flat]} {
     error "no flat slacks in $::env(HOLD_FLAT_SLACKS)"
 }
 
+# MIN DELAYS OF THE CONSTRAINTS
+# Read back from the timer in each mode, before the derived budgets replace them. A group takes the
+# largest min delay of its ports, which must count from the same reference register as the derived budgets.
+need_file $::env(SIGNOFF_SDC_DIR)/sdc.tcl "sign-off's SDC helper"
+source $::env(SIGNOFF_SDC_DIR)/sdc.tcl
+set constraint_min {}
+foreach mode $modes {
+    set_mode $mode
+    set outside [at_mean_arrival clk]
+    if {![dict exists $outside -reference_pin]} {
+        error "the mean arrival in $mode gives no reference pin ($outside)"
+    }
+    set counted [list "-clock \[get_clocks {[dict get $outside -clock]}\]" \
+        "-reference_pin \[get_pins {[get_full_name [dict get $outside -reference_pin]]}\]"]
+    set written $report_dir/constraints_$mode.sdc
+    write_sdc -no_timestamp $written
+    set delays {}
+    foreach line [read_lines $written "constraints written in $mode"] {
+        if {![regexp {^set_(input|output)_delay } $line]} continue
+        if {![regexp {^set_(input|output)_delay (-?[0-9.]+) (.*) \[get_ports (\{[^\}]*\}|\S+)\]$} $line -> kind value options ports]} {
+            error "unparsed port delay '$line' in $written"
+        }
+        if {[regexp {(^| )-max( |$)} $options]} continue
+        foreach name [lindex $ports 0] {
+            dict lappend delays [list $name $kind] [list $value $options]
+        }
+    }
+    foreach group $data_groups {
+        foreach port [group_ports "" $group] {
+            lassign $port name direction
+            if {![dict exists $delays [list $name $direction]]} {
+                error "no min $direction delay on $name in $mode"
+            }
+            foreach delay [dict get $delays [list $name $direction]] {
+                lassign $delay value options
+                if {[string first [lindex $counted 0] $options] < 0 || [string first [lindex $counted 1] $options] < 0} {
+                    error "the min delay on $name in $mode counts from '$options', not from the mean arrival"
+                }
+                set key [list $group $direction]
+                if {![dict exists $constraint_min $key] || $value > [lindex [dict get $constraint_min $key] 0]} {
+                    dict set constraint_min $key [list $value $name $mode]
+                }
+            }
+        }
+    }
+}
+foreach group $data_groups {
+    foreach direction {input output} {
+        if {![dict exists $constraint_min [list $group $direction]]} {
+            error "no min delay of the $group ${direction}s in the constraints"
+        }
+    }
+}
+
 # DERIVED BUDGETS IN THE CONSTRAINTS
 # Each group's min delays are set again at the derived budgets, against the reference register that the
 # constraints count from. The max delays stay as the constraints give them.
-need_file $::env(SIGNOFF_SDC_DIR)/sdc.tcl "sign-off's SDC helper"
-source $::env(SIGNOFF_SDC_DIR)/sdc.tcl
 foreach mode $modes {
     set_mode $mode
     set outside [at_mean_arrival clk]
@@ -92,6 +144,7 @@ dict for {key flat_slack} $flat {
 set report [open $report_dir/hold_budgets_check.rpt w]
 puts $report "raycast_partition alone with the derived budgets, against the least flat hold slack of the four instances"
 puts $report [format "margin %.2f ns" $margin]
+puts $report "constraints $::env(SDC_FILE), min delays at most the derived budgets"
 puts $report ""
 set passed 0
 set failed 0
@@ -108,6 +161,18 @@ foreach group $data_groups {
             puts $report [format "check %s %s %s %s %.3f kept at %s (budget %.2f, flat %.3f, own %.3f)" $group $direction $scene \
                 $verdict $kept $name [dict get $budgets [list $group $direction]] $flat_slack $own]
         }
+    }
+}
+puts $report ""
+foreach group $data_groups {
+    foreach direction {input output} {
+        set key [list $group $direction]
+        lassign [dict get $constraint_min $key] value name mode
+        set derived [dict get $budgets $key]
+        set verdict [expr {$value <= $derived + 1e-6 ? "pass" : "fail"}]
+        incr [expr {$verdict eq "pass" ? "passed" : "failed"}]
+        puts $report [format "constraint %s %s %s min delay %.3f at %s in %s, derived %.2f" $group $direction $verdict \
+            $value $name $mode $derived]
     }
 }
 puts $report "hold budget check: $passed passed, $failed failed"
