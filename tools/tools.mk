@@ -8,6 +8,9 @@ include tools/simulator.mk
 # $(call synthesize,LOG): runs tools/synth.tcl on the variables that the recipe sets.
 synthesize = $(SYNTHESIS_TOOL) tools/synth.tcl > $(1) 2>&1
 
+# The router's own commands that the stage scripts use, as procedures.
+export LAYOUT_HOOKS := tools/layout_hooks.tcl
+
 # $(call layout,SCRIPT,LOG): runs one stage script in the router.
 layout = $(LAYOUT_TOOL) -no_init -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&1
 
