@@ -24,7 +24,7 @@ export STDCELL_FAST_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.li
 export SIGNOFF_SDC_DIR := /opt/signoff
 PYTHON_EXE ?= python3
 KIT_FILES := $(TECH_LEF) $(STDCELL_LEF) $(STDCELL_SLOW_LIB) $(STDCELL_TYP_LIB) $(STDCELL_FAST_LIB) \
-	$(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/make_tracks.tcl
+	$(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/make_tracks.tcl $(LAYOUT_HOOKS)
 
 # The platform's copies of the SRAM timing views give A_DOUT a capacitance limit of 6.4e-14 pF (a unit
 # slip of 64 fF), which no repair can meet, so the SRAM timing views come from the kit itself.

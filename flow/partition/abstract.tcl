@@ -24,7 +24,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 if {[info exists ::env(SPEF_FILE)]} {
     read_spef $::env(SPEF_FILE)
 } elseif {$routed} {
-    extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    extract_routed_wires
 } else {
     estimate_parasitics -placement
 }

@@ -32,13 +32,10 @@ detailed_route -output_drc $reports/route_drc.rpt
 # Extraction moves the banks' clock pins later than the tree's estimate, which eats the hold margin
 # at their data pins, so hold is repaired again on extracted wires, with the routing rerun each round.
 # Sign-off's extraction takes up to 0.06 ns more from endpoints under 0.2 ns, so 0.1 ns is kept.
-set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-repair_routed_timing -hold_margin 0.1 \
-    -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules] \
-    -route_args [list -output_drc $reports/route_drc.rpt]
+routed_hold_repair 0.1 $reports/route_drc.rpt
 set_thread_count $::env(THREADS)
 check_antennas -report_file $reports/antenna.rpt
-check_wiring
+wiring_check
 
 write_db $reports/route.odb
 write_def $reports/route.def

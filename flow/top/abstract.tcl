@@ -23,7 +23,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 if {[info exists ::env(SPEF_FILE)]} {
     read_spef $::env(SPEF_FILE)
 } else {
-    extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    extract_routed_wires
 }
 write_timing_model -library_name raycast_top_$corner $::env(STAGE_DIR)/raycast_top_$corner.lib
 if {$corner ne "slow"} {

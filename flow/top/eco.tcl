@@ -349,7 +349,7 @@ set_thread_count $::env(ROUTE_THREADS)
 detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1
 set_thread_count $::env(THREADS)
 check_antennas -report_file $reports/antenna.rpt
-check_wiring
+wiring_check
 
 # PATCH REPORT
 set report [open $reports/eco.rpt w]
@@ -364,8 +364,7 @@ foreach net $touched {
 close $report
 
 # TIMING
-set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_routed_wires
 stage_reports $reports
 set patch_pins [get_pins -of_objects [get_cells [concat [lmap inst $added {$inst getName}] [lmap inst $entries {$inst getName}]]]]
 report_checks -path_delay max -scenes {func_slow shift_slow} -through $patch_pins -group_path_count 5 -digits 3 > $reports/patch_setup.rpt

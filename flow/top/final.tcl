@@ -15,8 +15,7 @@ check_antennas -report_file $reports/antenna.rpt
 detailed_route -check_only -output_drc $reports/drc.rpt
 
 # EXTRACTED TIMING
-set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_routed_wires
 write_spef $reports/final.spef
 clock_reports $reports/clock
 stage_reports $reports

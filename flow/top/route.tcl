@@ -80,13 +80,10 @@ detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1
 # Extraction moves clock pins later than the placement estimate, which eats the hold margin at the
 # memories and the partition buses, so hold is repaired again on extracted wires. Sign-off's
 # extraction takes up to 0.06 ns more from endpoints under 0.2 ns, so 0.1 ns is kept.
-set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-repair_routed_timing -hold_margin 0.1 \
-    -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules] \
-    -route_args [list -output_drc $reports/route_drc.rpt]
+routed_hold_repair 0.1 $reports/route_drc.rpt
 set_thread_count $::env(THREADS)
 check_antennas -report_file $reports/antenna.rpt
-check_wiring
+wiring_check
 
 write_db $reports/route.odb
 write_def $reports/route.def

@@ -12,6 +12,7 @@ foreach lib [concat $slow_libs $fast_libs] {
     read_liberty $lib
 }
 set_thread_count $::env(THREADS)
+source $::env(LAYOUT_HOOKS)
 read_db $::env(STAGE_INPUT)
 
 proc read_modes {} {

@@ -16,3 +16,4 @@ foreach lib $::env(MACRO_${corner_upper}_LIBS) {
 }
 
 set_thread_count $::env(THREADS)
+source $::env(LAYOUT_HOOKS)
