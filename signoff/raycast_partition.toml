@@ -25,22 +25,18 @@ vars = { MODE = "shift" }
 
 # Port budgets of the partition, counted from the mean clock arrival at its port registers.
 # Both sides are registered, so each side gets about half of the period. The minimum budgets are derived
-# from flat timing of both levels (the specification, section Partition ports); the result outputs have
-# the loosest, and the other outputs are held tighter below.
+# from flat timing of both levels (the specification, section Partition ports), and the result outputs
+# hold the outside to a later hold requirement.
 [[timing.port]]
 name = "*"
 input_ns = [-0.1, 4.2]
-output_ns = [-0.25, 4.2]
+output_ns = [-0.1, 4.2]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
 [[timing.port]]
-name = "dispatch_ready"
-output_ns = [-0.1, 4.2]
-
-[[timing.port]]
-name = "map_write_ready"
-output_ns = [-0.1, 4.2]
+name = "result_*"
+output_ns = [-0.25, 4.2]
 
 [[allow]]
 what = "constant_output"
