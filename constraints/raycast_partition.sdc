@@ -43,12 +43,12 @@ set_load 0.02 [all_outputs]
 # The min budgets are the earliest outside arrival (inputs) and the hold that the outside needs past the
 # pin (outputs), measured flat across both levels at fast and slow from the mean clock arrival at the
 # port registers here, less 5 % of that arrival for OCV and 0.1 ns of margin (make hold-budgets). The
-# result outputs are set at slow, where the scorer's result buffers are clocked 0.2 ns after this
-# level's port registers. Each value is 0.05 ns under the least derived one, for the trees of a new layout.
+# result outputs are set at slow, where the scorer's result buffers are clocked about 0.3 ns after this
+# level's port registers. Each value is 0.1 ns under the least derived one, for the trees of a new layout.
 set port_max_delay [expr {$clock_period / 2}]
 set input_min_delay -0.1
-set output_min_delay -0.1
-set result_output_min_delay -0.25
+set output_min_delay -0.15
+set result_output_min_delay -0.4
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
@@ -75,9 +75,10 @@ port_budget {map_write_valid map_write_data[*]} map_write_ready
 # SCAN CHAINS
 # The top's side of a scan port is not registered: it is the top's own port budget (3.8 ns in and
 # 3.4 ns out in func, 20 ns either way in shift) plus the channel between the top's port and this
-# level's pin, which took up to 0.86 ns in the four placements. The outside gets both, with 1.2 ns for
-# the channel, and the inside the rest of the period.
-set scan_channel 1.2
+# level's pin, which took up to 1.47 ns in the four placements of release 1.3 (an east partition's
+# scan_out to the west edge). The outside gets both, with 1.6 ns for the channel, and the inside the rest
+# of the period.
+set scan_channel 1.6
 set scan_budget [dict get {func {3.8 3.4} shift {20.0 20.0}} $MODE]
 set_input_delay {*}$outside -max [expr {[lindex $scan_budget 0] + $scan_channel}] [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min $input_min_delay [get_ports {scan_in[*]}]

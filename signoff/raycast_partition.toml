@@ -30,13 +30,13 @@ vars = { MODE = "shift" }
 [[timing.port]]
 name = "*"
 input_ns = [-0.1, 4.2]
-output_ns = [-0.1, 4.2]
+output_ns = [-0.15, 4.2]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
 [[timing.port]]
 name = "result_*"
-output_ns = [-0.25, 4.2]
+output_ns = [-0.4, 4.2]
 
 [[allow]]
 what = "constant_output"
@@ -60,14 +60,14 @@ reason = "scan flops are swapped after the floorplan and stitched after global p
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [-0.1, 5.0]
-output_ns = [-0.1, 4.6]
+input_ns = [-0.1, 5.4]
+output_ns = [-0.15, 5.0]
 
 [[timing.port]]
 name = "scan_*"
 modes = ["shift"]
-input_ns = [-0.1, 21.2]
-output_ns = [-0.1, 21.2]
+input_ns = [-0.1, 21.6]
+output_ns = [-0.15, 21.6]
 
 # Release 1.3 recovers at least 10 % of release 1.2's 33.9 mW at the workload (the specification,
 # section Power).
