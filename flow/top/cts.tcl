@@ -22,6 +22,11 @@ foreach inst [$block getInsts] {
     }
 }
 detailed_placement
+
+# An enable that now runs several hundred microns to its gate gets buffers for slew and load.
+estimate_parasitics -placement
+repair_design
+detailed_placement
 estimate_parasitics -placement
 
 # CLOCK TREE
