@@ -250,3 +250,78 @@ Release 1.2 adds one rule to the scorer as a functional ECO on release 1.1's rou
      - An own check breaks the scorer in five ways and requires the dropout run to fail on each.
      - ``make own-dropout-self-test``, in CI.
 
+
+Changes for release 1.3
+-----------------------
+
+Release 1.3 recovers power with the function, the testbench and the workload held fixed, and lays both levels out again from their RTL. The points below are what came up while making it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - No figure said where the power went: sign-off gives one total per level, so a lever could not be chosen or its gain checked by group.
+     - serious
+     - ``make power-breakdown`` splits each level's sign-off power by group, the flops' clock pins apart, from sign-off's own instance table and activity, and must add up to sign-off's total within 0.1 %.
+     - ``make power-breakdown`` (a step of ``make signoff``) and its self-test; run records "Power breakdown of release 1.2" and "Power breakdown of release 1.3".
+   * - E2
+     - The lane registers took 21.4 mW of the partition's 33.9 mW, mostly on their clock pins, and half of each 83-bit context never changes while a beam is traced.
+     - serious
+     - The direction, measured range and particle stay in a held slot per context behind its own clock gate, read by a turn counter (specification, section Step recurrence).
+     - Locked testbench at both levels, sign-off's equiv, rtl and mutants checks; power goals of both levels; run record "Power breakdown of release 1.3".
+   * - E3
+     - The held slots' read multiplexers pushed the partition's netlist to 53.3 % of the fixed rows, over the 52 % that the floorplan stage allows.
+     - serious
+     - Stage 5 sums the carry-save products, so stage 6 registers one word an axis and each lane 34 fewer registers. The netlist fills 51.03 %.
+     - The floorplan stage's own check; sign-off's size and slack checks of the partition.
+   * - E4
+     - The held slots' gates first hung on the lane's gated clock, and the testbench read every result's particle and range as 0: the second gate latched its enable after the data had moved in the simulator.
+     - serious
+     - The slot gates hang on the main clock, one gate between the root and each slot. A job enters only on a lane clock edge, so the function is the same.
+     - Locked partition and top testbenches (``+test=cases`` and the rest).
+   * - E5
+     - A one-hot turn ring reset to 000001 started at 000000 in a run whose reset never fell, since the lane clock is gated during reset, and no slot was ever written.
+     - serious
+     - A turn counter from 0 to 5, whose reset state is all zero, decoded to one bit a slot.
+     - Locked partition testbench.
+   * - E6
+     - The stock partition tree was 20 to 25 cells deep, with a buffer every 151.2 um, and its cells and wires took 4.76 mW.
+     - minor
+     - A designed tree: inverters alone, clusters of 8 within 150 um, a slew aim of 140 ps, no buffer distance, gates at the centre of their sinks, and the trunk on Metal4 and Metal5 at twice width and spacing (run record "Partition: clock tree for power").
+     - Sign-off's clocks and electrical checks; ``make clock-latency``; ``make power-breakdown``.
+   * - E7
+     - The clock nets cannot be exempt from the fanout limit of 8, because sign-off's electrical check holds clock nets to the library's limit.
+     - minor
+     - None: clusters stay at 8 sinks, and the item is listed as open in the README.
+     - Sign-off's electrical check.
+   * - E8
+     - The 256 first-hit flags of the scorer took 1.23 mW while almost never changing.
+     - minor
+     - 16 gated groups by the particle's upper bits (specification, section Scorer).
+     - Locked top testbench, sign-off's equiv, rtl and mutants checks of the top.
+   * - E9
+     - The partition's minimum port budgets of -0.5 and -0.6 ns put 709 hold cells on its port paths, while the top side measured 0.54 to 0.65 ns above them.
+     - minor
+     - Budgets derived from flat timing of both levels with 5 % OCV and 0.1 ns of margin, then 0.05 ns under the least derived value (specification, section Partition ports); the check also holds the constraints to the derived budgets.
+     - ``make hold-budgets`` (a step of ``make signoff``) and its self-test; ``make flat-timing``; ``make partition-budgets``.
+   * - E10
+     - The routed hold repair kept 0.05 ns, but sign-off's extraction takes up to 0.06 ns more from endpoints under 0.2 ns.
+     - minor
+     - The routed repair keeps 0.1 ns at both levels.
+     - ``make hold-margins``; sign-off's slack checks.
+   * - E11
+     - The cut layers' current limits could be read per square micron of cut area, which would put the Via1 to Via4 stacks up to 29 % over at the worst case.
+     - minor
+     - None needed: the kit's process specification (section Maximum Current Densities) rates Via1 to Via4 per via, and each layer has one cut size, so the check keeps the per-cut reading and cites it.
+     - ``make current-density`` (a step of ``make signoff``).
+   * - E12
+     - The view check compared ``func`` alone, ran outside the release's steps, and could not see a fast view written with the slow corner's clock-to-output.
+     - minor
+     - It compares ``shift`` too, holds each fast clock-to-output table below the slow one, and runs inside ``make handoff``, which fails with it.
+     - ``make handoff`` and ``make handoff-view-check-self-test``.

@@ -5,7 +5,7 @@ The engine is delivered as one hard block, ``raycast_top``, which contains four 
 
 Coordinates below are in um, in each level's own frame (R0), with the origin at the outline's south-west corner. Figures of the layout come from the final databases and abstracts of the layouts signed off at commit 86cfe29.
 
-Release 1.2 changes only the scoring of dropout beams (interface note, section Scan). It is a patch of release 1.1's routed top: 24 cells in former fill sites of the spine, with no placed cell moved and the clock tree not rebuilt. The pins, the outline, the supply and every port budget are those of release 1.1, and so is the partition with its views. The top's GDS, netlist, SPEF and timing views must be taken again. The top's own scan chain (chain 4) is one flop longer.
+Release 1.3 changes no function, port or outline. It recovers power: the lanes keep the fixed fields of each beam in place behind clock gates, the scorer's first-hit flags are clock-gated in groups, both clock trees are built again, and the partition's minimum port budgets are derived again from flat timing. Both levels are laid out again from their RTL, so every view of both levels must be taken again, the partition's chains are shorter (1,900 flops each) and the clock arrivals below have moved. Release 1.2 changed only the scoring of dropout beams (interface note, section Scan). It is a patch of release 1.1's routed top: 24 cells in former fill sites of the spine, with no placed cell moved and the clock tree not rebuilt. The pins, the outline, the supply and every port budget are those of release 1.1, and so is the partition with its views. The top's GDS, netlist, SPEF and timing views must be taken again. The top's own scan chain (chain 4) is one flop longer.
 
 Pins
 ----
@@ -302,30 +302,30 @@ Every partition port is registered on both sides. One constraint set serves all 
      - ``dispatch_valid``, ``dispatch_data``
      - ``dispatch_ready``
      - 4.235 ns
-     - -0.5 ns
+     - -0.1 ns
      - 4.235 ns
-     - -0.6 ns
+     - -0.15 ns
    * - result
      - ``result_ready``
      - ``result_valid``, ``result_data``
      - 4.235 ns
-     - -0.5 ns
+     - -0.1 ns
      - 4.235 ns
-     - -0.6 ns
+     - -0.4 ns
    * - map write
      - ``map_write_valid``, ``map_write_data``
      - ``map_write_ready``
      - 4.235 ns
-     - -0.5 ns
+     - -0.1 ns
      - 4.235 ns
-     - -0.6 ns
+     - -0.15 ns
    * - scan
      - ``scan_in[1:0]``
      - ``scan_out[1:0]``
-     - 4.235 ns
-     - -0.5 ns
-     - 4.235 ns
-     - -0.6 ns
+     - 5.4 ns
+     - -0.1 ns
+     - 5.0 ns
+     - -0.15 ns
    * - ``rst_n``
      - ``rst_n``
      -
@@ -334,11 +334,11 @@ Every partition port is registered on both sides. One constraint set serves all 
      -
      -
 
-The maxima are for ``func``. In ``shift`` they are 20 ns, and the minima are unchanged. The reasons, as section Timing budgets of the specification derives them:
+The maxima are for ``func``. In ``shift`` they are 20 ns, 21.6 ns for scan, and the minima are unchanged. The reasons, as section Timing budgets of the specification derives them:
 
 - Maximum, half the period, for every group but scan. Both sides are registered, so the partition keeps 8.47 - 0.25 - 4.235 = 3.985 ns from the pin to its register, and as much from its clock to an output pin.
-- Input minimum, -0.5 ns. The clock plan allows a spread of 0.6 ns over all sinks of both levels, so the top's register can launch 0.6 ns early, less its own clock-to-output of about 0.1 ns at fast.
-- Output minimum, -0.6 ns. The top's capturing register can be clocked 0.6 ns late, so an output must stay stable for 0.6 ns after the edge.
+- Scan maximum, the top's own port budget (3.8 ns in and 3.4 ns out in ``func``, 20 ns in ``shift``) plus 1.6 ns for the channel between the top's port and the partition's pin, which took up to 1.47 ns in release 1.3.
+- Minimum, derived from flat timing of both levels (``make hold-budgets``): the earliest outside arrival at an input, or the hold that the outside needs past an output, counted from the partition's mean clock arrival at its port registers, less 5 % of that arrival for OCV and 0.1 ns of margin, and set 0.1 ns under the least such figure of each group over the four placements, both modes and both corners. The result outputs need the most, because the scorer's result buffers at the top are clocked about 0.3 ns after the partition's port registers.
 - The minima take no credit for the wire between the levels, so each level meets hold alone. Flat timing of both levels shows the real margin.
 - ``rst_n`` comes from the top's reset synchronizer and is timed as an asynchronous input. Its wire and buffer delay is bounded to 8.0 ns from the pin to every flop, so that every flop leaves reset in the same cycle. Removal is not checked at the pin, because the release comes two cycles after the synchronizer's input rises and the first cycle after it carries no transfer.
 
@@ -485,10 +485,10 @@ Checks skipped and open
 -----------------------
 
 - Density and fill. Neither level has fill, and the whole sign-off of each level leaves the kit's density rules out. They were run once on the unfilled GDS of each level, where minimum densities alone fail, and section Fill says what the SoC's fill must add. The density of the filled layout is checked only by the SoC.
-- Timing views. The timing models leave out path exceptions given with ``-through`` or ``-to``. The top's constraints use ``-to`` only in the bounds between ``clk`` and ``ring_clk``, which cover paths between registers inside the block, so an exception that the SoC sets through or to the engine's ports must stand in the SoC's own constraints. The views are for ``func`` alone, so ``shift`` must be timed on the netlist with the SPEF and the ``shift`` SDC. The reset bound reads about 0.9 ns looser in the view than in flat timing and must be checked on the netlist too. The slow and fast views of both levels are compared with flat timing in ``func`` by ``make handoff-view-check`` (setup at slow, hold at fast): 110 comparisons in release 1.1, none outside its bound, with residuals from -0.178 to +0.045 ns, the largest optimistic one (+0.045 ns, against a bound of +0.05 ns) on the partition's slow view (run record "Timing views against flat timing"). The typical views and ``shift`` were not compared.
+- Timing views. The timing models leave out path exceptions given with ``-through`` or ``-to``. The top's constraints use ``-to`` only in the bounds between ``clk`` and ``ring_clk``, which cover paths between registers inside the block, so an exception that the SoC sets through or to the engine's ports must stand in the SoC's own constraints. The views are written for ``func``, so ``shift`` must be timed on the netlist with the SPEF and the ``shift`` SDC where the views do not suffice. The reset bound reads about 0.9 ns looser in the view than in flat timing and must be checked on the netlist too. ``make handoff`` compares the slow and fast views of both levels with flat timing in ``func`` and in ``shift`` (setup at slow, hold at fast), and holds every clock-to-output table of a fast view below the slow view's, and it fails when a comparison leaves its bound (run record "Timing views against flat timing"). The typical views are not compared.
 - DRC and LVS of the top. The top's sign-off reads each partition and each SRAM as a black box. Its pins, and the spacing and shorts to its metal, are checked at the top. The partition's inside is checked by its own DRC and LVS, which passed on the same GDS file, and the SRAMs' layout is the kit's.
 - Scan. Only ``func`` and ``shift`` are timed, so capture with ``test_mode`` high and ``scan_en`` low is not timed in a mode of its own. No test patterns and no fault coverage are delivered.
-- Current density. Sign-off does not judge current density. The project's own check (``make current-density``) holds the currents of sign-off's drop analysis in every supply segment and via of both levels, the feed points and the vias onto the partition pins included, to the technology LEF's DC limits, at the workload and at a toggle rate of 0.5 on every net. All 84 checks pass in release 1.1, and the highest share of a limit is 28.9 % at the worst case, in the partition's Metal1 (run record "Current density of the power grid", from the whole sign-off runs of both levels). Signal and clock nets are not held to a current limit. The cut layers' limits are read as a current per cut; read per square micron of cut area, the Via1 to Via4 stacks would stand up to 30 % over at the worst case, though under half of it at the workload (specification, section Current density).
+- Current density. Sign-off does not judge current density. The project's own check (``make current-density``) holds the currents of sign-off's drop analysis in every supply segment and via of both levels, the feed points and the vias onto the partition pins included, to the technology LEF's DC limits, at the workload and at a toggle rate of 0.5 on every net (run record "Current density of the power grid"). The cut layers' limits are read per cut, as the kit's process specification rates its vias (section Maximum Current Densities), and each cut layer has one cut size. The ratings hold for 105 °C. Signal and clock nets are not held to a current limit.
 
 Antennas
 ~~~~~~~~

@@ -676,6 +676,86 @@ An SRAM clock pin may lead its capture flops by up to 0.3 ns, inside the 0.6 ns 
 
 The routed runs with the lanes in the lane rows stay inside the plan's limits with a shorter trunk than planned. At slow the trunk reaches the four partition clock pins at 0.45 ns rather than 1.3 ns, the partition's tree adds 2.22 to 2.46 ns, and the tree builder delays the top's own sinks to match. Timed flat, every ``clk`` sink of both levels lies between 2.763 and 3.029 ns, a spread of 0.266 ns, and at fast between 1.160 and 1.275 ns (run record "Clock latency by sink group", ``make clock-latency``). The spine memories' clock pins lead their capture flops by -0.003 to 0.071 ns, with a clock transition of at most 0.099 ns. In the partition the bank clock transition is at most 0.080 ns. The south pair's clock pins lead their capture flops by 0.10 and 0.11 ns, the north pair's by 0.025 and -0.004 ns, so the north pair gains little read margin from the lead (clock reports of the final stages, ``make top-final`` and ``make partition-final``).
 
+Clock trees of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2's partition tree was the tree builder's stock run with a buffer every 151.2 um. It had 1,097 cells and 20 to 24 of them from the clock pin to every sink group, and its cells, wires and the clock tree's input pins took 4.76 mW of the partition's 33.9 mW (run record "Power breakdown of release 1.2", rows P8 to P11, P25 and P26 to P28). The flops' own clock pins took 13.66 mW more (row P12). Release 1.3 designs the tree for power, and the choices were judged at the clock tree stage on one placement, with the tree's power at slow and every clock at full rate:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - partition tree, same placement
+     - cells
+     - cells from pin to sink
+     - insertion, ns
+     - tree power, mW
+   * - stock, a buffer every 151.2 um
+     - 1,077
+     - 20 to 25
+     - 2.05 to 2.22
+     - 6.80
+   * - no buffer distance, stock cells
+     - 781
+     - 8 to 11
+     - 1.18 to 1.36
+     - 6.38
+   * - inverters from 2 and buffers from 4 up, clusters within 80 um
+     - 1,107
+     - 6 to 9
+     - 1.17 to 1.41
+     - 7.22
+   * - inverters from 2 up, clusters within 150 um
+     - 922
+     - 9 to 12
+     - 0.95 to 1.13
+     - 6.34
+   * - the same with a slew aim of 140 ps (chosen)
+     - 847
+     - 9 to 14
+     - 1.15 to 1.24
+     - 5.81
+
+The chosen tree uses inverters alone, since a buffer burns about twice an inverter's internal power for the same drive. Clusters hold at most 8 sinks within 150 um. The slew aim of 140 ps at slow (about 100 ps at typical, where sign-off's limit is 150 ps) lets weaker inverters drive them. Without a distance between buffers the trunk from the pin in the south-west corner to the banks needs no repeaters of its own. Each clock gate is moved to the centre of the registers that it feeds before the tree is built, so that its subtree starts among them and the enable, which has most of a cycle, takes the long wire. The placer had left the lane gates up to 340 um from their registers. The nets that reach no clock pin form the trunk, which is routed on Metal4 and Metal5 at twice the width and spacing of those layers.
+
+The library's fanout limit of 8 still binds the clock nets. Sign-off's electrical check holds clock nets to it, so the clock nets are not exempt from the data nets' limit, and clusters stay at 8 sinks.
+
+The top's tree is built the same way, with inverters alone and its gates at their sinks. Each partition clock pin is still a sink whose latency is the partition's insertion delay from its timing view. The partition's tree now adds about 1.2 ns instead of 2.3 ns, so the top's own flops and SRAMs are delayed to about 1.8 to 2.1 ns instead of 2.9 ns.
+
+In release 1.3's layout the partition's tree has 844 inverters and 9 to 11 cells from the pin to a sink at the clock tree stage. In the routed partition the registers are clocked between 1.204 and 1.378 ns at slow and 0.520 and 0.593 ns at fast, and the banks' clock pins between 1.209 and 1.246 ns at slow, with a transition of at most 0.077 ns and a lead of 0.070 to 0.115 ns over their capture flops (clock report of ``make partition-final``). At the top the partitions' clock pins are reached at 0.468 ns and the top's own registers at 1.715 to 2.011 ns at slow, against 1.697 to 1.900 ns for the partitions' registers as their views give them. The top's tree balances its sinks to the latest partition register of the view rather than the mean, so the top's port registers are clocked about 0.15 ns after the partition's (clock report of ``make top-final``).
+
+Power
+-----
+
+Sign-off measures power at the typical corner from the workload run of each level's testbench. Release 1.2 took 33.9 mW in the partition and 155.4 mW at the top, which is four partitions at 33.9 mW and 19.8 mW of the top's own cells. Release 1.3's target is at least 10 % less at both levels. Each level's sign-off configuration holds it as a goal on ``power_mw``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - level
+     - release 1.2
+     - release 1.3 target
+     - release 1.3
+   * - partition
+     - 33.9 mW
+     - 30.5 mW at most
+     - 21.00 mW (-38.1 %)
+   * - top
+     - 155.4 mW
+     - 139.8 mW at most
+     - 102.40 mW (-34.1 %)
+
+``make power-breakdown`` splits sign-off's power of each level by group, from the same activity, parasitics and instance table as sign-off's power check. Every later change cites the row of its release 1.2 record (run record "Power breakdown of release 1.2") that it acts on.
+
+- The clock network took 18.58 mW of the partition's 33.9 mW (row P1), and 13.66 mW of that was the flops' clock pins (row P12). The 2,990 lane registers behind the five lane gates, open in 94.5 % of cycles, took 21.40 mW, and 7.19 mW of their clock-pin power went to pulses that change no Q (row P33). The largest register groups were the 83-bit context of each of the six barrel stages (rows P52 to P72). Half of each context (the direction, the measured range and the particle) never changes while a beam is traced, so it now stays in a held slot of its context behind its own clock gate (section Step recurrence). This is the largest lever.
+- The tree's own cells, wires and input pins took 4.76 mW (rows P8 to P11), with 20 to 24 cells from the pin to every sink (rows P26 to P28). The designed tree above replaced it.
+- At the top, 482 flops that hold their value under an enable had no clock gate and took 2.25 mW (row T81), 1.23 mW of it in the 256 first-hit flags of the scorer, which almost never change (row T70). These are now clocked in 16 gated groups (section Scorer). The other 226 such flops take about 1.0 mW together, none more than 0.16 mW a register (rows T71 to T80), and stay as they are.
+- Hold cells took 0.09 mW in the partition (row P2) and 0.02 mW at the top, so hold repair was not changed for power. Its budgets and margins were derived again for their own sake (section Hold buffers).
+- The SRAMs were not changed. A map bank is accessed about 0.09 times a cycle (rows P73 to P76), only for a granted request. At the top the directions, ranges and log-weight SRAMs are accessed about 0.82 times a cycle (rows T103 to T107), once for each beam issued or result scored, and every access's data is used. The ranges SRAM reads the word of an even and odd beam pair once for each of the two beams, and holding the word for the odd beam would save about half of its 2.5 mW. It would need a holding register and a change to the dispatcher's second stage, and was left out because the top's target is met without it.
+
+The partition's power fell from 33.9 to 21.00 mW at the workload and the top's from 155.4 to 102.40 mW, of which 18.42 mW is the top's own (whole sign-off of each level, run record "Release 1.3"). The split of release 1.3 by the same groups is in the run record "Power breakdown of release 1.3".
+
 Timing budgets
 --------------
 
@@ -695,7 +775,7 @@ Address and data setup of the SRAMs are negative, but ``A_MEN`` and ``A_WEN`` ne
 Partition ports
 ~~~~~~~~~~~~~~~
 
-Every partition port is registered on both sides, so each side gets half the period, 4.24 ns in ``func`` and 20 ns in ``shift``, counted from the mean clock arrival at the port registers. The min side carries the mismatch between the clocks of the two levels. On paper the partition's registers (1.3 ns of trunk and 2.2 ns inside) and the top's own (3.5 ns) meet, but the plan allows a spread of 0.6 ns over all sinks of both levels.
+Every partition port is registered on both sides, so each side gets half the period, 4.24 ns in ``func`` and 20 ns in ``shift``, counted from the mean clock arrival at the port registers. The min side carries the mismatch between the clocks of the two levels.
 
 .. list-table::
    :header-rows: 1
@@ -711,13 +791,15 @@ Every partition port is registered on both sides, so each side gets half the per
      - 4.24 ns
      - half the period. The partition keeps 3.98 ns from its clock to the pin.
    * - input delay, min
-     - -0.5 ns
-     - an input can launch 0.6 ns early, less the outside register's clock-to-output of about 0.1 ns at fast
+     - -0.1 ns
+     - derived from flat timing, 0.1 ns under the least group figure (below)
    * - output delay, min
-     - -0.6 ns
-     - an output must stay stable 0.6 ns after the edge for a register clocked that late outside
+     - -0.15 ns, result outputs -0.4 ns
+     - derived from flat timing, 0.1 ns under the least group figure (below)
 
-The min budgets take no credit for the wire between the levels, so each level meets hold alone, and flat timing across both levels shows the real margin. One constraint set must hold in all four placements. The partition is one design with one pin placement, so its constraints do not depend on its orientation, and flat timing checks each placement.
+Releases up to 1.2 had min budgets of -0.5 and -0.6 ns from the plan's spread of 0.6 ns over all sinks. The top side measured 0.54 to 0.65 ns above them, and they put most of the partition's 1,012 hold cells on its port paths (run record "Partition hold budgets and repair margins"). Release 1.3 derives them from the clock arrivals measured flat across both levels (``make hold-budgets``). An input's figure is its earliest arrival at the first cells inside, and an output's is the hold that the outside register needs after the pin, both counted from the partition's mean clock arrival at its port registers. The partition's own check sees neither the late derate of the top's trunk nor the reconvergence credit at an output, so 5 % of the mean arrival is kept back for OCV, and 0.1 ns of margin besides. The least figure over the four placements, both modes and both corners sets each group's derived budget, rounded down to 0.05 ns. The constraints use 0.1 ns less than the least derived budget of each kind, so that a new layout's trees do not undo them. The result outputs need the most, because the scorer's result buffers at the top are clocked about 0.3 ns after the partition's port registers. The same check times the partition alone with the derived budgets, requires every port's flat hold slack to stay at least 0.1 ns above the partition's own, and holds each group's constrained min delay to at most its derived budget. Its figures for the release are in the run record "Targets" and the README.
+
+Each level still meets hold alone, and flat timing across both levels shows the real margin. One constraint set must hold in all four placements. The partition is one design with one pin placement, so its constraints do not depend on its orientation, and flat timing checks each placement.
 
 The scan ports are the exception to "registered on both sides". The top's ``scan_in`` and ``scan_out`` ports are not registered: the top's own port budget and the channel from the top's port to the partition's pin come before the partition's pin. So the scan group is budgeted from that structure, by mode, rather than by halves. Of the two ways out (budget the group from its structure, or register the scan boundary in the top beside each partition), the budget is chosen: it leaves the RTL, the chain lengths of the interface note and the shift simulation as they are, and the partition keeps ample margin inside.
 
@@ -730,19 +812,19 @@ The scan ports are the exception to "registered on both sides". The top's ``scan
      - ``shift``
      - reason
    * - ``scan_in``, max
-     - 5.0 ns
-     - 21.2 ns
-     - the top's input budget (3.8 ns, 20 ns) plus 1.2 ns for the channel
+     - 5.4 ns
+     - 21.6 ns
+     - the top's input budget (3.8 ns, 20 ns) plus 1.6 ns for the channel
    * - ``scan_out``, max
-     - 4.6 ns
-     - 21.2 ns
-     - the top's output budget (3.4 ns, 20 ns) plus 1.2 ns for the channel
+     - 5.0 ns
+     - 21.6 ns
+     - the top's output budget (3.4 ns, 20 ns) plus 1.6 ns for the channel
    * - min
-     - -0.5 / -0.6 ns
-     - -0.5 / -0.6 ns
+     - -0.1 / -0.15 ns
+     - -0.1 / -0.15 ns
      - as for every port
 
-The channel took up to 0.81 ns in ``func`` (``scan_in[0]`` of ``u_partition_se``) and 0.86 ns in ``shift`` (``scan_out[1]`` of ``u_partition_ne``) in the four placements of release 1.0 (run record "Partition budgets" of that release), so 1.2 ns leaves at least 0.34 ns. The partition then keeps 8.47 - 0.25 - 5.0 = 3.22 ns inside for ``scan_in`` in ``func``, where its path is the input buffer and the hold delay cells before the first scan flop, and 3.62 ns for ``scan_out``. The partition's sign-off configuration holds the same scan budgets by mode. No other group's budget changed. ``make partition-budgets`` measures the top's side of every group in the four placements against these budgets, and is a step of ``make signoff``.
+The channel took up to 0.81 ns in ``func`` (``scan_in[0]`` of ``u_partition_se``) and 0.86 ns in ``shift`` (``scan_out[1]`` of ``u_partition_ne``) in the four placements of release 1.0 (run record "Partition budgets" of that release), and releases 1.1 and 1.2 allowed 1.2 ns. Release 1.3's top, laid out again, takes 1.47 ns from ``scan_out[1]`` of ``u_partition_ne`` to its port on the west edge, through one ``sg13g2_buf_2`` on 0.31 pF. The channel is therefore 1.6 ns. The partition then keeps 8.47 - 0.25 - 5.4 = 2.82 ns inside for ``scan_in`` in ``func``, where its path is the input buffer and the hold delay cells before the first scan flop, and 3.22 ns for ``scan_out``. The partition's sign-off configuration holds the same scan budgets by mode. No other group's budget changed. ``make partition-budgets`` measures the top's side of every group in the four placements against these budgets, and is a step of ``make signoff``.
 
 Each partition port has a buffer of its own, a ``sg13g2_buf_4`` held at that size. A port register serves the whole partition and sits among its loads, up to about 700 um from its pin (``u_map_write.word`` among the banks' data pins), so the port's buffer drives that wire; a ``sg13g2_buf_1`` there took 0.62 ns at a 0.75 ns slew (run record "Partition: the map-write input path and the port buffers").
 
@@ -777,7 +859,9 @@ Hold buffers
 
 Hold buffers must stay under 10 % of cell area at each level. We expect them on the SRAM address and data pins (about 300 per partition) and on the boundary buses (about 190 partition ports). At two delay cells of 16.3 um2 on each of about 500 pins, a partition would use about 16,000 um2, about 4 % of its cell area.
 
-Release 1.1 has 1,012 hold cells in the partition, 3.16 % of its cell area, and 71 at the top, 0.30 % (run record "Partition: the map-write input path and the port buffers"). Most of the partition's are on its ports and SRAM pins, where the minimum budgets of -0.5 and -0.6 ns ask for about 0.4 to 0.7 ns of delay at fast, which the delay cells give at about 2.7 times that at slow.
+Releases 1.1 and 1.2 have 1,012 hold cells in the partition, 3.16 % of its cell area, and 71 at the top, 0.30 %. Traced to the endpoints that they delay, the partition's are 142 on SRAM pins, 709 on port paths and 161 on other paths, 135 of those on scan data pins, and the top's are all on its SRAM pins (run record "Power breakdown of release 1.2", rows P29 to P32). The port cells answered the min budgets of -0.5 and -0.6 ns, which release 1.3 derives again (section Partition ports). Hold cells took 0.09 mW of the partition's power (row P2), so the change is for area, not power.
+
+Hold is repaired at the clock tree stage with 0.1 ns in hand on the placement estimate, and again after detailed routing on the flow's extraction. Routing lowered the partition's worst hold slack by up to 0.145 ns in release 1.2, which the second repair mends. Sign-off's extraction takes up to 0.099 ns from an endpoint's hold slack at fast against the flow's, and up to 0.061 ns among endpoints under 0.2 ns, so the repair after routing keeps 0.1 ns in hand from release 1.3 on, where it kept 0.05 ns (``make hold-margins``; run record "Partition hold budgets and repair margins"). The hold cells of release 1.3 by group are in the run record "Power breakdown of release 1.3".
 
 Timing views
 ~~~~~~~~~~~~
