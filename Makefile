@@ -5,7 +5,8 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 
-THREADS ?= 4
+# Layout stages run on a pinned count of 8 threads, the count that release 1.3's layouts were made with.
+THREADS ?= 8
 export THREADS
 
 .DEFAULT_GOAL := all
