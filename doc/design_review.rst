@@ -324,4 +324,4 @@ Release 1.3 recovers power with the function, the testbench and the workload hel
      - The view check compared ``func`` alone, ran outside the release's steps, and could not see a fast view written with the slow corner's clock-to-output.
      - minor
      - It compares ``shift`` too, holds each fast clock-to-output table below the slow one, and runs inside ``make handoff``, which fails with it.
-     - ``make handoff`` and ``make handoff-view-check-self-test``.
+     - ``make handoff`` and ``make handoff-view-check-self-test``. On release 1.3's layouts one row fails: the partition's slow view is 0.056 ns optimistic on the map-write outputs of ``u_partition_ne``, against a bound of 0.05 ns; open.

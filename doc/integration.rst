@@ -102,7 +102,7 @@ The SoC must feed every strap at both ends, on the west and east edges. The LEF 
 
 Below TopMetal2, the top has TopMetal1 straps outside the partitions (2.2 um wide, ``VDD`` and ``VSS`` alternating every 15 um) and Metal1 rails in the spine and the west channel. The spine SRAMs are fed from the TopMetal1 straps through via stacks down to their Metal4 pins. The partition's supply pins are its TopMetal1 straps, 2.2 um wide and full height, 25 of ``VSS`` centred at x = 19.6 + 50.4 k and 24 of ``VDD`` at x = 23.8 + 50.4 k. The top's TopMetal2 straps drop onto them. Inside the partition, Metal5 straps cross the banks' Metal4 supply pins, and the cells' Metal1 rails join the TopMetal1 straps where they cross.
 
-The static drop limit of 3 % per rail counts from the feed points and is shared as 1.5 % in the partitions and 1.5 % at the top. Sign-off measured 0.05 % in the partition and 0.15 % at the top (release 1.2, whole sign-off of each level, check ir). The SoC's own drop up to the feed points comes on top of the block's. The block draws 155.4 mW at the typical corner in the functional mode with the workload's activity, of which each partition takes 33.9 mW (release 1.2, whole sign-off of the top, check power). Glitch power is left out, because the activity comes from a simulation without cell delays.
+The static drop limit of 3 % per rail counts from the feed points and is shared as 1.5 % in the partitions and 1.5 % at the top. Sign-off measured 0.05 % in the partition and 0.11 % at the top (release 1.3, whole sign-off of each level, check ir). The SoC's own drop up to the feed points comes on top of the block's. The block draws 102.4 mW at the typical corner in the functional mode with the workload's activity, of which each partition takes 21.0 mW (release 1.3, whole sign-off of the top, check power; release 1.2 drew 155.4 mW). Glitch power is left out, because the activity comes from a simulation without cell delays.
 
 Layers and keep-outs
 --------------------
@@ -416,19 +416,19 @@ The engine has full scan with six chains. In ``shift`` both clocks run at 25 MHz
      - order from ``scan_in[j]`` to ``scan_out[j]``
    * - 0
      - ``clk``
-     - 3,955
+     - 3,800
      - ``u_partition_nw`` chain 0 (1,977 flops), then its chain 1 (1,978)
    * - 1
      - ``clk``
-     - 3,955
+     - 3,800
      - ``u_partition_sw`` chain 0, then chain 1
    * - 2
      - ``clk``
-     - 3,955
+     - 3,800
      - ``u_partition_ne`` chain 0, then chain 1
    * - 3
      - ``clk``
-     - 3,955
+     - 3,800
      - ``u_partition_se`` chain 0, then chain 1
    * - 4
      - ``clk``
@@ -439,7 +439,7 @@ The engine has full scan with six chains. In ``shift`` both clocks run at 25 MHz
      - 230
      - the ring node's ``ring_clk`` flops
 
-Inside each chain the flops are stitched by location after placement, and the order is that of the final netlist. The lengths above were traced by the scan check on the final netlists of both levels, and the scan shift simulation shifted a pattern through all six chains in the release 1.2 run of ``make signoff`` (``make top-scan-sim``). They must be traced again on any netlist delivered later.
+Inside each chain the flops are stitched by location after placement, and the order is that of the final netlist. The lengths above were traced by the scan check on the final netlists of both levels, and the scan shift simulation shifted a pattern through all six chains in the release 1.3 run of ``make signoff`` (``make top-scan-sim``). They must be traced again on any netlist delivered later.
 
 Views
 -----

@@ -674,7 +674,7 @@ The tree is built for 3.5 ns at slow (1.3 + 2.2 ns). Holding it under 4.5 ns lea
 
 An SRAM clock pin may lead its capture flops by up to 0.3 ns, inside the 0.6 ns spread. This adds to the read stage's margin and eases SRAM input hold. The SRAM clock transition is held to 0.2 ns, because the SRAM's input hold grows with it (1.12 ns at slow for 0.35 ns, up to 1.38 ns at the table's end).
 
-The routed runs with the lanes in the lane rows stay inside the plan's limits with a shorter trunk than planned. At slow the trunk reaches the four partition clock pins at 0.45 ns rather than 1.3 ns, the partition's tree adds 2.22 to 2.46 ns, and the tree builder delays the top's own sinks to match. Timed flat, every ``clk`` sink of both levels lies between 2.763 and 3.029 ns, a spread of 0.266 ns, and at fast between 1.160 and 1.275 ns (run record "Clock latency by sink group", ``make clock-latency``). The spine memories' clock pins lead their capture flops by -0.003 to 0.071 ns, with a clock transition of at most 0.099 ns. In the partition the bank clock transition is at most 0.080 ns. The south pair's clock pins lead their capture flops by 0.10 and 0.11 ns, the north pair's by 0.025 and -0.004 ns, so the north pair gains little read margin from the lead (clock reports of the final stages, ``make top-final`` and ``make partition-final``).
+Release 1.2's routed layouts stayed inside the plan's limits with a shorter trunk than planned. At slow the trunk reached the four partition clock pins at 0.45 ns rather than 1.3 ns, the partition's tree added 2.22 to 2.46 ns, and the tree builder delayed the top's own sinks to match. Timed flat, every ``clk`` sink of both levels lay between 2.763 and 3.029 ns, a spread of 0.266 ns, and at fast between 1.160 and 1.275 ns (``make clock-latency`` of release 1.2). The spine memories' clock pins led their capture flops by -0.003 to 0.071 ns, with a clock transition of at most 0.099 ns. In the partition the bank clock transition was at most 0.080 ns. The south pair's clock pins led their capture flops by 0.10 and 0.11 ns, the north pair's by 0.025 and -0.004 ns, so the north pair gained little read margin from the lead (clock reports of the final stages, ``make top-final`` and ``make partition-final``).
 
 Clock trees of release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -893,7 +893,7 @@ The Liberty views of both levels are held to flat timing of the routed layouts i
      - 0.13 ns
      - as for the top's fast view
 
-The optimistic bound covers the interpolation of the view's tables in input slew and load. Nothing else in a view should make it optimistic, since its arcs are written from the same extraction, derates and clock tree as the flat run. ``make handoff-view-check`` fails when a residual leaves its bound, and writes the generated run record "Timing views against flat timing". In release 1.1 the views are the ones that the top's flow and sign-off read, written from sign-off's extraction, and all 110 comparisons lie within their bounds, from -0.178 to +0.045 ns; the largest optimistic residual, +0.045 ns, is on the partition's slow view, 0.005 ns inside its bound. Release 1.0's views, with the partition's written from the flow's own extraction, left the bounds on the top's scan outputs (+0.092 ns) and on the partition's map-write outputs (+0.065 to +0.071 ns).
+The optimistic bound covers the interpolation of the view's tables in input slew and load. Nothing else in a view should make it optimistic, since its arcs are written from the same extraction, derates and clock tree as the flat run. ``make handoff-view-check`` fails when a residual leaves its bound, and writes the generated run record "Timing views against flat timing". In release 1.1 the views are the ones that the top's flow and sign-off read, written from sign-off's extraction, and all 110 comparisons lie within their bounds, from -0.178 to +0.045 ns; the largest optimistic residual, +0.045 ns, is on the partition's slow view, 0.005 ns inside its bound. Release 1.0's views, with the partition's written from the flow's own extraction, left the bounds on the top's scan outputs (+0.092 ns) and on the partition's map-write outputs (+0.065 to +0.071 ns). From release 1.3 the check compares ``shift`` as well, holds every clock-to-output table of a fast view below the slow view's, and is a step of ``make handoff``. On release 1.3's layouts 220 comparisons with flat timing and 336 of fast against slow clock-to-output tables were made, and one fails: the partition's slow view is optimistic by 0.046 to 0.056 ns on the setup of the map-write outputs in all four placements, and ``u_partition_ne`` leaves the bound by 0.006 ns. The cause was not traced in this release. The rows are systematic across the placements, as they were at +0.035 to +0.045 ns in release 1.2, so the view's arc for these outputs, not the interpolation, is the likely source.
 
 Throughput
 ----------

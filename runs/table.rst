@@ -145,7 +145,7 @@ cell area without fill.
      - 0
      - 0
      - layouts byte for byte those of 86cfe29
-   * - issue 12, item 1: partition scan budgets by mode from their structure, port buffers held at ``sg13g2_buf_4`` (run records "Partition budgets" and "Partition: the map-write input path and the port buffers"; release 1.1)
+   * - release 1.1: partition scan budgets by mode from their structure, port buffers held at ``sg13g2_buf_4`` (run records "Partition budgets" and "Partition: the map-write input path and the port buffers"; release 1.1)
      - GDS, whole sign-off of both levels (SIGNOFF PASS), ``make partition-budgets`` 40 of 40, flat timing 13 of 13
      - partition sign-off +0.517 (map-write path +1.476, was +0.915), flat +1.062
      - 0
@@ -153,7 +153,7 @@ cell area without fill.
      - 0
      - 0
      - 1,271.52 x 1,149.12 um, 396,612 um2
-   * - issue 12, item 2: one set of partition views from sign-off's extraction, read by the top's flow, the top's sign-off and the hand-off (run record "Timing views against flat timing"; release 1.1)
+   * - release 1.1: one set of partition views from sign-off's extraction, read by the top's flow, the top's sign-off and the hand-off (run record "Timing views against flat timing"; release 1.1)
      - top GDS and whole sign-off (SIGNOFF PASS); ``make handoff-view-check`` 110 compared, 0 failed
      - top sign-off +0.954; view residuals -0.178 to +0.045
      - 0
@@ -161,7 +161,7 @@ cell area without fill.
      - 0
      - 0
      - 2,964.00 x 2,388.48 um, 310,614 um2
-   * - issue 12, item 3: hand-off SDC per mode and corner, drivers without a library (release 1.1, ``make handoff-sdc-check``)
+   * - release 1.1: hand-off SDC per mode and corner, drivers without a library (release 1.1, ``make handoff-sdc-check``)
      - 12 files checked against the levels' own constraints, 12 passed; self-test fails on both faults
      -
      -
@@ -169,7 +169,7 @@ cell area without fill.
      -
      -
      -
-   * - issue 12, item 4: current density of the supply grid against the technology LEF (run record "Current density of the power grid"; release 1.1)
+   * - release 1.1: current density of the supply grid against the technology LEF (run record "Current density of the power grid"; release 1.1)
      - ``make current-density`` 84 of 84 at the workload and at a toggle rate of 0.5, a step of ``make signoff``
      - worst 28.9 % of a limit (partition Metal1, worst case)
      -
@@ -177,7 +177,7 @@ cell area without fill.
      -
      -
      -
-   * - issue 12, item 5: the kit's density rules through sign-off on the unfilled GDS (run record "Density rules on the unfilled layouts"; releases 1.0 and 1.1)
+   * - release 1.1: the kit's density rules through sign-off on the unfilled GDS (run record "Density rules on the unfilled layouts"; releases 1.0 and 1.1)
      - drc with density, SIGNOFF FAIL at both levels on minimum densities only, all mendable by the SoC's fill
      -
      -
@@ -193,7 +193,7 @@ cell area without fill.
      - 0
      - 0
      - as the rows above
-   * - issue 13: dropout beams as a patch of release 1.1's routed top (specification, section Dropout beams (release 1.2); run record "Release 1.2")
+   * - release 1.2: dropout beams as a patch of release 1.1's routed top (specification, section Dropout beams (release 1.2); run record "Release 1.2")
      - patch stage on the rebuilt release 1.1 top, final views of the top, whole sign-off with the frozen check
      - top +0.954
      - 0
@@ -209,3 +209,35 @@ cell area without fill.
      - 0
      - 0
      - as the rows above
+   * - release 1.3: clock tree trials on one placement with the held context slots (run record "Partition: clock tree for power")
+     - clock tree stage, eight trees
+     - not judged
+     -
+     -
+     -
+     -
+     - tree power 5.81 to 7.85 mW at slow, full rate
+   * - release 1.3: held context slots, carry-save sum in stage 5, designed trees, first whole sign-off (specification, section Power)
+     - GDS, whole sign-off of both levels (SIGNOFF PASS at each)
+     - partition +0.905, top +1.293
+     - 0
+     - partition +0.089, top +0.112
+     - 0
+     - 0
+     - partition 384,488 um2, 21.07 mW; top 102.81 mW; ``make partition-budgets`` failed 2 rows (scan channel 1.47 ns against 1.2 ns) and ``make hold-budgets`` 1 row (result outputs derived at -0.30 ns against -0.25 ns)
+   * - release 1.3: scan channel 1.6 ns, min budgets -0.1, -0.15 and -0.4 ns
+     - GDS, whole sign-off of the partition
+     - partition +0.991 (flow)
+     - 0
+     - partition fail: electrical
+     - 0
+     - 0
+     - a moved clock gate's enable at 2.545 ns slew against 2.507 ns; repair of slew and load added after the gates move
+   * - release 1.3: the same with that repair, whole sign-off with the record
+     - GDS, whole sign-off of both levels (SIGNOFF PASS at each)
+     - partition +1.022, top +1.013
+     - 0
+     - partition +0.068, top +0.088
+     - 0
+     - 0
+     - partition 384,696 um2, 21.00 mW; top 316,393 um2, 102.40 mW; ``make hold-budgets`` 40 of 40, ``make partition-budgets`` 40 of 40
