@@ -689,10 +689,10 @@ partition-clock-latency:
 	    LIMIT_SCALE=$(LIMIT_SCALE))
 	@grep -q '^clock latency: [0-9]* passed, 0 failed$$' $(OWN)/partition_clock_latency/clock_latency.rpt
 
-# Limits at a third must fail.
+# Limits at a fifth must fail. Release 1.3's partition tree, at about 1.4 ns, passes limits at a third.
 own-clock-latency-self-test:
-	if $(MAKE) --no-print-directory partition-clock-latency LIMIT_SCALE=0.3 > $(OWN)/clock_latency_scaled.log 2>&1; then \
-	    echo "$@: latency passed limits at a third"; exit 1; fi
+	if $(MAKE) --no-print-directory partition-clock-latency LIMIT_SCALE=0.2 > $(OWN)/clock_latency_scaled.log 2>&1; then \
+	    echo "$@: latency passed limits at a fifth"; exit 1; fi
 	grep 'insertion fail' $(OWN)/clock_latency_scaled.log
 
 # PARTITION BUDGETS

@@ -25,7 +25,10 @@ foreach blockage $channel_blockages {
 }
 global_placement -timing_driven -routability_driven -density 0.62 -random_seed 1
 detailed_placement
+set channel_boxes {}
 foreach blockage $channel_blockages {
+    set box [$blockage getBBox]
+    lappend channel_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     odb::dbBlockage_destroy $blockage
 }
 
@@ -49,6 +52,31 @@ repair_tie_fanout sg13g2_tiehi/L_HI
 # DETAILED PLACEMENT
 detailed_placement
 optimize_mirroring
+
+# CHANNEL FOR REPEATERS
+# Repair and legalization can still leave a logic cell in the west channel. With the buffers and
+# inverters there locked, a full blockage over the channel moves any other cell out of it.
+set locked {}
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]] && ![string match sg13g2_inv_* [[$inst getMaster] getName]]} continue
+    lassign [$inst getLocation] x y
+    foreach box $channel_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+            lappend locked $inst
+            $inst setPlacementStatus LOCKED
+            break
+        }
+    }
+}
+set channel_walls [lmap box $channel_boxes { odb::dbBlockage_create $block {*}$box }]
+detailed_placement
+foreach wall $channel_walls {
+    odb::dbBlockage_destroy $wall
+}
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 write_db $::env(STAGE_DIR)/placed.odb
