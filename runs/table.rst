@@ -241,3 +241,11 @@ cell area without fill.
      - 0
      - 0
      - partition 384,696 um2, 21.00 mW; top 316,393 um2, 102.40 mW; ``make hold-budgets`` 40 of 40, ``make partition-budgets`` 40 of 40
+   * - release 1.3: ``make signoff`` from a clean checkout of commit d0fa2be (run record "Release 1.3")
+     - GDS, whole sign-off of both levels (SIGNOFF PASS at each), own checks 16 of 16, ``signoff run --release`` PASS at both levels; ``make handoff`` failed one view-check row
+     - partition +1.022, top +1.013
+     - 0
+     - partition +0.068, top +0.088
+     - 0
+     - 0
+     - as the row above; final DEFs equal
