@@ -19,3 +19,9 @@ proc routed_hold_repair {margin drc_report} {
 proc wiring_check {} {
     check_wiring
 }
+
+# How the timer reads the inputs of one gate that carry one signal: "together" (its default) has them
+# switch together, which slows the gate, and "apart" times them one by one.
+proc joint_inputs {reading} {
+    set_joint_inputs [dict get {together 1 apart 0} $reading]
+}
