@@ -255,8 +255,10 @@ handoff-sdc-check-self-test:
 # Timing views against flat timing of both levels in func and in shift: the top's slow view at setup and
 # hold and its fast view at hold, port group by port group, and the partition's slow view at setup and
 # fast view at hold, at the boundary of each instance in the top. Each level's fast view must also have
-# every clock-to-output arc below the slow view's. It checks the views, not the design, and reads the
-# views and layouts that exist. make handoff runs it before the manifest, and CI does not.
+# every clock-to-output arc below the slow view's. The partition's rows are judged with the inputs of
+# every gate timed apart, since a view cannot show that several instances' outputs carry one signal, and
+# the share that joint inputs add flat is bounded on its own. It checks the views, not the design, and
+# reads the views and layouts that exist. make handoff runs it before the manifest, and CI does not.
 VIEW_CHECK_DIR ?= $(OWN)/view_check
 VIEW_CHECK_SCRIPT := scripts/handoff_view_check.tcl
 VIEW_CHECK_FLAT := $(VIEW_CHECK_DIR)/flat/port_slack.rpt
@@ -276,9 +278,10 @@ view_top = rm -f $(3)/port_slack.rpt && mkdir -p $(3) && VIEW_SIDE=top VIEW_CORN
 	FLAT_REPORT=$(or $(4),$(VIEW_CHECK_FLAT)) VIEW_LIB=$(2) VIEW_NETLIST=$(TOP_VIEW_DIR)/raycast_top.v \
 	$(call layout,$(VIEW_CHECK_SCRIPT),$(3)/run.log)
 
-# $(call view_partition,SLOW,FAST,FOLDER): times the top's netlist on the partition's views against the flat run.
+# $(call view_partition,SLOW,FAST,FOLDER[,FLAT_REPORT]): times the top's netlist on the partition's views against
+# the flat run.
 view_partition = rm -f $(3)/port_slack.rpt && mkdir -p $(3) && $(call own_parasitics,$(T),TOP) && VIEW_SIDE=partition \
-	VIEW_SLOW_LIB=$(1) VIEW_FAST_LIB=$(2) FLAT_REPORT=$(VIEW_CHECK_FLAT) $(call own_timing_env,raycast_top,$(TOP_SDC),$(3)) \
+	VIEW_SLOW_LIB=$(1) VIEW_FAST_LIB=$(2) FLAT_REPORT=$(or $(4),$(VIEW_CHECK_FLAT)) $(call own_timing_env,raycast_top,$(TOP_SDC),$(3)) \
 	$(call layout,$(VIEW_CHECK_SCRIPT),$(3)/run.log)
 
 # $(call view_corners,LEVEL,SLOW,FAST,FOLDER): the clock-to-output arcs of a level's slow and fast views.
@@ -308,7 +311,7 @@ handoff-view-check:
 	grep -h '^view check ' $(VIEW_CHECK_REPORTS); exit $$status
 
 # The hand-off's own run of the check, which its manifest waits for. A failed check leaves no manifest.
-$(HANDOFF_WORK)/view_check.txt: $(HANDOFF_VIEWS) $(VIEW_CHECK_SCRIPT) scripts/flat_setup.tcl scripts/partition_ports.tcl $(TOP_SDC)
+$(HANDOFF_WORK)/view_check.txt: $(HANDOFF_VIEWS) $(VIEW_CHECK_SCRIPT) scripts/flat_setup.tcl scripts/partition_ports.tcl $(TOP_SDC) $(LAYOUT_HOOKS)
 	@rm -f $@ $(HANDOFF)/MANIFEST.txt
 	$(MAKE) --no-print-directory handoff-view-check TOP_VIEW_DIR=$(HANDOFF)/raycast_top PARTITION_VIEW_DIR=$(HANDOFF)/raycast_partition
 	grep -h '^view check ' $(VIEW_CHECK_REPORTS) | paste -sd ';' | sed 's/;/; /g' > $@
@@ -318,9 +321,11 @@ $(HANDOFF_WORK)/view_check.txt: $(HANDOFF_VIEWS) $(VIEW_CHECK_SCRIPT) scripts/fl
 # both. So must each comparison on one wrong view, in func and in shift: the top's fast view and the
 # partition's fast view with their hold constraints, and the partition's slow view with its setup
 # constraints, lowered by VIEW_OFFSET. So must a fast partition view whose clock-to-output lies
-# VIEW_LATE later, beyond the slow view's.
+# VIEW_LATE later, beyond the slow view's. So must a flat report in which joint inputs take VIEW_JOINT
+# more from one partition row, which leaves its residual and raises its joint-input share above the bound.
 VIEW_OFFSET ?= 0.1
 VIEW_LATE ?= 3.0
+VIEW_JOINT ?= 0.2
 VIEW_BROKEN := $(VIEW_CHECK_DIR)/broken
 
 # $(call view_offset,LIBERTY,TYPE,AMOUNT,OUTPUT): a copy of a view with every value of one timing type moved.
@@ -357,5 +362,13 @@ handoff-view-check-self-test:
 	if $(call view_corners,raycast_partition,$(PARTITION_VIEW_DIR)/raycast_partition_slow.lib,$(VIEW_BROKEN)/raycast_partition_late.lib,$(VIEW_BROKEN)/corners); then \
 	    echo "$@: a fast partition view with its clock-to-output $(VIEW_LATE) ns later passed"; exit 1; fi
 	grep -m 3 '^check clock_to_output raycast_partition fail' $(VIEW_BROKEN)/corners/raycast_partition.rpt
+	awk -v amount=$(VIEW_JOINT) '$$1 == "boundary" && $$2 == "func" && $$3 == "u_partition_ne" && $$4 == "map_write" && $$5 == "out" \
+	    { $$7 = sprintf("%.4f", $$7 - amount); changed++ } { print } END { exit changed != 1 }' $(VIEW_CHECK_FLAT) > $(VIEW_BROKEN)/joint.rpt || \
+	    { echo "$@: no one map-write output row of u_partition_ne to change"; exit 1; }
+	if $(call view_partition,$(PARTITION_VIEW_DIR)/raycast_partition_slow.lib,$(PARTITION_VIEW_DIR)/raycast_partition_fast.lib,$(VIEW_BROKEN)/joint,$(VIEW_BROKEN)/joint.rpt); then \
+	    echo "$@: a joint-input share raised by $(VIEW_JOINT) ns passed"; exit 1; fi
+	grep '^check func u_partition_ne map_write out register setup fail: joint-input share' $(VIEW_BROKEN)/joint/port_slack.rpt
+	@test $$(grep -c '^check .* fail' $(VIEW_BROKEN)/joint/port_slack.rpt) -eq 1 || \
+	    { echo "$@: the raised share did not fail its one row alone"; exit 1; }
 
 .PHONY: handoff handoff-self-test handoff-view-check handoff-view-check-self-test

@@ -26,6 +26,13 @@ set bounds {
     partition_fast {hold {0.05 0.13}}
 }
 
+# The largest joint-input share that a partition row may carry, in ns. The integration notes state it
+# as what a top timed on the views may miss where the instances' outputs meet.
+set joint_share_bound 0.10
+if {[info exists ::env(VIEW_JOINT_SHARE_BOUND)]} {
+    set joint_share_bound $::env(VIEW_JOINT_SHARE_BOUND)
+}
+
 # LIBERTY COPY WITH AN OFFSET
 # Every value of the timing groups of one type, moved by a fixed amount. It makes the wrong views of the
 # self-test, and runs in a plain Tcl shell.
@@ -281,6 +288,15 @@ if {$side eq "record"} {
     puts $record "It is positive where the view is optimistic. A check fails when a residual leaves its bound, or when"
     puts $record "one side has paths and the other none. The bounds are the same in both modes."
     puts $record ""
+    puts $record "The timer counts the inputs of a gate that carry one signal as switching together, which slows the"
+    puts $record "gate. Flat, it sees that outputs of the four partition instances carry one signal where the top's logic"
+    puts $record "gathers them (each instance's \`\`map_write_ready\`\` register holds 1 after reset); on the views it"
+    puts $record "cannot, since a view holds arcs and no registers. The partition's residual is therefore taken with the"
+    puts $record "inputs of every gate timed apart in both runs, and the slack columns show both runs as the timer reads"
+    puts $record "them by default. The joint-input share is the residual with joint inputs less the residual without:"
+    puts $record "what the views miss at the top's gates where the instances meet. It is bounded at +$joint_share_bound ns on its"
+    puts $record "own. Flat timing (\`\`make flat-timing\`\`) keeps the joint inputs, and holds these paths."
+    puts $record ""
     puts $record ".. list-table:: Bounds of the residual, ns"
     puts $record "   :header-rows: 1"
     puts $record ""
@@ -300,10 +316,17 @@ if {$side eq "record"} {
             set compared 0
             set failed 0
             set residual_values {}
+            set share_values {}
             foreach line $rows {
-                lassign $line name line_mode row check flat_slack view_slack residual verdict
+                lassign $line name line_mode row check flat_slack view_slack residual verdict share
                 if {$name ne $comparison || $line_mode ne $mode} continue
-                dict set table [list $row $check] $mode [list $flat_slack $view_slack $residual $verdict]
+                if {$share eq ""} {
+                    error "$title: a residual line without its joint-input share: $line"
+                }
+                dict set table [list $row $check] $mode [list $flat_slack $view_slack $residual $verdict $share]
+                if {$share ne "-"} {
+                    lappend share_values $share
+                }
                 incr compared
                 incr failed [expr {$verdict ne "pass"}]
                 if {$residual ne "-"} {
@@ -315,6 +338,10 @@ if {$side eq "record"} {
             }
             lappend summaries [format "In \`\`%s\`\` %d compared, %d failed, with residuals from %.3f to %+.3f ns." $mode \
                 $compared $failed [tcl::mathfunc::min {*}$residual_values] [tcl::mathfunc::max {*}$residual_values]]
+            if {[llength $share_values]} {
+                lappend summaries [format "Joint-input shares from %.3f to %+.3f ns." \
+                    [tcl::mathfunc::min {*}$share_values] [tcl::mathfunc::max {*}$share_values]]
+            }
             incr total_failed $failed
         }
         puts $record $title
@@ -323,19 +350,31 @@ if {$side eq "record"} {
         puts $record ".. list-table:: Slack, ns"
         puts $record "   :header-rows: 1"
         puts $record ""
-        table_row $record {row check "func flat" "func view" "func residual" "shift flat" "shift view" "shift residual" verdict}
+        set shared [string match partition* $comparison]
+        if {$shared} {
+            table_row $record {row check "func flat" "func view" "func residual" "func joint share" \
+                "shift flat" "shift view" "shift residual" "shift joint share" verdict}
+        } else {
+            table_row $record {row check "func flat" "func view" "func residual" "shift flat" "shift view" "shift residual" verdict}
+        }
         dict for {row_check by_mode} $table {
             set values $row_check
             set verdicts {}
             foreach mode $modes {
                 if {[dict exists $by_mode $mode]} {
-                    lassign [dict get $by_mode $mode] flat_slack view_slack residual verdict
+                    lassign [dict get $by_mode $mode] flat_slack view_slack residual verdict share
                     lappend values $flat_slack $view_slack $residual
+                    if {$shared} {
+                        lappend values $share
+                    }
                     if {$verdict ne "pass"} {
                         lappend verdicts "$verdict in $mode"
                     }
                 } else {
                     lappend values - - -
+                    if {$shared} {
+                        lappend values -
+                    }
                 }
             }
             lappend values [expr {[llength $verdicts] ? [join $verdicts ", "] : "pass"}]
@@ -439,7 +478,8 @@ proc group_slacks {report scene} {
 }
 
 # The register that each clock's port budgets count from, with its early and late arrival in each scene.
-proc reference_lines {report scenes} {
+# TAG names the reading of joint inputs, as for boundary_slacks.
+proc reference_lines {report scenes tag} {
     foreach clock {clk ring_clk} {
         set outside [at_mean_arrival $clock]
         if {[set at [lsearch $outside -reference_pin]] < 0} {
@@ -451,13 +491,14 @@ proc reference_lines {report scenes} {
             if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
                 error "no rising $clock arrival at [get_full_name $pin] in $scene"
             }
-            puts $report "reference $scene $clock [get_full_name $pin] $early $late"
+            puts $report "[dict get {together reference apart reference_apart} $tag] $scene $clock [get_full_name $pin] $early $late"
         }
     }
 }
 
 # PARTITION BOUNDARY
 source [file dirname [info script]]/partition_ports.tcl
+source $::env(LAYOUT_HOOKS)
 
 # Paths through the pins of each partition instance in one mode, by port group and direction, setup at
 # slow and hold at fast. Pins that a path joins to a port of the top are kept apart, because those paths count from
@@ -476,7 +517,11 @@ proc port_selection {direction} {
     list -to [all_outputs]
 }
 
-proc boundary_slacks {report mode view} {
+# TAG is "together" while the timer counts the inputs of a gate that carry one signal as switching
+# together, its default, and "apart" once they are timed one by one; the lines are "boundary" and
+# "boundary_apart".
+proc boundary_slacks {report mode view tag} {
+    set keyword [dict get {together boundary apart boundary_apart} $tag]
     foreach partition $::partitions {
         foreach group $::data_groups {
             set pins {in {} out {}}
@@ -491,7 +536,9 @@ proc boundary_slacks {report mode view} {
                     set ::unselected 0
                     set kind [expr {[worst_slack ${mode}_slow max {*}$selection] eq "none" ? "register" : "port"}]
                     if {$::unselected} {
-                        puts $report "unselected $mode $partition $group $direction [get_full_name $pin]"
+                        if {$tag eq "together"} {
+                            puts $report "unselected $mode $partition $group $direction [get_full_name $pin]"
+                        }
                         continue
                     }
                     dict lappend kinds $kind $pin
@@ -508,7 +555,7 @@ proc boundary_slacks {report mode view} {
                             error "$mode $partition $group $direction: pins with paths to ports and to registers"
                         }
                     }
-                    puts $report "boundary $mode $partition $group $direction $kind $setup $hold"
+                    puts $report "$keyword $mode $partition $group $direction $kind $setup $hold"
                 }
             }
         }
@@ -522,13 +569,18 @@ if {$side eq "flat"} {
     check_groups
     set report [open $report_dir/port_slack.rpt w]
     puts $report "Port and boundary slack of raycast_top in [join $modes { and }], flat with [join $partitions {, }] as netlists."
-    reference_lines $report {func_slow func_fast shift_slow shift_fast}
+    reference_lines $report {func_slow func_fast shift_slow shift_fast} together
     foreach mode $modes {
         group_slacks $report ${mode}_slow
         group_slacks $report ${mode}_fast
     }
     foreach mode $modes {
-        boundary_slacks $report $mode 0
+        boundary_slacks $report $mode 0 together
+    }
+    joint_inputs apart
+    reference_lines $report {func_slow func_fast shift_slow shift_fast} apart
+    foreach mode $modes {
+        boundary_slacks $report $mode 0 apart
     }
     close $report
     exit
@@ -624,9 +676,14 @@ if {$side eq "top"} {
 
     set report [open $report_dir/port_slack.rpt w]
     puts $report "Boundary slack of [join $partitions {, }] in raycast_top in [join $modes { and }], from the views $::env(VIEW_SLOW_LIB) and $::env(VIEW_FAST_LIB)."
-    reference_lines $report {func_slow func_fast shift_slow shift_fast}
+    reference_lines $report {func_slow func_fast shift_slow shift_fast} together
     foreach mode $modes {
-        boundary_slacks $report $mode 1
+        boundary_slacks $report $mode 1 together
+    }
+    joint_inputs apart
+    reference_lines $report {func_slow func_fast shift_slow shift_fast} apart
+    foreach mode $modes {
+        boundary_slacks $report $mode 1 apart
     }
     close $report
 } else {
@@ -638,11 +695,18 @@ if {$side eq "top"} {
 # so the difference holds that arrival, early or late as each check takes it. A run on the partition's
 # views picks its own reference register among the top's flops. The residual takes these arrivals out,
 # and is positive where the view is optimistic.
+#
+# The timer counts the inputs of a gate that carry one signal as switching together. Flat, it sees that
+# the four instances' outputs of one register each (map_write_ready) carry one signal where the top's
+# logic gathers them, and slows that gate; on the views it cannot, since a view holds arcs and no
+# registers. The partition's residual is therefore judged with the inputs timed apart on both sides, and
+# the joint-input share, what joint inputs cost flat beyond what they cost on the views, is bounded on
+# its own.
 proc report_lines {path} {
     set in [open $path]
     set lines {}
     foreach line [split [read $in] "\n"] {
-        if {[lindex $line 0] in {slack reference boundary}} {
+        if {[lindex $line 0] in {slack reference boundary reference_apart boundary_apart}} {
             lappend lines $line
         }
     }
@@ -650,28 +714,30 @@ proc report_lines {path} {
     return $lines
 }
 
-# {slacks, references} of one report: slacks by row key as {setup hold}, references by scene and clock
-# as {early late}.
+# {slacks references slacks_apart references_apart} of one report: slacks by row key as {setup hold},
+# references by scene and clock as {early late}; the last two with the inputs of a gate timed apart.
 proc read_report {path} {
-    set slacks {}
-    set references {}
+    set readings {together {slacks {} references {}} apart {slacks {} references {}}}
     foreach line [report_lines $path] {
-        switch [lindex $line 0] {
-            reference {
+        set keyword [lindex $line 0]
+        set reading [expr {[string match *_apart $keyword] ? "apart" : "together"}]
+        switch $keyword {
+            reference - reference_apart {
                 lassign $line - scene clock pin early late
-                dict set references "$scene $clock" [list $early $late]
+                dict set readings $reading references "$scene $clock" [list $early $late]
             }
             slack {
                 lassign $line - scene group direction setup hold
-                dict set slacks "$scene $group $direction" [list $setup $hold]
+                dict set readings $reading slacks "$scene $group $direction" [list $setup $hold]
             }
-            boundary {
+            boundary - boundary_apart {
                 lassign $line - mode partition group direction kind setup hold
-                dict set slacks "$mode $partition $group $direction $kind" [list $setup $hold]
+                dict set readings $reading slacks "$mode $partition $group $direction $kind" [list $setup $hold]
             }
         }
     }
-    list $slacks $references
+    list [dict get $readings together slacks] [dict get $readings together references] \
+        [dict get $readings apart slacks] [dict get $readings apart references]
 }
 
 # The part of a slack that the reference register's arrival gives: its late arrival counts against input
@@ -687,10 +753,13 @@ proc reference_term {references scene clock direction check} {
     return $early
 }
 
-lassign [read_report $::env(FLAT_REPORT)] flat flat_references
-lassign [read_report $report_dir/port_slack.rpt] view view_references
+lassign [read_report $::env(FLAT_REPORT)] flat flat_references flat_apart flat_apart_references
+lassign [read_report $report_dir/port_slack.rpt] view view_references view_apart view_apart_references
 if {![dict size $view]} {
     error "no slacks in $report_dir/port_slack.rpt"
+}
+if {$comparison eq "partition" && ![dict size $view_apart]} {
+    error "no slacks with the inputs timed apart in $report_dir/port_slack.rpt"
 }
 
 set clocks {}
@@ -700,8 +769,8 @@ foreach {group clock inputs outputs} $groups {
 set report [open $report_dir/port_slack.rpt a]
 set residuals [open $report_dir/residuals.txt w]
 puts $report ""
-set row_format "%-40s %-6s %9s %9s %11s %9s %s"
-puts $report [format $row_format row check flat view difference residual bound]
+set row_format "%-40s %-6s %9s %9s %11s %9s %s %s"
+puts $report [format $row_format row check flat view difference residual bound "joint share"]
 set failed 0
 set compared 0
 dict for {key slacks} $view {
@@ -728,26 +797,49 @@ dict for {key slacks} $view {
         set name "$key $check"
         set row [lrange $key 1 end]
         if {$view_slack eq "none" && $flat_slack eq "none"} {
-            puts $report [format $row_format $key $check none none - - -]
+            puts $report [format $row_format $key $check none none - - - -]
             continue
         }
         if {$view_slack eq "none" || $flat_slack eq "none"} {
-            puts $report [format $row_format $key $check $flat_slack $view_slack - - -]
+            puts $report [format $row_format $key $check $flat_slack $view_slack - - - -]
             puts $report "check $name fail: paths on one side only"
-            puts $residuals [list $bound_name $mode $row $check $flat_slack $view_slack - fail]
+            puts $residuals [list $bound_name $mode $row $check $flat_slack $view_slack - fail -]
             incr failed
             continue
         }
         set difference [expr {$view_slack - $flat_slack}]
         if {$clock eq "-" && $comparison ne "partition"} {
-            puts $report [format $row_format $key $check [format %.3f $flat_slack] [format %.3f $view_slack] [format %.3f $difference] - -]
+            puts $report [format $row_format $key $check [format %.3f $flat_slack] [format %.3f $view_slack] [format %.3f $difference] - - -]
             continue
         }
-        set residual [expr {$difference - ([reference_term $view_references $scene $clock $direction $check] \
-            - [reference_term $flat_references $scene $clock $direction $check])}]
+        set reference_shift [expr {[reference_term $view_references $scene $clock $direction $check] \
+            - [reference_term $flat_references $scene $clock $direction $check]}]
+        set share -
+        set share_failed 0
+        if {$comparison eq "partition"} {
+            # Judged with the inputs timed apart on both sides; the share is what joint inputs take from
+            # the flat slack beyond what they take from the view's.
+            foreach {side readings} [list flat $flat_apart view $view_apart] {
+                if {![dict exists $readings $key]} {
+                    error "the $side report has no row $key with the inputs timed apart"
+                }
+                set ${side}_apart_slack [lindex [dict get $readings $key] $index]
+            }
+            if {$flat_apart_slack eq "none" || $view_apart_slack eq "none"} {
+                error "$name: no path with the inputs timed apart"
+            }
+            set apart_shift [expr {[reference_term $view_apart_references $scene $clock $direction $check] \
+                - [reference_term $flat_apart_references $scene $clock $direction $check]}]
+            set residual [expr {$view_apart_slack - $flat_apart_slack - $apart_shift}]
+            set share [expr {($view_slack - $flat_slack - $reference_shift) - $residual}]
+            set share_failed [expr {$share > $joint_share_bound}]
+            set share [format %.3f $share]
+        } else {
+            set residual [expr {$difference - $reference_shift}]
+        }
         lassign [dict get $bounds $bound_name $check] optimistic pessimistic
         puts $report [format $row_format $key $check [format %.3f $flat_slack] [format %.3f $view_slack] \
-            [format %.3f $difference] [format %.3f $residual] "-$pessimistic +$optimistic"]
+            [format %.3f $difference] [format %.3f $residual] "-$pessimistic +$optimistic" $share]
         incr compared
         set verdict pass
         if {$residual > $optimistic || $residual < -$pessimistic} {
@@ -755,7 +847,14 @@ dict for {key slacks} $view {
             set verdict fail
             incr failed
         }
-        puts $residuals [list $bound_name $mode $row $check $flat_slack $view_slack [format %.3f $residual] $verdict]
+        if {$share_failed} {
+            puts $report [format "check %s fail: joint-input share %s above +%s" $name $share $joint_share_bound]
+            if {$verdict eq "pass"} {
+                incr failed
+            }
+            set verdict fail
+        }
+        puts $residuals [list $bound_name $mode $row $check $flat_slack $view_slack [format %.3f $residual] $verdict $share]
     }
 }
 puts $report "view check $comparison: $compared compared, $failed failed"
