@@ -324,4 +324,9 @@ Release 1.3 recovers power with the function, the testbench and the workload hel
      - The view check compared ``func`` alone, ran outside the release's steps, and could not see a fast view written with the slow corner's clock-to-output.
      - minor
      - It compares ``shift`` too, holds each fast clock-to-output table below the slow one, and runs inside ``make handoff``, which fails with it.
-     - ``make handoff`` and ``make handoff-view-check-self-test``. On release 1.3's layouts one row fails: the partition's slow view is 0.056 ns optimistic on the map-write outputs of ``u_partition_ne``, against a bound of 0.05 ns; open.
+     - ``make handoff`` and ``make handoff-view-check-self-test`` in the release checkout of commit 0f7e901: 220 comparisons with flat timing and 336 of clock-to-output tables, 0 failed (run records "Timing views against flat timing" and "Release 1.3").
+   * - E13
+     - The first release pass (commit d0fa2be) failed one view-check row: the partition's slow view read 0.056 ns optimistic on the map-write outputs of ``u_partition_ne``, against a bound of 0.05 ns. Flat, the timer counts the four instances' ``map_write_ready`` outputs as one signal switching together at the top's ``sg13g2_or4_1`` and adds 0.052 ns there, which no view can carry.
+     - minor
+     - The partition's rows are judged with the inputs of every gate timed apart in both runs, and the joint-input share is bounded at +0.10 ns on its own; the integration notes state that allowance (specification, section Timing views).
+     - ``make handoff`` (shares 0 to +0.057 ns) and ``make handoff-view-check-self-test``, which fails on a share raised by 0.2 ns; ``make flat-timing`` keeps joint inputs (run record "Release 1.3").

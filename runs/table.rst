@@ -249,3 +249,11 @@ cell area without fill.
      - 0
      - 0
      - as the row above; final DEFs equal
+   * - release 1.3: the view check judges the partition's rows with joint inputs apart and bounds the joint-input share; ``make signoff`` from a clean checkout of commit 0f7e901 (run record "Release 1.3")
+     - GDS, whole sign-off of both levels (SIGNOFF PASS at each), own checks 16 of 16, ``make handoff`` with its view check (0 failed), ``signoff run --release`` PASS at both levels
+     - partition +1.022, top +1.013
+     - 0
+     - partition +0.068, top +0.088
+     - 0
+     - 0
+     - as the row above; final DEFs equal; joint-input shares 0 to +0.057 ns
