@@ -893,7 +893,7 @@ The Liberty views of both levels are held to flat timing of the routed layouts i
      - 0.13 ns
      - as for the top's fast view
 
-The optimistic bound covers the interpolation of the view's tables in input slew and load. Nothing else in a view should make it optimistic, since its arcs are written from the same extraction, derates and clock tree as the flat run. ``make handoff-view-check`` fails when a residual leaves its bound, and writes the generated run record "Timing views against flat timing". In release 1.1 the views are the ones that the top's flow and sign-off read, written from sign-off's extraction, and all 110 comparisons lie within their bounds, from -0.178 to +0.045 ns; the largest optimistic residual, +0.045 ns, is on the partition's slow view, 0.005 ns inside its bound. Release 1.0's views, with the partition's written from the flow's own extraction, left the bounds on the top's scan outputs (+0.092 ns) and on the partition's map-write outputs (+0.065 to +0.071 ns). From release 1.3 the check compares ``shift`` as well, holds every clock-to-output table of a fast view below the slow view's, and is a step of ``make handoff``. On release 1.3's layouts of commit d0fa2be, 220 comparisons with flat timing and 336 of fast against slow clock-to-output tables were made, and one failed: the partition's slow view read 0.046 to 0.056 ns optimistic on the setup of the map-write outputs in all four placements, and ``u_partition_ne`` left the bound by 0.006 ns (run record "Release 1.3", section Hand-off).
+The optimistic bound covers the interpolation of the view's tables in input slew and load. Nothing else in a view should make it optimistic, since its arcs are written from the same extraction, derates and clock tree as the flat run. ``make handoff-view-check`` fails when a residual leaves its bound, and writes the generated run record "Timing views against flat timing". In release 1.1 the views are the ones that the top's flow and sign-off read, written from sign-off's extraction, and all 110 comparisons lie within their bounds, from -0.178 to +0.045 ns; the largest optimistic residual, +0.045 ns, is on the partition's slow view, 0.005 ns inside its bound. Release 1.0's views, with the partition's written from the flow's own extraction, left the bounds on the top's scan outputs (+0.092 ns) and on the partition's map-write outputs (+0.065 to +0.071 ns). From release 1.3 the check compares ``shift`` as well, holds every clock-to-output table of a fast view below the slow view's, and is a step of ``make handoff``. On release 1.3's layouts of commit d0fa2be, 220 comparisons with flat timing and 336 of fast against slow clock-to-output tables were made, and one failed: the partition's slow view read 0.046 to 0.056 ns optimistic on the setup of the map-write outputs in all four placements, and ``u_partition_ne`` left the bound by 0.006 ns (run record "Release 1.3", section First pass on commit d0fa2be).
 
 Joint inputs. The cause of that row lies outside the view. The timer counts the inputs of a gate that carry one signal as switching together, which slows the gate. In ``func`` each instance's ``map_write_ready`` register holds 1 from the first clock after reset, so the four instances' outputs carry one signal, and the top's map-write loader gathers them, each behind its valid bit, in one ``sg13g2_or4_1`` ahead of its clock gate. Flat, the timer adds 0.052 ns to that gate on the path from ``u_partition_ne``; timed with the inputs apart, the flat slack is 4.602 ns, the view's to the picosecond. In ``shift`` the scan enable makes the four registers differ, and the rows agree. A view holds arcs and no registers, so no timer can see the four outputs as one signal through it; the share is a property of the top's logic where instances meet, not of the view. From release 1.3 the partition's rows are therefore judged with the inputs of every gate timed apart in both runs, and the joint-input share, the residual with joint inputs less the residual without, is bounded on its own at +0.10 ns: that is the allowance that the integration notes state for a top timed on the views (section Checks skipped and open), about twice the largest share on release 1.3's layouts. Flat timing (``make flat-timing``) keeps joint inputs, so every path that carries a share is still held whole there. On release 1.3's layouts, timed again with this check on the build of commit d0fa2be and in the release checkout of commit 0f7e901, all 160 partition comparisons lie within their bounds, with residuals from -0.084 to +0.002 ns, and the joint-input shares run from 0 to +0.057 ns, on the map-write outputs in ``func`` alone (run records "Timing views against flat timing" and "Release 1.3").
 
