@@ -45,9 +45,15 @@ too. A diode that only a higher metal joins to a gate is therefore counted for M
 although it protects nothing while those layers are etched. A wire across the partition's edge is the
 case where that matters.
 
-We ran the kit's deck once, unmodified, on the top's final GDS (the four partitions merged in), for
+The kit's deck ran once, unmodified, on the top's final GDS (the four partitions merged in), for
 this record and outside make. It took 10 min 23 s on one core and reported 0 markers over its 31
 rule groups (Ant.a to Ant.i by layer). The earlier stricter copy, which counted a diode at a layer
 only once the metals up to that layer join it, had also found 0 markers on the same layout (whole
 run of commit 86cfe29). Neither the density deck nor the antenna deck is part of sign-off, so this
 run is a note, not a check of the project.
+
+Release 1.3. The stricter reading that the sign-off command's notes on closing give for this kit
+(section ihp-sg13g2), the reading of the earlier stricter copy: a diode counts at a layer only once
+the metals up to that layer join it to the gate, ran once on release 1.3's top GDS with the four partitions merged in
+(``build/raycast_top/final/final.gds`` of the release checkout of commit 0f7e901), in a scratch folder
+and outside make. It took 16 minutes on one core and reported 0 markers in every rule group.
