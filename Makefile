@@ -634,7 +634,8 @@ own-four-state-self-test:
 # Both levels from their routed netlists, each with its extracted parasitics at slow and fast: sign-off's
 # extraction of the same layout where there is one, else the flow's own.
 own_timing_env = LEVEL=$(1) SDC_FILE=$(2) REPORT_DIR=$(3) \
-	MACRO_SLOW_LIBS="$(call sram_libs,$(OWN_SRAMS),slow_1p08V_125C)" MACRO_FAST_LIBS="$(call sram_libs,$(OWN_SRAMS),fast_1p32V_m55C)"
+	MACRO_SLOW_LIBS="$(call sram_libs,$(OWN_SRAMS),slow_1p08V_125C)" MACRO_FAST_LIBS="$(call sram_libs,$(OWN_SRAMS),fast_1p32V_m55C)" \
+	MACRO_TYP_LIBS="$(call sram_libs,$(OWN_SRAMS),typ_1p20V_25C)"
 
 # $(call own_parasitics,LEVEL_FOLDER,PREFIX): exports PREFIX_NETLIST, PREFIX_SPEF_SLOW and _FAST, or fails.
 # A netlist is taken from the same run as its parasitics, so that the net names agree.
@@ -642,6 +643,11 @@ own_parasitics = slow=$$(python3 scripts/level_parasitics.py --def $(1)/final/fi
 	fast=$$(python3 scripts/level_parasitics.py --def $(1)/final/final.def --corner fast) && set -- $$slow $$fast && \
 	{ [ "$$1" = "$$3" ] || { echo "$@: the slow and fast parasitics of $(1) come from different runs"; false; }; } && \
 	export $(2)_NETLIST=$$1 $(2)_SPEF_SLOW=$$2 $(2)_SPEF_FAST=$$4
+
+# $(call own_parasitics_typ,LEVEL_FOLDER,PREFIX): exports PREFIX_SPEF_TYP after own_parasitics, or fails.
+own_parasitics_typ = typ=$$(python3 scripts/level_parasitics.py --def $(1)/final/final.def --corner typ) && set -- $$typ && \
+	{ [ "$$1" = "$$$(2)_NETLIST" ] || { echo "$@: the typical parasitics of $(1) come from another run"; false; }; } && \
+	export $(2)_SPEF_TYP=$$2
 
 # $(call own_timing,LEVEL,SDC,SCRIPT,FOLDER,REPORT,EXTRA): runs one timing script on the routed levels.
 define own_timing

@@ -254,20 +254,23 @@ handoff-sdc-check-self-test:
 # VIEW CHECK
 # Timing views against flat timing of both levels in func and in shift: the top's slow view at setup and
 # hold and its fast view at hold, port group by port group, and the partition's slow view at setup and
-# fast view at hold, at the boundary of each instance in the top. Each level's fast view must also have
-# every clock-to-output arc below the slow view's. The partition's rows are judged with the inputs of
+# fast view at hold, at the boundary of each instance in the top. Each typical view is timed at setup and
+# hold against a flat run at typical. Each level's fast view must also have every clock-to-output arc
+# below the slow view's, and the typical view between the two. The partition's rows are judged with the inputs of
 # every gate timed apart, since a view cannot show that several instances' outputs carry one signal, and
 # the share that joint inputs add flat is bounded on its own. It checks the views, not the design, and
 # reads the views and layouts that exist. make handoff runs it before the manifest, and CI does not.
 VIEW_CHECK_DIR ?= $(OWN)/view_check
 VIEW_CHECK_SCRIPT := scripts/handoff_view_check.tcl
 VIEW_CHECK_FLAT := $(VIEW_CHECK_DIR)/flat/port_slack.rpt
+VIEW_CHECK_FLAT_TYP := $(VIEW_CHECK_DIR)/flat_typ/port_slack.rpt
 TOP_VIEW_DIR ?= $(HANDOFF)/raycast_top
 PARTITION_VIEW_DIR ?= $(HANDOFF)/raycast_partition
-VIEW_CHECK_VIEWS = $(TOP_VIEW_DIR)/raycast_top_slow.lib $(TOP_VIEW_DIR)/raycast_top_fast.lib $(TOP_VIEW_DIR)/raycast_top.v \
-	$(PARTITION_VIEW_DIR)/raycast_partition_slow.lib $(PARTITION_VIEW_DIR)/raycast_partition_fast.lib
+VIEW_CHECK_VIEWS = $(TOP_VIEW_DIR)/raycast_top_slow.lib $(TOP_VIEW_DIR)/raycast_top_typ.lib $(TOP_VIEW_DIR)/raycast_top_fast.lib \
+	$(TOP_VIEW_DIR)/raycast_top.v $(PARTITION_VIEW_DIR)/raycast_partition_slow.lib $(PARTITION_VIEW_DIR)/raycast_partition_typ.lib \
+	$(PARTITION_VIEW_DIR)/raycast_partition_fast.lib
 VIEW_CHECK_REPORTS = $(addprefix $(VIEW_CHECK_DIR)/,top_slow/port_slack.rpt top_fast/port_slack.rpt partition/port_slack.rpt \
-	corners/raycast_partition.rpt corners/raycast_top.rpt)
+	top_typ/port_slack.rpt partition_typ/port_slack.rpt corners/raycast_partition.rpt corners/raycast_top.rpt)
 VIEW_CHECK_RECORD ?= runs/view_checks.rst
 # A sentence naming the run in the record, such as the release that it checks.
 VIEW_CHECK_RUN ?=
@@ -284,9 +287,16 @@ view_partition = rm -f $(3)/port_slack.rpt && mkdir -p $(3) && $(call own_parasi
 	VIEW_SLOW_LIB=$(1) VIEW_FAST_LIB=$(2) FLAT_REPORT=$(or $(4),$(VIEW_CHECK_FLAT)) $(call own_timing_env,raycast_top,$(TOP_SDC),$(3)) \
 	$(call layout,$(VIEW_CHECK_SCRIPT),$(3)/run.log)
 
-# $(call view_corners,LEVEL,SLOW,FAST,FOLDER): the clock-to-output arcs of a level's slow and fast views.
-view_corners = rm -f $(4)/$(1).rpt && mkdir -p $(4) && VIEW_SIDE=corners VIEW_LEVEL=$(1) VIEW_SLOW_LIB=$(2) VIEW_FAST_LIB=$(3) \
-	REPORT_DIR=$(4) tclsh $(VIEW_CHECK_SCRIPT)
+# $(call view_partition_typ,TYP,FOLDER[,FLAT_REPORT]): the same with the partition's typical view, setup and
+# hold at typical, against the flat run at typical.
+view_partition_typ = rm -f $(2)/port_slack.rpt && mkdir -p $(2) && $(call own_parasitics,$(T),TOP) && \
+	$(call own_parasitics_typ,$(T),TOP) && VIEW_SIDE=partition VIEW_CORNERS="typ typ" VIEW_TYP_LIB=$(1) \
+	FLAT_REPORT=$(or $(3),$(VIEW_CHECK_FLAT_TYP)) $(call own_timing_env,raycast_top,$(TOP_SDC),$(2)) \
+	$(call layout,$(VIEW_CHECK_SCRIPT),$(2)/run.log)
+
+# $(call view_corners,LEVEL,SLOW,TYP,FAST,FOLDER): the clock-to-output arcs of a level's three views.
+view_corners = rm -f $(5)/$(1).rpt && mkdir -p $(5) && VIEW_SIDE=corners VIEW_LEVEL=$(1) VIEW_SLOW_LIB=$(2) VIEW_TYP_LIB=$(3) \
+	VIEW_FAST_LIB=$(4) REPORT_DIR=$(5) tclsh $(VIEW_CHECK_SCRIPT)
 
 # $(call view_show,REPORT): prints a report, or the end of its run's log when it wrote none.
 view_show = cat $(1) || { tail -n 5 $$(dirname $(1))/run.log; false; }
@@ -294,19 +304,29 @@ view_show = cat $(1) || { tail -n 5 $$(dirname $(1))/run.log; false; }
 handoff-view-check:
 	$(call own_need,$(P)/final/final.v $(P)/final/final.def $(T)/final/final.v $(T)/final/final.def $(VIEW_CHECK_VIEWS))
 	$(call own_timing,top,$(TOP_SDC),$(VIEW_CHECK_SCRIPT),$(VIEW_CHECK_DIR)/flat,port_slack.rpt,VIEW_SIDE=flat)
+	@rm -f $(VIEW_CHECK_FLAT_TYP)
+	@mkdir -p $(VIEW_CHECK_DIR)/flat_typ
+	$(call own_parasitics,$(P),PARTITION) && $(call own_parasitics_typ,$(P),PARTITION) && $(call own_parasitics,$(T),TOP) && \
+	    $(call own_parasitics_typ,$(T),TOP) && VIEW_SIDE=flat FLAT_CORNERS=typ VIEW_CORNERS="typ typ" \
+	    $(call own_timing_env,raycast_top,$(TOP_SDC),$(VIEW_CHECK_DIR)/flat_typ) \
+	    $(call layout,$(VIEW_CHECK_SCRIPT),$(VIEW_CHECK_DIR)/flat_typ/run.log) || { tail -n 5 $(VIEW_CHECK_DIR)/flat_typ/run.log; exit 1; }
 	status=0; \
 	$(call view_top,slow,$(TOP_VIEW_DIR)/raycast_top_slow.lib,$(VIEW_CHECK_DIR)/top_slow) || status=1; \
 	$(call view_top,fast,$(TOP_VIEW_DIR)/raycast_top_fast.lib,$(VIEW_CHECK_DIR)/top_fast) || status=1; \
+	$(call view_top,typ,$(TOP_VIEW_DIR)/raycast_top_typ.lib,$(VIEW_CHECK_DIR)/top_typ,$(VIEW_CHECK_FLAT_TYP)) || status=1; \
 	$(call view_partition,$(PARTITION_VIEW_DIR)/raycast_partition_slow.lib,$(PARTITION_VIEW_DIR)/raycast_partition_fast.lib,$(VIEW_CHECK_DIR)/partition) \
 	    || status=1; \
-	$(call view_corners,raycast_partition,$(PARTITION_VIEW_DIR)/raycast_partition_slow.lib,$(PARTITION_VIEW_DIR)/raycast_partition_fast.lib,$(VIEW_CHECK_DIR)/corners) \
+	$(call view_partition_typ,$(PARTITION_VIEW_DIR)/raycast_partition_typ.lib,$(VIEW_CHECK_DIR)/partition_typ) || status=1; \
+	$(call view_corners,raycast_partition,$(PARTITION_VIEW_DIR)/raycast_partition_slow.lib,$(PARTITION_VIEW_DIR)/raycast_partition_typ.lib,$(PARTITION_VIEW_DIR)/raycast_partition_fast.lib,$(VIEW_CHECK_DIR)/corners) \
 	    || status=1; \
-	$(call view_corners,raycast_top,$(TOP_VIEW_DIR)/raycast_top_slow.lib,$(TOP_VIEW_DIR)/raycast_top_fast.lib,$(VIEW_CHECK_DIR)/corners) || status=1; \
+	$(call view_corners,raycast_top,$(TOP_VIEW_DIR)/raycast_top_slow.lib,$(TOP_VIEW_DIR)/raycast_top_typ.lib,$(TOP_VIEW_DIR)/raycast_top_fast.lib,$(VIEW_CHECK_DIR)/corners) \
+	    || status=1; \
 	for report in $(VIEW_CHECK_REPORTS); do $(call view_show,$$report) || status=1; done; \
-	$(call own_parasitics,$(P),PARTITION) && $(call own_parasitics,$(T),TOP) && \
+	$(call own_parasitics,$(P),PARTITION) && $(call own_parasitics_typ,$(P),PARTITION) && $(call own_parasitics,$(T),TOP) && \
+	$(call own_parasitics_typ,$(T),TOP) && \
 	VIEW_SIDE=record REPORT_DIR=$(VIEW_CHECK_DIR) CHECK_DIR=$(VIEW_CHECK_DIR) VIEW_RECORD=$(VIEW_CHECK_RECORD) VIEW_RUN="$(VIEW_CHECK_RUN)" \
 	    LAYOUT_SOURCES="$(OWN_SOURCES)" VIEW_FILES="$(VIEW_CHECK_VIEWS)" \
-	    PARASITIC_FILES="$$TOP_NETLIST $$TOP_SPEF_SLOW $$TOP_SPEF_FAST $$PARTITION_NETLIST $$PARTITION_SPEF_SLOW $$PARTITION_SPEF_FAST" \
+	    PARASITIC_FILES="$$TOP_NETLIST $$TOP_SPEF_SLOW $$TOP_SPEF_TYP $$TOP_SPEF_FAST $$PARTITION_NETLIST $$PARTITION_SPEF_SLOW $$PARTITION_SPEF_TYP $$PARTITION_SPEF_FAST" \
 	    tclsh $(VIEW_CHECK_SCRIPT) || status=1; \
 	grep -h '^view check ' $(VIEW_CHECK_REPORTS); exit $$status
 
@@ -320,8 +340,9 @@ $(HANDOFF_WORK)/view_check.txt: $(HANDOFF_VIEWS) $(VIEW_CHECK_SCRIPT) scripts/fl
 # A flat report that gives the test inputs paths in both modes, which the view has none of, must fail in
 # both. So must each comparison on one wrong view, in func and in shift: the top's fast view and the
 # partition's fast view with their hold constraints, and the partition's slow view with its setup
-# constraints, lowered by VIEW_OFFSET. So must a fast partition view whose clock-to-output lies
-# VIEW_LATE later, beyond the slow view's. So must a flat report in which joint inputs take VIEW_JOINT
+# constraints, lowered by VIEW_OFFSET, and the partition's typical view with both lowered. So must a
+# fast partition view whose clock-to-output lies VIEW_LATE later, beyond the slow view's, and a typical
+# one so late. So must a flat report in which joint inputs take VIEW_JOINT
 # more from one partition row, which leaves its residual and raises its joint-input share above the bound.
 VIEW_OFFSET ?= 0.1
 VIEW_LATE ?= 3.0
@@ -333,7 +354,7 @@ view_offset = VIEW_SIDE=offset REPORT_DIR=$(VIEW_BROKEN) VIEW_LIB=$(1) OFFSET_TY
 	tclsh $(VIEW_CHECK_SCRIPT)
 
 handoff-view-check-self-test:
-	$(call own_need,$(VIEW_CHECK_FLAT) $(T)/final/final.def $(VIEW_CHECK_VIEWS))
+	$(call own_need,$(VIEW_CHECK_FLAT) $(VIEW_CHECK_FLAT_TYP) $(T)/final/final.def $(VIEW_CHECK_VIEWS))
 	@rm -rf $(VIEW_BROKEN)
 	@mkdir -p $(VIEW_BROKEN)
 	sed -E 's/^slack (func|shift)_slow test in none none$$/slack \1_slow test in 1.0000 1.0000/' $(VIEW_CHECK_FLAT) > $(VIEW_BROKEN)/flat.rpt
@@ -358,10 +379,24 @@ handoff-view-check-self-test:
 	    grep -m 3 "^check $$mode u_partition_[a-z]* [a-z_]* in [a-z]* $$check fail" $(VIEW_BROKEN)/partition/port_slack.rpt || \
 	        { echo "$@: no $$mode $$check row of the partition's views failed"; exit 1; }; \
 	done; done
+	$(call view_offset,$(PARTITION_VIEW_DIR)/raycast_partition_typ.lib,setup_rising,-$(VIEW_OFFSET),$(VIEW_BROKEN)/typ_setup.lib)
+	$(call view_offset,$(VIEW_BROKEN)/typ_setup.lib,hold_rising,-$(VIEW_OFFSET),$(VIEW_BROKEN)/raycast_partition_typ.lib)
+	if $(call view_partition_typ,$(VIEW_BROKEN)/raycast_partition_typ.lib,$(VIEW_BROKEN)/partition_typ); then \
+	    echo "$@: the partition's typical view with setup and hold lowered by $(VIEW_OFFSET) ns passed"; exit 1; fi
+	for mode in func shift; do for check in setup hold; do \
+	    grep -m 3 "^check $$mode u_partition_[a-z]* [a-z_]* in [a-z]* $$check fail" $(VIEW_BROKEN)/partition_typ/port_slack.rpt || \
+	        { echo "$@: no $$mode $$check row of the partition's typical view failed"; exit 1; }; \
+	done; done
 	$(call view_offset,$(PARTITION_VIEW_DIR)/raycast_partition_fast.lib,rising_edge,$(VIEW_LATE),$(VIEW_BROKEN)/raycast_partition_late.lib)
-	if $(call view_corners,raycast_partition,$(PARTITION_VIEW_DIR)/raycast_partition_slow.lib,$(VIEW_BROKEN)/raycast_partition_late.lib,$(VIEW_BROKEN)/corners); then \
+	if $(call view_corners,raycast_partition,$(PARTITION_VIEW_DIR)/raycast_partition_slow.lib,$(PARTITION_VIEW_DIR)/raycast_partition_typ.lib,$(VIEW_BROKEN)/raycast_partition_late.lib,$(VIEW_BROKEN)/corners); then \
 	    echo "$@: a fast partition view with its clock-to-output $(VIEW_LATE) ns later passed"; exit 1; fi
 	grep -m 3 '^check clock_to_output raycast_partition fail' $(VIEW_BROKEN)/corners/raycast_partition.rpt
+	$(call view_offset,$(PARTITION_VIEW_DIR)/raycast_partition_typ.lib,rising_edge,$(VIEW_LATE),$(VIEW_BROKEN)/raycast_partition_typ_late.lib)
+	if $(call view_corners,raycast_partition,$(PARTITION_VIEW_DIR)/raycast_partition_slow.lib,$(VIEW_BROKEN)/raycast_partition_typ_late.lib,$(PARTITION_VIEW_DIR)/raycast_partition_fast.lib,$(VIEW_BROKEN)/corners_typ); then \
+	    echo "$@: a typical partition view with its clock-to-output $(VIEW_LATE) ns later passed"; exit 1; fi
+	grep -m 3 '^check clock_to_output raycast_partition fail: .* in the typical view, outside' $(VIEW_BROKEN)/corners_typ/raycast_partition.rpt
+	@! grep -q 'check clock_to_output raycast_partition fail: .* in the fast view' $(VIEW_BROKEN)/corners_typ/raycast_partition.rpt || \
+	    { echo "$@: the late typical view failed the comparison of slow and fast"; exit 1; }
 	awk -v amount=$(VIEW_JOINT) '$$1 == "boundary" && $$2 == "func" && $$3 == "u_partition_ne" && $$4 == "map_write" && $$5 == "out" \
 	    { $$7 = sprintf("%.4f", $$7 - amount); changed++ } { print } END { exit changed != 1 }' $(VIEW_CHECK_FLAT) > $(VIEW_BROKEN)/joint.rpt || \
 	    { echo "$@: no one map-write output row of u_partition_ne to change"; exit 1; }

@@ -3,6 +3,9 @@
 set level $::env(LEVEL)
 set partitions {u_partition_nw u_partition_sw u_partition_ne u_partition_se}
 set corners {slow fast}
+if {[info exists ::env(FLAT_CORNERS)]} {
+    set corners $::env(FLAT_CORNERS)
+}
 set modes {func shift}
 set report_dir $::env(REPORT_DIR)
 file mkdir $report_dir

@@ -4,6 +4,20 @@ file mkdir $report_dir
 set partitions {u_partition_nw u_partition_sw u_partition_ne u_partition_se}
 set modes {func shift}
 
+# Setup is timed at slow and hold at fast, or both at typical for the typical views.
+set setup_corner slow
+set hold_corner fast
+if {[info exists ::env(VIEW_CORNERS)]} {
+    lassign $::env(VIEW_CORNERS) setup_corner hold_corner
+}
+set corners [lsort -unique [list $setup_corner $hold_corner]]
+set scenes {}
+foreach mode $modes {
+    foreach corner $corners {
+        lappend scenes ${mode}_$corner
+    }
+}
+
 # PORT GROUPS OF THE TOP
 # Each group: the clock of its budgets, its inputs and its outputs. Scan chain 5 shifts on ring_clk.
 set groups {
@@ -22,8 +36,10 @@ set groups {
 set bounds {
     top_slow       {setup {0.05 0.30} hold {0.05 0.30}}
     top_fast       {hold {0.05 0.13}}
+    top_typ        {setup {0.05 0.30} hold {0.05 0.13}}
     partition_slow {setup {0.05 0.30}}
     partition_fast {hold {0.05 0.13}}
+    partition_typ  {setup {0.05 0.30} hold {0.05 0.13}}
 }
 
 # The largest joint-input share that a partition row may carry, in ns. The integration notes state it
@@ -174,6 +190,37 @@ if {$side eq "corners"} {
     }
     lassign $closest key slow_value fast_value
     puts $report "closest $level [join $key { }] $slow_value $fast_value [format %.3f $closest_ratio]"
+
+    # The typical view's arcs must lie between the other two.
+    if {[info exists ::env(VIEW_TYP_LIB)]} {
+        lassign [output_arcs $::env(VIEW_TYP_LIB)] typ_library typ_voltage typ_temperature typ_arcs
+        puts $report "library typ $typ_library $typ_voltage $typ_temperature"
+        set typ_compared 0
+        set typ_failed 0
+        dict for {key typ_value} $typ_arcs {
+            if {![dict exists $slow_arcs $key]} {
+                puts $report "check clock_to_output $level fail: $key is in the typical view and not in the slow one"
+                incr typ_failed
+            }
+        }
+        dict for {key slow_value} $slow_arcs {
+            if {![dict exists $typ_arcs $key]} {
+                puts $report "check clock_to_output $level fail: $key is not in the typical view"
+                incr typ_failed
+                continue
+            }
+            set typ_value [dict get $typ_arcs $key]
+            if {![dict exists $fast_arcs $key]} continue
+            set fast_value [dict get $fast_arcs $key]
+            incr typ_compared
+            if {$typ_value >= $slow_value || $typ_value <= $fast_value} {
+                puts $report "check clock_to_output $level fail: $key is $typ_value ns in the typical view, outside $fast_value to $slow_value ns"
+                incr typ_failed
+            }
+        }
+        puts $report "typical $level: $typ_compared compared, $typ_failed failed"
+        incr failed $typ_failed
+    }
     puts $report "view check corners $level: $compared compared, $failed failed"
     close $report
     exit [expr {$failed ? 1 : 0}]
@@ -189,6 +236,8 @@ if {$side eq "record"} {
         top_fast       top_fast  "Top, fast view"
         partition_slow partition "Partition, slow view"
         partition_fast partition "Partition, fast view"
+        top_typ        top_typ   "Top, typical view"
+        partition_typ  partition_typ "Partition, typical view"
     }
     proc read_file {path} {
         if {![file exists $path]} {
@@ -227,7 +276,7 @@ if {$side eq "record"} {
         if {![regexp -line "^view check corners $level: (\[0-9\]+) compared, (\[0-9\]+) failed$" $text -> compared failed]} {
             error "the comparison of the slow and fast views of $level did not finish"
         }
-        foreach corner {slow fast} {
+        foreach corner {slow typ fast} {
             if {![regexp -line "^library $corner (\\S+) (\\S+) (\\S+)$" $text -> library($corner) voltage($corner) temperature($corner)]} {
                 error "no $corner library in the comparison of $level"
             }
@@ -235,9 +284,13 @@ if {$side eq "record"} {
         if {![regexp -line "^closest $level (\\S+) (\\S+) (\\S+) (\\S+) (\\S+) (\\S+) (\\S+)$" $text -> pin related kind table slow fast ratio]} {
             error "no closest arc in the comparison of $level"
         }
+        if {![regexp -line "^typical $level: (\[0-9\]+) compared, (\[0-9\]+) failed$" $text -> typ_compared typ_failed]} {
+            error "the typical view of $level was not compared with the slow and fast ones"
+        }
         lappend corner_rows [list $level "$library(slow), $voltage(slow) V, $temperature(slow) C" \
             "$library(fast), $voltage(fast) V, $temperature(fast) C" $compared "``$pin`` from ``$related``, $kind $table" \
-            $slow $fast [expr {$failed ? "fail" : "pass"}]]
+            $slow $fast "$library(typ), $voltage(typ) V, $temperature(typ) C: $typ_compared between, $typ_failed outside" \
+            [expr {$failed ? "fail" : "pass"}]]
         set corner_failed($level) $failed
     }
 
@@ -276,7 +329,9 @@ if {$side eq "record"} {
     puts $record ""
     puts $record "Both levels are timed under the top's constraints in \`\`func\`\` and in \`\`shift\`\`, setup at slow and hold at"
     puts $record "fast. The views are written in \`\`func\`\`, and the same files serve both modes, so the \`\`shift\`\` columns"
-    puts $record "show whether they hold for scan shift at 40 ns with \`\`scan_en\`\` and \`\`test_mode\`\` high. The top's slow"
+    puts $record "show whether they hold for scan shift at 40 ns with \`\`scan_en\`\` and \`\`test_mode\`\` high. The typical"
+    puts $record "views are compared with a flat run at typical of their own, at setup and at hold, under the bounds of"
+    puts $record "the slow comparison for setup and of the fast one for hold. The top's slow"
     puts $record "view is compared at setup and hold and its fast view at hold, each as the one instance of a wrapper, port"
     puts $record "group by port group. The partition's slow and fast views stand in for the four instances in the top's"
     puts $record "routed netlist with the top's parasitics. Every path through an instance's pins is compared with the"
@@ -391,12 +446,13 @@ if {$side eq "record"} {
     puts $record "Each level's views are written one corner a session, since a session that holds several corners writes"
     puts $record "the slow clock-to-output into every view. Every clock-to-output table of the fast view must therefore"
     puts $record "lie below the same table of the slow view, each taken at its smallest slew and load. The table gives the"
-    puts $record "arc whose fast value comes closest to its slow one."
+    puts $record "arc whose fast value comes closest to its slow one. Each table of the typical view must lie strictly"
+    puts $record "between the slow and the fast one."
     puts $record ""
     puts $record ".. list-table:: Clock-to-output, slow view against fast view"
     puts $record "   :header-rows: 1"
     puts $record ""
-    table_row $record {level "slow view" "fast view" "tables compared" "closest arc" "slow, ns" "fast, ns" verdict}
+    table_row $record {level "slow view" "fast view" "tables compared" "closest arc" "slow, ns" "fast, ns" "typical view" verdict}
     foreach row $corner_rows {
         table_row $record $row
     }
@@ -410,7 +466,7 @@ if {$side eq "record"} {
         puts $record ""
     }
     puts $record "The reset and test inputs of the top carry no residual, since the reset is bounded without a clock"
-    puts $record "and the test inputs are held by case analysis. The typical views were not compared."
+    puts $record "and the test inputs are held by case analysis."
     close $record
     exit [expr {$total_failed ? 1 : 0}]
 }
@@ -534,7 +590,7 @@ proc boundary_slacks {report mode view tag} {
                 foreach pin [dict get $pins $direction] {
                     set selection [concat [port_selection $direction] [boundary_selection $pin $direction $view]]
                     set ::unselected 0
-                    set kind [expr {[worst_slack ${mode}_slow max {*}$selection] eq "none" ? "register" : "port"}]
+                    set kind [expr {[worst_slack ${mode}_$::setup_corner max {*}$selection] eq "none" ? "register" : "port"}]
                     if {$::unselected} {
                         if {$tag eq "together"} {
                             puts $report "unselected $mode $partition $group $direction [get_full_name $pin]"
@@ -546,12 +602,12 @@ proc boundary_slacks {report mode view tag} {
                 dict for {kind members} $kinds {
                     if {![llength $members]} continue
                     set selection [boundary_selection $members $direction $view]
-                    set setup [worst_slack ${mode}_slow max {*}$selection]
-                    set hold [worst_slack ${mode}_fast min {*}$selection]
+                    set setup [worst_slack ${mode}_$::setup_corner max {*}$selection]
+                    set hold [worst_slack ${mode}_$::hold_corner min {*}$selection]
                     if {$kind eq "port"} {
                         # A pin that carries paths of registers as well would hide them behind the port's.
                         set ported [concat [port_selection $direction] $selection]
-                        if {[worst_slack ${mode}_slow max {*}$ported] != $setup || [worst_slack ${mode}_fast min {*}$ported] != $hold} {
+                        if {[worst_slack ${mode}_$::setup_corner max {*}$ported] != $setup || [worst_slack ${mode}_$::hold_corner min {*}$ported] != $hold} {
                             error "$mode $partition $group $direction: pins with paths to ports and to registers"
                         }
                     }
@@ -569,16 +625,15 @@ if {$side eq "flat"} {
     check_groups
     set report [open $report_dir/port_slack.rpt w]
     puts $report "Port and boundary slack of raycast_top in [join $modes { and }], flat with [join $partitions {, }] as netlists."
-    reference_lines $report {func_slow func_fast shift_slow shift_fast} together
-    foreach mode $modes {
-        group_slacks $report ${mode}_slow
-        group_slacks $report ${mode}_fast
+    reference_lines $report $scenes together
+    foreach scene $scenes {
+        group_slacks $report $scene
     }
     foreach mode $modes {
         boundary_slacks $report $mode 0 together
     }
     joint_inputs apart
-    reference_lines $report {func_slow func_fast shift_slow shift_fast} apart
+    reference_lines $report $scenes apart
     foreach mode $modes {
         boundary_slacks $report $mode 0 apart
     }
@@ -635,8 +690,8 @@ if {$side eq "top"} {
 # The top's routed netlist and sign-off's parasitics of the top, with the four instances read as the
 # partition's Liberty views.
 } elseif {$side eq "partition"} {
-    set comparison partition
-    foreach corner {slow fast} {
+    set comparison [expr {[llength $corners] == 1 ? "partition_$corners" : "partition"}]
+    foreach corner $corners {
         set upper [string toupper $corner]
         set libs($corner) [concat $::env(STDCELL_${upper}_LIB) $::env(MACRO_${upper}_LIBS) $::env(VIEW_${upper}_LIB)]
         foreach lib $libs($corner) {
@@ -663,7 +718,7 @@ if {$side eq "top"} {
         read_sdc -mode $mode $::env(SDC_FILE)
     }
     foreach mode $modes {
-        foreach corner {slow fast} {
+        foreach corner $corners {
             define_scene ${mode}_$corner -mode $mode -liberty $libs($corner)
             read_spef -corner ${mode}_$corner $::env(TOP_SPEF_[string toupper $corner])
         }
@@ -675,13 +730,13 @@ if {$side eq "top"} {
     }
 
     set report [open $report_dir/port_slack.rpt w]
-    puts $report "Boundary slack of [join $partitions {, }] in raycast_top in [join $modes { and }], from the views $::env(VIEW_SLOW_LIB) and $::env(VIEW_FAST_LIB)."
-    reference_lines $report {func_slow func_fast shift_slow shift_fast} together
+    puts $report "Boundary slack of [join $partitions {, }] in raycast_top in [join $modes { and }], from the views [join [lmap corner $corners {set ::env(VIEW_[string toupper $corner]_LIB)}] { and }]."
+    reference_lines $report $scenes together
     foreach mode $modes {
         boundary_slacks $report $mode 1 together
     }
     joint_inputs apart
-    reference_lines $report {func_slow func_fast shift_slow shift_fast} apart
+    reference_lines $report $scenes apart
     foreach mode $modes {
         boundary_slacks $report $mode 1 apart
     }
@@ -758,7 +813,7 @@ lassign [read_report $report_dir/port_slack.rpt] view view_references view_apart
 if {![dict size $view]} {
     error "no slacks in $report_dir/port_slack.rpt"
 }
-if {$comparison eq "partition" && ![dict size $view_apart]} {
+if {[string match partition* $comparison] && ![dict size $view_apart]} {
     error "no slacks with the inputs timed apart in $report_dir/port_slack.rpt"
 }
 
@@ -777,10 +832,10 @@ dict for {key slacks} $view {
     if {![dict exists $flat $key]} {
         error "the flat report has no row $key"
     }
-    if {$comparison eq "partition"} {
+    if {[string match partition* $comparison]} {
         lassign $key mode partition group direction kind
         set clock [expr {$kind eq "port" ? "clk" : "-"}]
-        set checks [list setup ${mode}_slow partition_slow hold ${mode}_fast partition_fast]
+        set checks [list setup ${mode}_$setup_corner partition_$setup_corner hold ${mode}_$hold_corner partition_$hold_corner]
     } else {
         lassign $key scene group direction
         set mode [lindex [split $scene _] 0]
@@ -808,7 +863,7 @@ dict for {key slacks} $view {
             continue
         }
         set difference [expr {$view_slack - $flat_slack}]
-        if {$clock eq "-" && $comparison ne "partition"} {
+        if {$clock eq "-" && ![string match partition* $comparison]} {
             puts $report [format $row_format $key $check [format %.3f $flat_slack] [format %.3f $view_slack] [format %.3f $difference] - - -]
             continue
         }
@@ -816,7 +871,7 @@ dict for {key slacks} $view {
             - [reference_term $flat_references $scene $clock $direction $check]}]
         set share -
         set share_failed 0
-        if {$comparison eq "partition"} {
+        if {[string match partition* $comparison]} {
             # Judged with the inputs timed apart on both sides; the share is what joint inputs take from
             # the flat slack beyond what they take from the view's.
             foreach {side readings} [list flat $flat_apart view $view_apart] {

@@ -19,7 +19,7 @@ def layout_digest(path):
 def main():
     parser = argparse.ArgumentParser(description="Find the netlist and the extracted parasitics of a routed level for one corner.")
     parser.add_argument("--def", dest="def_file", required=True, help="the level's final DEF")
-    parser.add_argument("--corner", required=True, choices=["slow", "fast"])
+    parser.add_argument("--corner", required=True, choices=["slow", "typ", "fast"])
     parser.add_argument("--runs", default="build", help="folder that holds the sign-off runs")
     args = parser.parse_args()
 
