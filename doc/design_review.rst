@@ -330,3 +330,8 @@ Release 1.3 recovers power with the function, the testbench and the workload hel
      - minor
      - The partition's rows are judged with the inputs of every gate timed apart in both runs, and the joint-input share is bounded at +0.10 ns on its own; the integration notes state that allowance (specification, section Timing views).
      - ``make handoff`` (shares 0 to +0.057 ns) and ``make handoff-view-check-self-test``, which fails on a share raised by 0.2 ns; ``make flat-timing`` keeps joint inputs (run record "Release 1.3").
+   * - E14
+     - The typical views were handed off without a comparison with flat timing, so a typical view written wrongly would pass ``make handoff``.
+     - minor
+     - The view check compares each typical view with a flat run at typical, setup and hold, and holds its clock-to-output tables between the slow and fast views' (specification, section Timing views).
+     - ``make handoff`` on release 1.3's build with the check of commit 03366e7: 240 typical comparisons and 336 tables, 0 failed; ``make handoff-view-check-self-test`` fails on a typical view with setup and hold lowered by 0.1 ns and on one with its clock-to-output 3 ns late (run record "Timing views against flat timing").

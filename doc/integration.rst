@@ -485,7 +485,7 @@ Checks skipped and open
 -----------------------
 
 - Density and fill. Neither level has fill, and the whole sign-off of each level leaves the kit's density rules out. They were run once on the unfilled GDS of each level, where minimum densities alone fail, and section Fill says what the SoC's fill must add. The density of the filled layout is checked only by the SoC.
-- Timing views. The timing models leave out path exceptions given with ``-through`` or ``-to``. The top's constraints use ``-to`` only in the bounds between ``clk`` and ``ring_clk``, which cover paths between registers inside the block, so an exception that the SoC sets through or to the engine's ports must stand in the SoC's own constraints. The views are written for ``func``, so ``shift`` must be timed on the netlist with the SPEF and the ``shift`` SDC where the views do not suffice. The reset bound reads about 0.9 ns looser in the view than in flat timing and must be checked on the netlist too. ``make handoff`` compares the slow and fast views of both levels with flat timing in ``func`` and in ``shift`` (setup at slow, hold at fast), and holds every clock-to-output table of a fast view below the slow view's, and it fails when a comparison leaves its bound (run record "Timing views against flat timing"). The typical views are not compared.
+- Timing views. The timing models leave out path exceptions given with ``-through`` or ``-to``. The top's constraints use ``-to`` only in the bounds between ``clk`` and ``ring_clk``, which cover paths between registers inside the block, so an exception that the SoC sets through or to the engine's ports must stand in the SoC's own constraints. The views are written for ``func``, so ``shift`` must be timed on the netlist with the SPEF and the ``shift`` SDC where the views do not suffice. The reset bound reads about 0.9 ns looser in the view than in flat timing and must be checked on the netlist too. ``make handoff`` compares the views of both levels with flat timing in ``func`` and in ``shift`` (setup at slow, hold at fast, and both at typical for the typical views), holds every clock-to-output table of a fast view below the slow view's and of a typical view between the two, and fails when a comparison leaves its bound (run record "Timing views against flat timing").
 - Joint inputs across instances. A timer that counts the inputs of a gate that carry one signal as switching together sees, in flat timing, that outputs of several partition instances are one signal (each instance's ``map_write_ready`` holds 1 after reset), and slows the gate where they meet. Through the views it cannot. A top timed on the partition's views may therefore read up to 0.10 ns more slack than flat timing on paths through such a gate; ``make handoff`` fails above that (the joint-input share in the run record "Timing views against flat timing"), and on release 1.3's layouts the share is at most 0.057 ns, on the map-write outputs in ``func``. The engine's own flat timing keeps joint inputs. An SoC that gathers outputs of several engines, or of one engine's ports that carry one signal, in one gate should time those paths flat.
 - DRC and LVS of the top. The top's sign-off reads each partition and each SRAM as a black box. Its pins, and the spacing and shorts to its metal, are checked at the top. The partition's inside is checked by its own DRC and LVS, which passed on the same GDS file, and the SRAMs' layout is the kit's.
 - Scan. Only ``func`` and ``shift`` are timed, so capture with ``test_mode`` high and ``scan_en`` low is not timed in a mode of its own. No test patterns and no fault coverage are delivered.

@@ -892,10 +892,20 @@ The Liberty views of both levels are held to flat timing of the routed layouts i
      - 0.05 ns
      - 0.13 ns
      - as for the top's fast view
+   * - top and partition, typical view, setup
+     - 0.05 ns
+     - 0.30 ns
+     - as at slow. The insertion at typical lies below the slow one, so the credit is smaller.
+   * - top and partition, typical view, hold
+     - 0.05 ns
+     - 0.13 ns
+     - the fast view's bound. The credit at typical is larger than at fast, so this bound is the tighter one.
 
 The optimistic bound covers the interpolation of the view's tables in input slew and load. Nothing else in a view should make it optimistic, since its arcs are written from the same extraction, derates and clock tree as the flat run. ``make handoff-view-check`` fails when a residual leaves its bound, and writes the generated run record "Timing views against flat timing". In release 1.1 the views are the ones that the top's flow and sign-off read, written from sign-off's extraction, and all 110 comparisons lie within their bounds, from -0.178 to +0.045 ns; the largest optimistic residual, +0.045 ns, is on the partition's slow view, 0.005 ns inside its bound. Release 1.0's views, with the partition's written from the flow's own extraction, left the bounds on the top's scan outputs (+0.092 ns) and on the partition's map-write outputs (+0.065 to +0.071 ns). From release 1.3 the check compares ``shift`` as well, holds every clock-to-output table of a fast view below the slow view's, and is a step of ``make handoff``. On release 1.3's layouts of commit d0fa2be, 220 comparisons with flat timing and 336 of fast against slow clock-to-output tables were made, and one failed: the partition's slow view read 0.046 to 0.056 ns optimistic on the setup of the map-write outputs in all four placements, and ``u_partition_ne`` left the bound by 0.006 ns (run record "Release 1.3", section First pass on commit d0fa2be).
 
 Joint inputs. The cause of that row lies outside the view. The timer counts the inputs of a gate that carry one signal as switching together, which slows the gate. In ``func`` each instance's ``map_write_ready`` register holds 1 from the first clock after reset, so the four instances' outputs carry one signal, and the top's map-write loader gathers them, each behind its valid bit, in one ``sg13g2_or4_1`` ahead of its clock gate. Flat, the timer adds 0.052 ns to that gate on the path from ``u_partition_ne``; timed with the inputs apart, the flat slack is 4.602 ns, the view's to the picosecond. In ``shift`` the scan enable makes the four registers differ, and the rows agree. A view holds arcs and no registers, so no timer can see the four outputs as one signal through it; the share is a property of the top's logic where instances meet, not of the view. From release 1.3 the partition's rows are therefore judged with the inputs of every gate timed apart in both runs, and the joint-input share, the residual with joint inputs less the residual without, is bounded on its own at +0.10 ns: that is the allowance that the integration notes state for a top timed on the views (section Checks skipped and open), about twice the largest share on release 1.3's layouts. Flat timing (``make flat-timing``) keeps joint inputs, so every path that carries a share is still held whole there. On release 1.3's layouts, timed again with this check on the build of commit d0fa2be and in the release checkout of commit 0f7e901, all 160 partition comparisons lie within their bounds, with residuals from -0.084 to +0.002 ns, and the joint-input shares run from 0 to +0.057 ns, on the map-write outputs in ``func`` alone (run records "Timing views against flat timing" and "Release 1.3").
+
+Typical views. Until release 1.3 only the slow and fast views were compared. From commit 03366e7 each typical view is compared too, against a flat run of its own at typical (the kit's typical libraries and sign-off's typical extraction of both levels), setup and hold both at typical, in ``func`` and ``shift``, under the bounds above. Every clock-to-output table of a typical view must also lie strictly between those of the slow and fast views. On release 1.3's layouts and views, as built in the release checkout of commit 0f7e901, the 80 comparisons of the top's typical view lie from -0.081 to +0.008 ns and the 160 of the partition's from -0.054 to +0.002 ns, with joint-input shares up to +0.034 ns, and all 140 and 196 clock-to-output tables lie between the other two views (run record "Timing views against flat timing").
 
 Throughput
 ----------
