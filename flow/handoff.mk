@@ -181,15 +181,16 @@ handoff-self-test: $(HANDOFF)/MANIFEST.txt
 
 # SDC CHECK
 # Each written SDC read back at its own corner against the level's SDC read there, in sessions of one
-# corner each: every port's input and output delays with their clocks and references, the drivers with
-# the slews that they give, and the loads. It reads the views that exist and runs outside CI.
+# corner each, on the hand-off netlist with the hand-off SPEF: every port's input and output delays with
+# their clocks and references, the drivers with the slews that they give, and the loads. It reads the
+# views that exist and runs outside CI.
 HANDOFF_SDC_CHECK_DIR ?= $(OWN)/handoff_sdc_check
 HANDOFF_SDC_CHECK_SCRIPT := scripts/handoff_sdc_check.tcl
 HANDOFF_SDC_SOURCE ?= $(HANDOFF)
 HANDOFF_SDC_FILES = $(foreach level,raycast_partition raycast_top,$(call handoff_sdc_names,$(HANDOFF_SDC_SOURCE)/$(level)/$(level)_))
 
 # $(call handoff_sdc_side,LEVEL,PREFIX,FOLDER,SIDE,SDC): reads one SDC at $$mode and $$corner into $$run.
-handoff_sdc_side = $($(2)_ENV) LEVEL=$(1) MODE=$$mode CORNER=$$corner STAGE_INPUT=$(3)/final/final.odb \
+handoff_sdc_side = $($(2)_ENV) LEVEL=$(1) MODE=$$mode CORNER=$$corner NETLIST_FILE=$(HANDOFF_SDC_SOURCE)/$(1)/$(1).v \
 	SPEF_FILE=$(HANDOFF_SDC_SOURCE)/$(1)/$(1)_$$corner.spef SDC_SIDE=$(4) SDC_FILE=$(5) TABLE_DIR=$$run \
 	$(call layout,$(HANDOFF_SDC_CHECK_SCRIPT),$$run/$(4).log)
 
@@ -207,7 +208,7 @@ define handoff_sdc_level
 endef
 
 handoff-sdc-check:
-	$(call own_need,$(P)/final/final.odb $(T)/final/final.odb $(HANDOFF_SDC_FILES) \
+	$(call own_need,$(foreach level,raycast_partition raycast_top,$(HANDOFF_SDC_SOURCE)/$(level)/$(level).v) $(HANDOFF_SDC_FILES) \
 	    $(foreach level,raycast_partition raycast_top,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SDC_SOURCE)/$(level)/$(level)_$(corner).spef)))
 	@rm -rf $(HANDOFF_SDC_CHECK_DIR)
 	@mkdir -p $(HANDOFF_SDC_CHECK_DIR)
@@ -223,7 +224,7 @@ handoff-sdc-check:
 # Copies of the hand-off made of links, each with one fault: the partition's slow func SDC given as its
 # fast one, so that its budgets count from the slow corner's register, and the top's fast func SDC with
 # its drivers in the slow library, as written with both corners loaded. Each must fail on its own file
-# alone.
+# alone. So must the top's typical checks on a hand-off whose top SPEF at typical is the partition's.
 HANDOFF_SDC_BROKEN := $(HANDOFF_SDC_CHECK_DIR)_broken
 
 handoff-sdc-check-self-test:
@@ -248,6 +249,17 @@ handoff-sdc-check-self-test:
 	    grep -x "handoff sdc: $$(( $(words $(HANDOFF_SDC_FILES)) - 1 )) passed, 1 failed" $(HANDOFF_SDC_BROKEN)/$$case.run/handoff_sdc.rpt || \
 	        { echo "$@: the $$case copy failed on other files too"; cat $(HANDOFF_SDC_BROKEN)/$$case.run/handoff_sdc.rpt; exit 1; }; \
 	done
+	cp -rs $(abspath $(HANDOFF)) $(HANDOFF_SDC_BROKEN)/parasitics
+	rm $(HANDOFF_SDC_BROKEN)/parasitics/raycast_top/raycast_top_typ.spef
+	ln -s $(abspath $(HANDOFF))/raycast_partition/raycast_partition_typ.spef $(HANDOFF_SDC_BROKEN)/parasitics/raycast_top/raycast_top_typ.spef
+	if $(MAKE) --no-print-directory handoff-sdc-check HANDOFF_SDC_SOURCE=$(HANDOFF_SDC_BROKEN)/parasitics \
+	    HANDOFF_SDC_CHECK_DIR=$(HANDOFF_SDC_BROKEN)/parasitics.run > $(HANDOFF_SDC_BROKEN)/parasitics.log 2>&1; then \
+	    echo "$@: the top's netlist with the partition's SPEF passed"; exit 1; fi
+	for mode in func shift; do \
+	    grep "^check raycast_top $$mode typ fail: .*the SPEF does not fit the netlist" $(HANDOFF_SDC_BROKEN)/parasitics.run/handoff_sdc.rpt || \
+	        { echo "$@: the $$mode check of the top at typical did not fail on its SPEF"; exit 1; }; \
+	done
+	grep -x "handoff sdc: $$(( $(words $(HANDOFF_SDC_FILES)) - 2 )) passed, 2 failed" $(HANDOFF_SDC_BROKEN)/parasitics.run/handoff_sdc.rpt
 
 .PHONY: handoff-sdc-check handoff-sdc-check-self-test
 

@@ -11,10 +11,37 @@ foreach lib [concat $::env(STDCELL_${corner_upper}_LIB) $::env(MACRO_${corner_up
     read_liberty $lib
 }
 set_thread_count $::env(THREADS)
-read_db $::env(STAGE_INPUT)
-read_spef $::env(SPEF_FILE)
 
+# HAND-OFF NETLIST AND PARASITICS
+# The netlist and the SPEF that the hand-off gives, linked as an integrator would link them. Every
+# loaded driver must find its parasitics in the SPEF.
 set level $::env(LEVEL)
+read_verilog $::env(NETLIST_FILE)
+link_design $level
+read_spef $::env(SPEF_FILE)
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+if {![regexp {Found ([0-9]+) partially unannotated} $annotation -> partial]} {
+    error "unparsed parasitic annotation report: [string trim $annotation]"
+}
+set bare {}
+foreach line [split $annotation "\n"] {
+    if {![regexp {^\s+(\S+)\s*$} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+        set pin [get_ports -quiet $name]
+    }
+    if {$pin eq ""} {
+        error "unannotated driver '$name' is neither a pin nor a port"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+        lappend bare $name
+    }
+}
+if {[llength $bare] || $partial} {
+    error "[llength $bare] loaded drivers without parasitics and $partial in part, such as [lrange $bare 0 2]: the SPEF does not fit the netlist"
+}
+
 set mode $::env(MODE)
 set side $::env(SDC_SIDE)
 set table_dir $::env(TABLE_DIR)
