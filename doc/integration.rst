@@ -475,7 +475,7 @@ Views
      - ``clock_latency.rst``, ``partition_budgets.rst``
      - Copies of the generated run records "Clock latency by sink group" and "Partition budgets".
 
-Each SDC file serves its own corner and must be read with the Liberty and SPEF of that corner. Sign-off reads a level's SDC in one session for each mode and corner, and the register whose clock arrival is nearest the mean differs from corner to corner. The hand-off writes every file in the same way, from a session of that mode with that corner alone, so each port budget names the reference register of its own corner. The drivers name a cell without a library (``sg13g2_buf_4`` in the partition, ``sg13g2_buf_2`` at the top), so each resolves in the standard-cell library of whichever corner is loaded. ``make handoff-sdc-check`` reads every file back in a session of its corner and compares it, port by port, with the level's own SDC read there: input and output delays with their clocks and reference pins, drivers with the slew that they give, and loads.
+Each SDC file serves its own corner and must be read with the Liberty and SPEF of that corner. Sign-off reads a level's SDC in one session for each mode and corner, and the register whose clock arrival is nearest the mean differs from corner to corner. The hand-off writes every file in the same way, from a session of that mode with that corner alone, so each port budget names the reference register of its own corner. The drivers name a cell without a library (``sg13g2_buf_4`` in the partition, ``sg13g2_buf_2`` at the top), so each resolves in the standard-cell library of whichever corner is loaded. ``make handoff-sdc-check`` reads every file back in a session of its corner, on the hand-off netlist with the hand-off SPEF of that corner, and compares it, port by port, with the level's own SDC read there: input and output delays with their clocks and reference pins, drivers with the slew that they give, and loads. It fails when a loaded driver of the netlist finds no parasitics in the SPEF.
 
 The Liberty views are written in ``func`` only. To time ``shift``, an integrator reads the hand-off netlist and SPEF with the ``shift`` SDC of each corner, or writes views of its own from them in ``shift``.
 
