@@ -722,7 +722,7 @@ The library's fanout limit of 8 still binds the clock nets. Sign-off's electrica
 
 The top's tree is built the same way, with inverters alone and its gates at their sinks. Each partition clock pin is still a sink whose latency is the partition's insertion delay from its timing view. The partition's tree now adds about 1.2 ns instead of 2.3 ns, so the top's own flops and SRAMs are delayed to about 1.8 to 2.1 ns instead of 2.9 ns.
 
-In release 1.3's layout the partition's tree has 844 inverters and 9 to 11 cells from the pin to a sink at the clock tree stage. In the routed partition the registers are clocked between 1.204 and 1.378 ns at slow and 0.520 and 0.593 ns at fast, and the banks' clock pins between 1.209 and 1.246 ns at slow, with a transition of at most 0.077 ns and a lead of 0.070 to 0.115 ns over their capture flops (clock report of ``make partition-final``). At the top the partitions' clock pins are reached at 0.468 ns and the top's own registers at 1.715 to 2.011 ns at slow, against 1.697 to 1.900 ns for the partitions' registers as their views give them. The top's tree balances its sinks to the latest partition register of the view rather than the mean, so the top's port registers are clocked about 0.15 ns after the partition's (clock report of ``make top-final``).
+In release 1.3's layout the partition's tree has 844 inverters and 9 to 11 cells from the pin to a sink at the clock tree stage. In the routed partition the registers are clocked between 1.204 and 1.378 ns at slow and 0.520 and 0.593 ns at fast, and the banks' clock pins between 1.209 and 1.246 ns at slow, with a transition of at most 0.077 ns and a lead of 0.070 to 0.115 ns over their capture flops (clock report of ``make partition-final``). At the top the partitions' clock pins are reached at 0.468 ns and the top's own registers at 1.715 to 2.011 ns at slow, against 1.697 to 1.900 ns for the partitions' registers as their views give them. The top's tree balances its sinks to the latest partition register of the view rather than the mean, so the top's port registers are clocked about 0.15 ns after the partition's (clock report of ``make top-final``). The top's SRAM clock pins are reached at 1.715 to 1.857 ns with a transition of at most 0.085 ns at slow, inside the 0.2 ns limit, in the same report.
 
 Power
 -----
