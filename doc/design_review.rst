@@ -334,7 +334,7 @@ Release 1.3 recovers power with the function, the testbench and the workload hel
      - The typical views were handed off without a comparison with flat timing, so a typical view written wrongly would pass ``make handoff``.
      - minor
      - The view check compares each typical view with a flat run at typical, setup and hold, and holds its clock-to-output tables between the slow and fast views' (specification, section Timing views).
-     - ``make handoff`` on release 1.3's build with the check of commit 03366e7: 240 typical comparisons and 336 tables, 0 failed; ``make handoff-view-check-self-test`` fails on a typical view with setup and hold lowered by 0.1 ns and on one with its clock-to-output 3 ns late (run record "Timing views against flat timing").
+     - ``make handoff`` on release 1.3's build with the check of commit 03366e7: 200 typical comparisons and 336 tables, 0 failed; ``make handoff-view-check-self-test`` fails on a typical view with setup and hold lowered by 0.1 ns and on one with its clock-to-output 3 ns late (run record "Timing views against flat timing").
    * - E15
      - The hand-off SDC check read each file on the routed database, so an SDC that did not fit the hand-off netlist and SPEF, which are what an integrator links, could pass.
      - minor

@@ -905,7 +905,7 @@ The optimistic bound covers the interpolation of the view's tables in input slew
 
 Joint inputs. The cause of that row lies outside the view. The timer counts the inputs of a gate that carry one signal as switching together, which slows the gate. In ``func`` each instance's ``map_write_ready`` register holds 1 from the first clock after reset, so the four instances' outputs carry one signal, and the top's map-write loader gathers them, each behind its valid bit, in one ``sg13g2_or4_1`` ahead of its clock gate. Flat, the timer adds 0.052 ns to that gate on the path from ``u_partition_ne``; timed with the inputs apart, the flat slack is 4.602 ns, the view's to the picosecond. In ``shift`` the scan enable makes the four registers differ, and the rows agree. A view holds arcs and no registers, so no timer can see the four outputs as one signal through it; the share is a property of the top's logic where instances meet, not of the view. From release 1.3 the partition's rows are therefore judged with the inputs of every gate timed apart in both runs, and the joint-input share, the residual with joint inputs less the residual without, is bounded on its own at +0.10 ns: that is the allowance that the integration notes state for a top timed on the views (section Checks skipped and open), about twice the largest share on release 1.3's layouts. Flat timing (``make flat-timing``) keeps joint inputs, so every path that carries a share is still held whole there. On release 1.3's layouts, timed again with this check on the build of commit d0fa2be and in the release checkout of commit 0f7e901, all 160 partition comparisons lie within their bounds, with residuals from -0.084 to +0.002 ns, and the joint-input shares run from 0 to +0.057 ns, on the map-write outputs in ``func`` alone (run records "Timing views against flat timing" and "Release 1.3").
 
-Typical views. Until release 1.3 only the slow and fast views were compared. From commit 03366e7 each typical view is compared too, against a flat run of its own at typical (the kit's typical libraries and sign-off's typical extraction of both levels), setup and hold both at typical, in ``func`` and ``shift``, under the bounds above. Every clock-to-output table of a typical view must also lie strictly between those of the slow and fast views. On release 1.3's layouts and views, as built in the release checkout of commit 0f7e901, the 80 comparisons of the top's typical view lie from -0.081 to +0.008 ns and the 160 of the partition's from -0.054 to +0.002 ns, with joint-input shares up to +0.034 ns, and all 140 and 196 clock-to-output tables lie between the other two views (run record "Timing views against flat timing").
+Typical views. Until release 1.3 only the slow and fast views were compared. From commit 03366e7 each typical view is compared too, against a flat run of its own at typical (the kit's typical libraries and sign-off's typical extraction of both levels), setup and hold both at typical, in ``func`` and ``shift``, under the bounds above. Every clock-to-output table of a typical view must also lie strictly between those of the slow and fast views. On release 1.3's layouts and views, as built in the release checkout of commit 0f7e901, the 40 comparisons of the top's typical view lie from -0.081 to +0.008 ns and the 160 of the partition's from -0.054 to +0.002 ns, with joint-input shares up to +0.034 ns, and all 140 and 196 clock-to-output tables lie between the other two views (run record "Timing views against flat timing").
 
 Throughput
 ----------

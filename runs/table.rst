@@ -257,3 +257,11 @@ cell area without fill.
      - 0
      - 0
      - as the row above; final DEFs equal; joint-input shares 0 to +0.057 ns
+   * - after release 1.3: typical views compared and the SDC check on the hand-off netlist; ``make signoff`` from a clean checkout of commit bbb760e (run record "Hand-off checks after release 1.3")
+     - GDS, whole sign-off of both levels (SIGNOFF PASS at each), own checks 16 of 16, ``make handoff`` with its view check (0 failed), ``make handoff-sdc-check`` 12 of 12
+     - partition +1.022, top +1.013
+     - 0
+     - partition +0.068, top +0.088
+     - 0
+     - 0
+     - as the row above; final DEFs equal
