@@ -85,7 +85,7 @@ $(P)/pdn/pdn.odb: $(P)/pdn/inputs.sha256
 	$(call layout,$(PARTITION_FLOW)/pdn.tcl,$(@D)/pdn.log)
 
 $(P)/place/inputs.sha256: $(P)/pdn/pdn.odb FORCE
-	$(call stamp,$< $(PARTITION_SDC) $(PARTITION_FLOW)/place.tcl flow/scan_stitch.tcl $(PARTITION_INPUTS))
+	$(call stamp,$< $(PARTITION_SDC) $(PARTITION_FLOW)/place.tcl flow/scan_stitch.tcl flow/spare_cells.tcl $(PARTITION_INPUTS))
 
 $(P)/place/placed.odb: $(P)/place/inputs.sha256
 	$(PARTITION_ENV) STAGE_DIR=$(@D) STAGE_INPUT=$(P)/pdn/pdn.odb SDC_FILE=$(PARTITION_SDC) \
@@ -326,7 +326,7 @@ $(T)/pdn/pdn.odb: $(T)/pdn/inputs.sha256
 	$(call layout,$(TOP_FLOW)/pdn.tcl,$(@D)/pdn.log)
 
 $(T)/place/inputs.sha256: $(T)/pdn/pdn.odb FORCE
-	$(call stamp,$< $(TOP_SDC) $(TOP_FLOW)/place.tcl $(TOP_FLOW)/regions.tcl flow/scan_stitch.tcl $(TOP_INPUTS))
+	$(call stamp,$< $(TOP_SDC) $(TOP_FLOW)/place.tcl $(TOP_FLOW)/regions.tcl flow/scan_stitch.tcl flow/spare_cells.tcl $(TOP_INPUTS))
 
 $(T)/place/placed.odb: $(T)/place/inputs.sha256
 	$(TOP_ENV) STAGE_DIR=$(@D) STAGE_INPUT=$(T)/pdn/pdn.odb SDC_FILE=$(TOP_SDC) \
@@ -589,17 +589,17 @@ partition-scan-sim: $(OWN)/models/cells.v
 top-scan-sim: $(OWN)/models/cells.v
 	$(call scan_shift,top,+define+LEVEL_TOP,$(TOP_SCAN_NETLIST) $(PARTITION_SCAN_NETLIST),$(OWN)/scan_top)
 
-# Broken copies of the partition netlist: a flop whose scan enable is tied low must fail the shift, and a
-# flop whose scan input is tied low must fail the trace.
+# Broken copies of the partition netlist: a flop whose scan enable is tied low must fail the shift, a
+# flop whose scan input is tied low must fail the trace, and a spare flop on scan_en is loose.
 own-scan-self-test: $(OWN)/models/cells.v
 	$(call own_need,$(PARTITION_SCAN_NETLIST))
 	@mkdir -p $(OWN)/scan_broken
-	for how in enable data; do \
+	for how in enable data spare; do \
 	    python3 scripts/scan_chains.py --top raycast_partition --netlist $(PARTITION_SCAN_NETLIST) --break $$how \
 	        --output $(OWN)/scan_broken/$$how.v || exit 1; \
 	    if $(MAKE) --no-print-directory partition-scan-sim PARTITION_SCAN_NETLIST=$(OWN)/scan_broken/$$how.v \
 	        PARTITION_SCAN_DIR=$(OWN)/scan_broken/$$how > $(OWN)/scan_broken/$$how.log 2>&1; then echo "$@: the netlist with a broken scan $$how passed"; exit 1; fi; \
-	    grep -E '^chain [0-9] fail' $(OWN)/scan_broken/$$how.log || { echo "$@: no chain failed with a broken scan $$how"; exit 1; }; \
+	    grep -E '^(chain [0-9]|loose) fail' $(OWN)/scan_broken/$$how.log || { echo "$@: no chain failed with a broken scan $$how"; exit 1; }; \
 	done
 
 # FOUR-STATE RESET
@@ -866,6 +866,29 @@ cell-counts:
 
 .PHONY: cell-counts
 
+# SPARE CELLS
+# The map of each level's spare cells, and the largest distance from any standard cell to the nearest
+# group with gates (about 150 um) and to the nearest spare flop (about 250 um), on the final layouts.
+SPARE_GATE_LIMIT := 150
+SPARE_FLOP_LIMIT := 250
+spare_map = python3 scripts/spare_map.py --level raycast_$(1) --def $(2) --lef $(STDCELL_LEF) --run "$(RUN)" \
+	--output $(3) --gate-limit $(SPARE_GATE_LIMIT) --flop-limit $(SPARE_FLOP_LIMIT)
+
+spare-maps:
+	@status=0; $(call spare_map,partition,$(P)/final/final.def,runs/spare_map_raycast_partition.csv) || status=1; \
+	$(call spare_map,top,$(T)/final/final.def,runs/spare_map_raycast_top.csv) || status=1; exit $$status
+
+# The partition's layout with its first ten groups taken out of the spares must fail on distance.
+own-spare-map-self-test:
+	$(call own_need,$(P)/final/final.def)
+	@mkdir -p $(OWN)/spare_map_broken
+	sed -E 's/spare_0([0-9])_/extra_0\1_/g' $(P)/final/final.def > $(OWN)/spare_map_broken/final.def
+	@if $(call spare_map,partition,$(OWN)/spare_map_broken/final.def,$(OWN)/spare_map_broken/map.csv) \
+	    > $(OWN)/spare_map_broken/map.log 2>&1; then echo "$@: a layout with ten groups fewer passed"; exit 1; fi
+	grep 'spare map fail' $(OWN)/spare_map_broken/map.log
+
+.PHONY: spare-maps own-spare-map-self-test
+
 # TARGETS
 # Each check runs even when another fails, and the table says which figure is missing.
 targets:
@@ -882,7 +905,7 @@ targets:
 
 own-self-test: own-scan-self-test own-four-state-self-test own-flat-timing-self-test own-clock-latency-self-test own-hold-share-self-test \
 	own-outline-self-test own-bench-checkers-self-test own-dropout-self-test own-partition-budgets-self-test own-current-density-self-test \
-	own-power-breakdown-self-test own-hold-budgets-self-test
+	own-power-breakdown-self-test own-hold-budgets-self-test own-spare-map-self-test
 
 .PHONY: partition-scan-sim top-scan-sim four-state-sim flat-timing clock-latency partition-clock-latency hold-share \
 	region-utilization targets own-self-test own-scan-self-test own-four-state-self-test own-flat-timing-self-test \
@@ -894,7 +917,8 @@ own-self-test: own-scan-self-test own-four-state-self-test own-flat-timing-self-
 # the target fails at the end if any step failed.
 SIGNOFF_OUT := build/signoff_all
 SIGNOFF_STEPS := partition_signoff top_signoff partition_scan_sim top_scan_sim four_state_sim \
-	bench_checkers flat_timing clock_latency hold_share partition_budgets current_density region_utilization targets cell_counts
+	bench_checkers flat_timing clock_latency hold_share partition_budgets current_density region_utilization targets cell_counts \
+	spare_maps
 
 signoff:
 	@mkdir -p $(SIGNOFF_OUT)
@@ -917,6 +941,7 @@ signoff:
 	@$(call signoff_step,region_utilization,$(CI_MAKE) region-utilization)
 	@$(call signoff_step,targets,$(CI_MAKE) targets)
 	@$(call signoff_step,cell_counts,$(CI_MAKE) cell-counts)
+	@$(call signoff_step,spare_maps,$(CI_MAKE) spare-maps)
 	@echo; cat $(SIGNOFF_OUT)/steps.txt
 	@passed=$$(grep -c ' pass ' $(SIGNOFF_OUT)/steps.txt || true); failed=$$(grep -c ' fail ' $(SIGNOFF_OUT)/steps.txt || true); \
 	echo "$$passed passed, $$failed failed"; [ "$$failed" -eq 0 ]

@@ -255,6 +255,31 @@ def scan_flops(modules, name, prefix=""):
     return flops
 
 
+def tied_low(module, net):
+    """True where net is driven by a tie-low cell and nothing else."""
+    drivers = [(instance, pin) for instance, pin in module.loads.get(net, [])
+               if module.instances[instance][0] == "sg13g2_tielo" and pin == "L_LO"]
+    return net is not None and len(drivers) == 1
+
+
+def spare_flops(modules, name, prefix=""):
+    """Spare flops stay off the chains until an ECO uses them: such a flop's name starts with spare_,
+    its Q and Q_N drive nothing, and its D, SCD and SCE are tied low. Any other scan flop off a chain
+    is loose."""
+    spares = set()
+    module = modules[name]
+    for instance, (master, bits) in module.instances.items():
+        if master in modules:
+            spares |= spare_flops(modules, master, f"{prefix}{instance}/")
+        elif SCAN_FLOP.match(master) and instance.startswith("spare_"):
+            outputs_open = all(bits.get(pin) is None or not [load for load in module.loads.get(bits[pin], [])
+                                                             if load != (instance, pin)]
+                               for pin in FLOP_OUTPUTS)
+            if outputs_open and all(tied_low(module, bits.get(pin)) for pin in ("D", "SCD", "SCE")):
+                spares.add(prefix + instance)
+    return spares
+
+
 def check(modules, top, chain_count):
     if top not in modules:
         raise NetlistError(f"no module {top} in the netlists")
@@ -274,12 +299,14 @@ def check(modules, top, chain_count):
             on_chain.setdefault(flop, index)
         lines.append((index, chain, faults))
         chains.append(chain)
-    loose = sorted(scan_flops(modules, top) - set(on_chain))
-    return lines, loose
+    spares = spare_flops(modules, top)
+    loose = sorted(scan_flops(modules, top) - set(on_chain) - spares)
+    return lines, loose, sorted(spares - set(on_chain))
 
 
 def corrupt(path, output, how, seed):
-    """Writes a copy of a netlist with one scan flop broken: its scan enable tied low, or its scan data cut."""
+    """Writes a copy of a netlist with one scan flop broken: its scan enable tied low, its scan data cut,
+    or a spare flop's scan enable wired to scan_en."""
     with open(path) as handle:
         text = handle.read()
     flops = list(re.finditer(r"^\s*sg13g2_sdf\w+\s+(\\\S+\s|\S+)\s*\((.*?)\);", text, re.S | re.M))
@@ -294,14 +321,20 @@ def corrupt(path, output, how, seed):
         flops = [flop for flop in flops if net(flop.group(0), "SCD") != net(flop.group(0), "D")]
         if not flops:
             raise NetlistError(f"{path}: no scan flop whose scan data differs from its data")
+    # A spare flop whose scan enable is wired to scan_en is no longer a spare, and is loose.
+    if how == "spare":
+        flops = [flop for flop in flops if flop.group(1).strip().startswith("spare_")]
+        if not flops:
+            raise NetlistError(f"{path}: no spare flop to break")
     victim = random.Random(seed).choice(flops)
-    pin = "SCE" if how == "enable" else "SCD"
-    body, count = re.subn(rf"\.{pin}\((.*?)\)", f".{pin}(1'b0)", victim.group(0), count=1)
+    pin = "SCE" if how in ("enable", "spare") else "SCD"
+    value = "scan_en" if how == "spare" else "1'b0"
+    body, count = re.subn(rf"\.{pin}\((.*?)\)", f".{pin}({value})", victim.group(0), count=1)
     if not count:
         raise NetlistError(f"{victim.group(1).strip()} has no {pin}")
     with open(output, "w") as handle:
         handle.write(text[:victim.start()] + body + text[victim.end():])
-    print(f"broke {victim.group(1).strip()}: {pin} tied low")
+    print(f"broke {victim.group(1).strip()}: {pin} to {value}")
 
 
 def main():
@@ -309,7 +342,7 @@ def main():
     parser.add_argument("--top", required=True, choices=sorted(CHAIN_COUNTS))
     parser.add_argument("--netlist", action="append", default=[], help="the level's netlist, then its partitions'")
     parser.add_argument("--plusargs", help="write the chain lengths and polarities for the shift bench")
-    parser.add_argument("--break", dest="break_how", choices=["enable", "data"],
+    parser.add_argument("--break", dest="break_how", choices=["enable", "data", "spare"],
                         help="write a copy of the first netlist with one scan flop broken to --output")
     parser.add_argument("--output")
     parser.add_argument("--seed", type=int, default=1)
@@ -320,7 +353,7 @@ def main():
             return 0
         if not args.netlist:
             raise NetlistError("no netlist given")
-        lines, loose = check(read_netlists(args.netlist), args.top, CHAIN_COUNTS[args.top])
+        lines, loose, spares = check(read_netlists(args.netlist), args.top, CHAIN_COUNTS[args.top])
     except (OSError, NetlistError) as error:
         print(f"scan chains fail: {error}")
         return 2
@@ -333,6 +366,7 @@ def main():
         print(f"chain {index} {state} {len(chain.flops)} flops{blocks}, "
               f"{'inverting' if chain.inverted else 'not inverting'}" + (": " + "; ".join(faults) if faults else ""))
         plusargs += [f"+length{index}={len(chain.flops)}", f"+inverted{index}={int(chain.inverted)}"]
+    print(f"spare {len(spares)} scan flops held off the chains, tied and unloaded")
     if loose:
         failed += 1
         print(f"loose fail {len(loose)} scan flops on no chain, such as {', '.join(loose[:3])}")

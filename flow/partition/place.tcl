@@ -68,6 +68,25 @@ set scan_sync_first_stages {*stage_first*}
 source [file dirname [info script]]/../scan_stitch.tcl
 write_db $::env(STAGE_DIR)/global.odb
 
+# SPARE CELLS
+# Groups on an even grid over the logic strip, the two bands and the lane rows, fixed before the
+# detailed placement moves the logic around them. Centres at most 215 um apart leave every cell within
+# about 150 um of one.
+set core [$block getCoreArea]
+set west [expr {([[lindex $banks 0 1] xMin] - int($halo * $dbu)) / double($dbu)}]
+set core_box [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] { expr {$value / double($dbu)} }]
+set bank_edges [lmap bank $banks {
+    list [expr {[[lindex $bank 1] yMin] / double($dbu) - $halo}] [expr {[[lindex $bank 1] yMax] / double($dbu) + $halo}]
+}]
+set spare_regions [list \
+    [list strip [lindex $core_box 0] [lindex $core_box 1] $west [lindex $core_box 3]] \
+    [list band_south $west [lindex $bank_edges 0 1] [lindex $core_box 2] [lindex $bank_edges 1 0]] \
+    [list lane_rows $west [lindex $bank_edges 1 1] [lindex $core_box 2] [lindex $bank_edges 2 0]] \
+    [list band_north $west [lindex $bank_edges 2 1] [lindex $core_box 2] [lindex $bank_edges 3 0]]]
+set spare_pitch 215.0
+set spare_clock clk
+source [file dirname [info script]]/../spare_cells.tcl
+
 # PORT BUFFERS
 # Every port that switches gets a buffer of its own, which later repairs keep. A port register serves
 # the whole partition and sits among its loads, up to 650 um from its pin, so the port's buffer drives

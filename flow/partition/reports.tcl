@@ -1,7 +1,7 @@
 # Arrival of the rising clock edge at a pin in one scene, midway between early and late.
-proc clock_arrival {pin scene} {
+proc clock_arrival {pin scene {clock clk}} {
     with_output_to_variable text [list report_arrival -scene $scene -digits 4 $pin]
-    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
         error "no rising clock arrival at [get_full_name $pin] in $scene"
     }
     expr {($early + $late) / 2}
@@ -16,7 +16,7 @@ proc clock_reports {prefix} {
     set bank_pins [get_pins -of_objects $banks -filter "name == A_CLK"]
     set gate_pins [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_*lgcp*" *] -filter "name == CLK"]
     set register_pins {}
-    foreach pin [all_registers -clock_pins -edge_triggered] {
+    foreach pin [all_registers -clock clk -clock_pins -edge_triggered] {
         if {![get_property [$pin instance] is_macro]} {
             lappend register_pins $pin
         }

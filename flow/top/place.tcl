@@ -49,6 +49,30 @@ repair_design
 repair_tie_fanout sg13g2_tielo/L_LO
 repair_tie_fanout sg13g2_tiehi/L_HI
 
+# SPARE CELLS
+# Groups on an even grid over the spine and the west channel, fixed before the detailed placement.
+# Centres at most 215 um apart leave every cell within about 150 um of one.
+set spare_regions {}
+foreach region {spine channel} {
+    set box {}
+    foreach row [$block getRows] {
+        if {![string match ${region}_* [$row getName]]} continue
+        set r [$row getBBox]
+        if {![llength $box]} {
+            set box [list [$r xMin] [$r yMin] [$r xMax] [$r yMax]]
+        }
+        lassign $box x0 y0 x1 y1
+        set box [list [expr {min($x0, [$r xMin])}] [expr {min($y0, [$r yMin])}] [expr {max($x1, [$r xMax])}] [expr {max($y1, [$r yMax])}]]
+    }
+    if {![llength $box]} {
+        error "no rows of the $region"
+    }
+    lappend spare_regions [list $region {*}[lmap value $box { expr {$value / double([$block getDbUnitsPerMicron])} }]]
+}
+set spare_pitch 215.0
+set spare_clock clk
+source [file dirname [info script]]/../spare_cells.tcl
+
 # DETAILED PLACEMENT
 detailed_placement
 optimize_mirroring
