@@ -355,7 +355,7 @@ $(T)/place/raycast_top_place.png: $(T)/place/picture.sha256
 TOP_SCENES := $(TOP_FLOW)/scenes.tcl $(TOP_FLOW)/reports.tcl
 
 $(T)/cts/inputs.sha256: $(T)/place/placed.odb FORCE
-	$(call stamp,$< $(TOP_SDC) $(TOP_FLOW)/cts.tcl $(TOP_SCENES) $(TOP_INPUTS))
+	$(call stamp,$< $(TOP_SDC) $(TOP_FLOW)/cts.tcl flow/scan_restitch.tcl $(TOP_SCENES) $(TOP_INPUTS))
 
 $(T)/cts/cts.odb: $(T)/cts/inputs.sha256
 	$(TOP_ENV) STAGE_DIR=$(@D) STAGE_INPUT=$(T)/place/placed.odb SDC_FILE=$(TOP_SDC) \

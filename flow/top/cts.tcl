@@ -70,6 +70,21 @@ read_modes
 estimate_parasitics -placement
 clock_reports $::env(STAGE_DIR)/tree
 
+# SCAN ORDER ALONG THE TREE
+# A chain stitched by place alone shifts between registers on far branches of the tree, where the
+# derates of the clock paths that they do not share eat the hold margin, and took 333 hold cells in
+# release 1.3. The chains are stitched again along the tree. Steps whose capture clock arrives over
+# 0.03 ns after the launch are counted.
+set scan_chains {{clk scan_in[4] scan_out[4]} {ring_clk scan_in[5] scan_out[5]}}
+set scan_sync_first_stages {*stage_first*}
+set scan_arrival_scene shift_fast
+set scan_skew_limit 0.03
+source [file dirname [info script]]/../scan_restitch.tcl
+estimate_parasitics -placement
+repair_design
+detailed_placement
+estimate_parasitics -placement
+
 # SETUP REPAIR
 repair_timing -setup -setup_margin 0.1
 detailed_placement
