@@ -897,10 +897,11 @@ targets:
 	-$(MAKE) --no-print-directory hold-share
 	-$(MAKE) --no-print-directory partition-budgets
 	-$(MAKE) --no-print-directory current-density
+	-$(MAKE) --no-print-directory cell-counts
 	python3 scripts/targets.py --flat-timing $(FLAT_TIMING_DIR)/flat_timing.rpt --clock-latency $(CLOCK_LATENCY_DIR)/clock_latency.rpt \
 	    --hold-share $(OWN)/hold_share/raycast_partition.txt --hold-share $(OWN)/hold_share/raycast_top.txt \
 	    --partition-budgets $(PARTITION_BUDGETS_DIR)/partition_budgets.rpt --current-density $(CURRENT_DENSITY_DIR)/current_density.rpt \
-	    --signoff-report $(PARTITION_SIGNOFF_RUN)/report.json --signoff-report $(TOP_SIGNOFF_RUN)/report.json \
+	    --cell-counts runs/cell_counts.rst --signoff-report $(PARTITION_SIGNOFF_RUN)/report.json --signoff-report $(TOP_SIGNOFF_RUN)/report.json \
 	    --bench-logs 'build/signoff_*/*/bench/run.test=workload*.log' --output runs/targets.rst
 
 own-self-test: own-scan-self-test own-four-state-self-test own-flat-timing-self-test own-clock-latency-self-test own-hold-share-self-test \

@@ -12,6 +12,8 @@ HOLD_SHARE_PCT = 10.0
 CYCLES = 30000
 STEPS = 253440
 POWER_MW = {"partition": 30.5, "top": 139.8}
+PLANNED_CELLS = 80000
+SIZE_FACTOR = 1.5
 
 
 def read(path):
@@ -64,6 +66,13 @@ def hold_figure(text):
     return float(match.group(1)) if match else None
 
 
+def size_figures(text):
+    found = re.search(r"^In the final layout the design has ([\d,]+) standard cells, .*? and ([\d,]+) spare cells\.", text, re.M)
+    if not found:
+        return None, None
+    return tuple(int(value.replace(",", "")) for value in found.groups())
+
+
 def power_figure(path):
     """Sign-off's power at the workload, from a whole run's report.json, or None."""
     text = read(path)
@@ -107,6 +116,7 @@ def main():
     parser.add_argument("--bench-logs", required=True, help="glob of the workload logs")
     parser.add_argument("--partition-budgets", required=True, help="report of make partition-budgets")
     parser.add_argument("--current-density", required=True, help="report of make current-density")
+    parser.add_argument("--cell-counts", required=True, help="record of make cell-counts")
     parser.add_argument("--signoff-report", action="append", default=[],
                         help="report.json of a level's whole sign-off run, partition first")
     parser.add_argument("--output", required=True)
@@ -118,12 +128,13 @@ def main():
     cycles, steps, bench_log = bench_figures(args.bench_logs)
     budget_failed = verdict_figure(read(args.partition_budgets), "partition budgets")
     density_failed = verdict_figure(read(args.current_density), "current density")
+    logic_cells, spare_cells = size_figures(read(args.cell_counts))
 
-    # (target, limit text, figure, unit, passes, source)
+    # (target, limit text, figure, unit, passes, source, text of the figure)
     rows = []
 
-    def add(target, limit, figure, unit, rule, source):
-        rows.append((target, limit, figure, unit, None if figure is None else rule(figure), source))
+    def add(target, limit, figure, unit, rule, source, text=None):
+        rows.append((target, limit, figure, unit, None if figure is None else rule(figure), source, text))
 
     for corner in ("slow", "fast"):
         add(f"insertion delay, every sink, {corner}", f"at most {INSERTION_NS} ns", latency.get(f"insertion {corner}"), "ns",
@@ -150,6 +161,10 @@ def main():
     for level, path in zip(("partition", "top"), reports):
         add(f"power at the workload, {level} (release 1.3)", f"at most {POWER_MW[level]} mW", power_figure(path), "mW",
             lambda value, level=level: value <= POWER_MW[level], f"sign-off's power, ``{path}``")
+    size_limit = int(SIZE_FACTOR * PLANNED_CELLS)
+    add("size, standard cells of the four partitions and the top, final layout", f"at most {size_limit:,}",
+        None if logic_cells is None else logic_cells + spare_cells, "cells", lambda value: value <= size_limit,
+        "``make cell-counts``", None if logic_cells is None else f"{logic_cells:,} and {spare_cells:,} spare")
     bench_source = f"``{bench_log}``" if bench_log else "workload log"
     add("workload, 64 particles by 360 beams", f"at most {CYCLES:,} cycles", cycles, "cycles",
         lambda value: value <= CYCLES, bench_source)
@@ -173,17 +188,18 @@ def main():
         "     - from",
     ]
     failed = 0
-    for target, limit, figure, unit, passes, source in rows:
+    for target, limit, figure, unit, passes, source, text in rows:
         if figure is None:
             measured, result = "not measured", "fail"
         else:
             measured = f"{figure:,}" if isinstance(figure, int) else f"{figure:.3f} {unit}" if unit == "ns" else f"{figure:.2f} {unit}"
+            measured = text or measured
             result = "pass" if passes else "fail"
         failed += result == "fail"
         lines += [f"   * - {target}", f"     - {limit}", f"     - {measured}", f"     - {result}", f"     - {source}"]
     with open(args.output, "w") as handle:
         handle.write("\n".join(lines) + "\n")
-    for target, limit, figure, unit, passes, source in rows:
+    for target, limit, figure, unit, passes, source, text in rows:
         state = "fail" if figure is None or not passes else "pass"
         print(f"target {state} {target}: {'not measured' if figure is None else figure} against {limit}")
     print(f"targets: {len(rows) - failed} passed, {failed} failed")
