@@ -855,8 +855,8 @@ def analyse_level(args):
             target[index] += values[index]
 
     groups = collections.OrderedDict((name, empty()) for name in
-                                     ("clock network", "hold cells", "SRAMs", "other sequential cells",
-                                      "combinational cells"))
+                                     ("clock network", "hold cells", "spare cells", "SRAMs",
+                                      "other sequential cells", "combinational cells"))
     members = collections.Counter()
     if partition:
         groups["partitions"] = empty()
@@ -871,7 +871,11 @@ def analyse_level(args):
         kind = kinds.get(instance)
         if kind is None:
             continue
-        if kind == "block":
+        # A spare flop's clock pin is counted with the spares, whose cost it is.
+        if instance.startswith("spare_"):
+            add(groups["spare cells"], values)
+            members["spare cells"] += 1
+        elif kind == "block":
             add(groups["partitions"], values)
             blocks.append(instance)
             members["partitions"] += 1
