@@ -710,6 +710,26 @@ def is_scan_flop(view, component):
         (data is not None and enable is not None and outputs and "CK" in macro.pins)
 
 
+def is_free_spare(view, component):
+    """A spare cell that no change uses yet: its name starts with spare_, its outputs reach only other
+    spares, and each input but a clock pin is driven by a tie cell."""
+    if not component.startswith("spare_"):
+        return False
+    for pin, (direction, use) in view.master(component).pins.items():
+        if use in ("POWER", "GROUND"):
+            continue
+        net = view.net_of.get((component, pin))
+        if direction == "OUTPUT":
+            if net and any(other is None or not other.startswith("spare_")
+                           for other, _ in view.design.nets[net]["pins"]):
+                return False
+        elif direction == "INPUT" and pin != "CLK":
+            driver, _ = driver_of(view, net) if net else (None, None)
+            if driver is None or "tie" not in view.master(driver).name:
+                return False
+    return True
+
+
 def repeater_pins(macro):
     if not REPEATER.search(macro.name):
         return None
@@ -830,6 +850,8 @@ def trace_chain(view, chain, passes):
 def check_scan(view, result, level):
     expected = LEVELS[level]["chains"]
     flops = {name for name in view.design.components if not view.is_block(name) and is_scan_flop(view, name)}
+    spares = {name for name in flops if is_free_spare(view, name)}
+    flops -= spares
     ports = sorted(int(m.group(1)) for name in view.design.pins for m in [re.fullmatch(r"scan_in\[(\d+)\]", name)] if m)
     faults = []
     if ports != sorted(expected):
@@ -869,7 +891,7 @@ def check_scan(view, result, level):
         faults.append(f"{len(unenabled)} scan flops without scan_en, such as {', '.join(unenabled[:3])}")
     if not flops:
         faults.append("no scan flops")
-    detail = f"{len(flops)} scan flops; lengths {', '.join(lengths)}"
+    detail = f"{len(flops)} scan flops and {len(spares)} spare flops off the chains; lengths {', '.join(lengths)}"
     if faults:
         detail += ": " + "; ".join(faults[:6])
     result.add("scan_chains", not faults, detail)
@@ -1082,13 +1104,16 @@ def check_west_channel(view, result):
     channel, channel_rows, spine_rows = regions
     masters = {}
     others = []
+    spares = 0
     for name, box in standard_cells(view):
         if any(inside(centre(box), b) for _, b in channel_rows):
             master = view.master(name)
             masters[master.name] = masters.get(master.name, 0) + 1
-            if not repeater_pins(master) and not re.search(r"(tap|fill|decap|antenna)", master.name):
+            if is_free_spare(view, name):
+                spares += 1
+            elif not repeater_pins(master) and not re.search(r"(tap|fill|decap|antenna)", master.name):
                 others.append(f"{name} ({master.name})")
-    detail = f"{sum(masters.values())} cells, " + ", ".join(f"{m} {n}" for m, n in sorted(masters.items()))
+    detail = f"{sum(masters.values())} cells ({spares} unused spares), " + ", ".join(f"{m} {n}" for m, n in sorted(masters.items()))
     if others:
         detail += f": {len(others)} cells other than repeaters, such as {'; '.join(others[:3])}"
     result.add("west_channel", not others, detail)
@@ -1192,12 +1217,24 @@ def crowd(design, view, region_cell, count):
 
 def break_chain(design, view):
     flop = next(name for name in sorted(design.components)
-                if not view.is_block(name) and is_scan_flop(view, name))
+                if not view.is_block(name) and is_scan_flop(view, name) and not name.startswith("spare_"))
     data = scan_pins(view.master(flop))[0]
     net_name = view.net_of[(flop, data)]
     nets = dict(design.nets)
     nets[net_name] = dict(nets[net_name], pins=[p for p in nets[net_name]["pins"] if p != (flop, data)])
     nets["self_test_open"] = {"pins": [(flop, data)], "use": "SIGNAL", "layers": set()}
+    return mutated(design, nets=nets)
+
+
+def wire_spare(design, view):
+    flop = next(name for name in sorted(design.components)
+                if name.startswith("spare_") and is_scan_flop(view, name))
+    enable = scan_pins(view.master(flop))[1]
+    tie_net = view.net_of[(flop, enable)]
+    scan_enable = design.pins["scan_en"]["net"]
+    nets = dict(design.nets)
+    nets[tie_net] = dict(nets[tie_net], pins=[p for p in nets[tie_net]["pins"] if p != (flop, enable)])
+    nets[scan_enable] = dict(nets[scan_enable], pins=list(nets[scan_enable]["pins"]) + [(flop, enable)])
     return mutated(design, nets=nets)
 
 
@@ -1232,6 +1269,7 @@ def self_test(design, library, level, flow_dirs):
             ("macros", "bank 0 in N", lambda: set_orient(design, banks[0], "N"), ()),
             ("macros", "bank 3 moved west", lambda: move_component(design, banks[3], -50 * design.dbu, 0), ()),
             ("scan_chains", "a scan input cut", lambda: break_chain(design, view), ()),
+            ("scan_chains", "a spare flop on scan_en", lambda: wire_spare(design, view), ()),
             ("routing_layers", "a wire on TopMetal1", lambda: route_high(design, view, "TopMetal1"), ()),
             ("routing_layers", "a setting up to TopMetal1", lambda: design,
              (("self-test", "signal", "TopMetal1"),)),
@@ -1250,6 +1288,7 @@ def self_test(design, library, level, flow_dirs):
             ("west_channel", "logic in the west channel", lambda: channel_logic(design, view), ()),
             ("keepout", "a cell 2 um from a spine memory", lambda: cell_near(design, view, memory), ()),
             ("scan_chains", "a scan input cut", lambda: break_chain(design, view), ()),
+            ("scan_chains", "a spare flop on scan_en", lambda: wire_spare(design, view), ()),
             ("routing_layers", "a wire on TopMetal2", lambda: route_high(design, view, "TopMetal2"), ()),
             ("routing_layers", "a setting up to TopMetal2", lambda: design, (("self-test", "signal", "TopMetal2"),)),
         ]
