@@ -43,12 +43,13 @@ set_load 0.02 [all_outputs]
 # The min budgets are the earliest outside arrival (inputs) and the hold that the outside needs past the
 # pin (outputs), measured flat across both levels at fast and slow from the mean clock arrival at the
 # port registers here, less 5 % of that arrival for OCV and 0.1 ns of margin (make hold-budgets). The
-# result outputs are set at slow, where the scorer's result buffers are clocked about 0.3 ns after this
-# level's port registers. Each value is 0.1 ns under the least derived one, for the trees of a new layout.
+# result outputs are set at slow, where the scorer's result buffers are clocked up to about 0.4 ns after
+# this level's port registers. Each value is 0.1 ns under the least derived one, for the trees of a new
+# layout.
 set port_max_delay [expr {$clock_period / 2}]
 set input_min_delay -0.1
 set output_min_delay -0.15
-set result_output_min_delay -0.4
+set result_output_min_delay -0.55
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 

@@ -311,7 +311,7 @@ Every partition port is registered on both sides. One constraint set serves all 
      - 4.235 ns
      - -0.1 ns
      - 4.235 ns
-     - -0.4 ns
+     - -0.55 ns
    * - map write
      - ``map_write_valid``, ``map_write_data``
      - ``map_write_ready``
@@ -338,7 +338,7 @@ The maxima are for ``func``. In ``shift`` they are 20 ns, 21.6 ns for scan, and 
 
 - Maximum, half the period, for every group but scan. Both sides are registered, so the partition keeps 8.47 - 0.25 - 4.235 = 3.985 ns from the pin to its register, and as much from its clock to an output pin.
 - Scan maximum, the top's own port budget (3.8 ns in and 3.4 ns out in ``func``, 20 ns in ``shift``) plus 1.6 ns for the channel between the top's port and the partition's pin, which took up to 1.47 ns in release 1.3.
-- Minimum, derived from flat timing of both levels (``make hold-budgets``): the earliest outside arrival at an input, or the hold that the outside needs past an output, counted from the partition's mean clock arrival at its port registers, less 5 % of that arrival for OCV and 0.1 ns of margin, and set 0.1 ns under the least such figure of each group over the four placements, both modes and both corners. The result outputs need the most, because the scorer's result buffers at the top are clocked about 0.3 ns after the partition's port registers.
+- Minimum, derived from flat timing of both levels (``make hold-budgets``): the earliest outside arrival at an input, or the hold that the outside needs past an output, counted from the partition's mean clock arrival at its port registers, less 5 % of that arrival for OCV and 0.1 ns of margin, and set 0.1 ns under the least such figure of each group over the four placements, both modes and both corners. The result outputs need the most, because the scorer's result buffers at the top are clocked up to about 0.4 ns after the partition's port registers.
 - The minima take no credit for the wire between the levels, so each level meets hold alone. Flat timing of both levels shows the real margin.
 - ``rst_n`` comes from the top's reset synchronizer and is timed as an asynchronous input. Its wire and buffer delay is bounded to 8.0 ns from the pin to every flop, so that every flop leaves reset in the same cycle. Removal is not checked at the pin, because the release comes two cycles after the synchronizer's input rises and the first cycle after it carries no transfer.
 
