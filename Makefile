@@ -812,12 +812,14 @@ DROPOUT_RUN := +test=dropout +period_ns=8.47
 DROPOUT_TIME_LIMIT := 600
 
 # $(call dropout_run,FOLDER,SCORER): builds the top bench in FOLDER with SCORER for rtl/beam_scorer.v and
-# runs the dropout run, leaving its exit status and first error line in status and error.
+# runs the dropout run, leaving its exit status, first error line and count of failures in status, error
+# and failures. The bench counts every failure of a run and prints the count before BENCH FAIL.
 dropout_run = rm -f $(1)/run.log; \
 	$(call verilate,raycast_top_tb,$(CHECKER_OPTIONS) $(CHECKER_MODELS) $(subst rtl/beam_scorer.v,$(2),$(TOP_CHECKER_RTL)) \
 	    tb/raycast_top_tb.sv,$(1)/obj,$(1)/build.log) || { tail -n 20 $(1)/build.log; echo "$@: no bench built with $(2)"; exit 1; }; \
 	timeout $(DROPOUT_TIME_LIMIT) $(1)/obj/simulation $(DROPOUT_RUN) $(call verilated_run,$(SEED)) > $(1)/run.log 2>&1; \
-	status=$$?; error=$$(grep -m 1 -E '^ERROR |BENCH FAIL|%Error' $(1)/run.log)
+	status=$$?; error=$$(grep -m 1 -E '^ERROR |BENCH FAIL|%Error' $(1)/run.log); \
+	failures=$$(sed -n 's/^failures \([0-9]*\)$$/\1/p' $(1)/run.log | tail -n 1)
 
 own-dropout-self-test:
 	$(call own_need,$(TOP_CHECKER_RTL) $(CHECKER_MODELS) tb/raycast_top_tb.sv rtl/release_1.1/beam_scorer.v)
@@ -834,7 +836,9 @@ own-dropout-self-test:
 	    echo "dropout unbroken: BENCH PASS"
 	@missed=; for fault in $(DROPOUT_FAULTS); do \
 	    $(call dropout_run,$(DROPOUT_BROKEN)/$$fault,$(DROPOUT_BROKEN)/$$fault/beam_scorer.v); \
-	    if [ -n "$$error" ]; then echo "dropout fault $$fault: caught ($$error)"; \
+	    if [ -n "$$error" ] && [ -n "$$failures" ]; then echo "dropout fault $$fault: caught, $$failures failures ($$error)"; \
+	    elif [ -n "$$error" ]; then echo "dropout fault $$fault: failed with no count of failures, exit status $$status ($$error)"; \
+	        missed="$$missed $$fault"; \
 	    elif [ $$status -eq 0 ] && grep -q '^BENCH PASS$$' $(DROPOUT_BROKEN)/$$fault/run.log; then \
 	        echo "dropout fault $$fault: missed"; missed="$$missed $$fault"; \
 	    else echo "dropout fault $$fault: no verdict, exit status $$status"; missed="$$missed $$fault"; fi; \

@@ -42,7 +42,10 @@
       "+test=backpressure +seed=2",
       "+test=map_write",
       "+test=reset",
-      "+test=fairness"
+      "+test=fairness",
+      "+test=contexts",
+      "+test=words",
+      "+test=edges"
     ]
   },
   "spec": "doc/specification.rst",

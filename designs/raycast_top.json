@@ -90,7 +90,8 @@
       "+test=reset_random +seed=1",
       "+test=reset_random +seed=2",
       "+test=midload",
-      "+test=dropout"
+      "+test=dropout",
+      "+test=dispatch"
     ]
   },
   "spec": "doc/specification.rst",
