@@ -340,3 +340,38 @@ Release 1.3 recovers power with the function, the testbench and the workload hel
      - minor
      - The check links the hand-off netlist with the hand-off SPEF of each corner, and fails when a loaded driver finds no parasitics (integration notes, section Views).
      - ``make handoff-sdc-check`` on release 1.3's build with commit 5c8a56b, 12 of 12; ``make handoff-sdc-check-self-test`` fails on a hand-off whose top SPEF at typical is the partition's.
+
+Changes for release 1.4
+-----------------------
+
+Release 1.4 lays both levels out again from their RTL with spare cells, so that the next change can be made in the metal layers alone, and reorders the top's scan chains. The points below are what came up while making it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - Neither level could take a metal-only change: the layouts held no spare cell.
+     - serious
+     - Groups of twelve gates, a scan flop with reset and their tie cells on a grid of at most 215 um over every standard-cell region, fixed before detailed placement, gates and ties dont_touch, flops on the clock tree and off the scan chains. The mix is derived from release 1.2's dropout patch, a sticky status flag and hold repair on a new scan segment (specification, section Spare cells).
+     - ``make spare-maps`` (a step of ``make signoff``) and its self-test; sign-off's structure, equiv and rtl checks at both levels with no entry; run records "Spare cells and the top's scan order" and "Release 1.4".
+   * - F2
+     - The scan check counted every scan flop off a chain as loose, so a layout with spare flops failed it, and a check that simply let them pass would miss a spare wired into a chain by mistake.
+     - minor
+     - A flop named as a spare, with its outputs open and D, SCD and SCE tied low, is reported apart from loose flops.
+     - ``make top-scan-sim`` and ``make partition-scan-sim``; ``make own-scan-self-test`` fails a netlist with one spare flop's scan enable on ``scan_en``.
+   * - F3
+     - The top's chains, stitched by place before the tree was built, shifted between registers on far branches of the tree, and took 332 hold cells on scan data pins.
+     - minor
+     - The top's chains are stitched again after the tree, depth first along it, so that neighbours share their leaf or nearest branch point (specification, section Hold buffers).
+     - Run record "Spare cells and the top's scan order": 4 hold cells on the top's scan data pins, 249 in all against 464.
+   * - F4
+     - Cell counts and the size row gave no view of the spares.
+     - minor
+     - ``make cell-counts`` counts spare cells apart, and the targets table has a size row with both.
+     - ``make targets`` and ``make cell-counts``, steps of ``make signoff``.

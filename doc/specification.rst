@@ -130,7 +130,7 @@ The direction rule of section Function is one table read, a swap and two negatio
 
 Saturation to -2,048 to +2,047 follows the negation, so a table value of 2,048 gives +2,047 or -2,048 by its sign. The measured range is saturated to 1,023 in the same stage.
 
-A formed job waits in the dispatcher's queue until a partition takes it. In every cycle in which a job waits and at least one partition has ``dispatch_ready`` high, the dispatcher hands exactly one job to one of those partitions by loading that partition's dispatch port register. It never hands over more than one job in a cycle, and never hands one to a partition whose ``dispatch_ready`` is low. The choice among the ready partitions is free and does not change any result.
+A formed job waits in the dispatcher's queue until a partition takes it. In every cycle in which a job waits and at least one partition has ``dispatch_ready`` high, the dispatcher hands exactly one job to one of those partitions by loading that partition's dispatch port register. It never hands over more than one job in a cycle, and never hands one to a partition whose ``dispatch_ready`` is low. The search is rotating: it starts with the partition after the one that took the last job and hands the job to the first ready partition in the order 0, 1, 2, 3. The choice among the ready partitions does not change any result, only the cycle in which each one ends, and from release 1.4 the top testbench's run ``dispatch`` holds the dispatcher to this order through the workload's cycle count.
 
 Step recurrence
 ~~~~~~~~~~~~~~~
@@ -563,6 +563,55 @@ The flops that capture each bank's read data are held in a region of six rows (2
 
 The floorplan check reports density for each region and holds each to 65 %. Placed at ``LANES`` = 5, the strip is at 57.9 %, the lane rows at 46.9 %, the bands at 33.6 % and 35.4 % and the partition at 51.7 %. After routing, the clock tree and the hold repair take the strip to 61.9 %, the lane rows to 47.8 % and the partition to 55.3 % (run record "Partition: lanes in the lane rows"; ``make region-utilization``).
 
+Spare cells
+~~~~~~~~~~~
+
+From release 1.4 both levels carry spare cells, so that a later change can be made in the metal layers alone. The spares are created after global placement, on a regular pattern over every standard-cell region, and fixed before detailed placement moves the logic around them. The groups are named ``spare_NN`` and their cells ``spare_NN_KIND`` (for example ``spare_07_nand2_1``).
+
+The mix of a group follows from three changes that such a layout should take.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 34 40
+
+   * - change
+     - cells it needs
+     - taken from the spares
+   * - release 1.2's dropout patch
+     - 16 NOR2B, 2 NOR4, 1 NOR2, 1 AND3, 2 BUF_2, a scan flop with reset and a tie cell
+     - each NOR2B as a NOR2 with an inverter, or a MUX2 with one input tied; each NOR4 as two NOR2 and a NAND2; the AND3 as a NAND2 and a NOR2; three to four neighbouring groups
+   * - a sticky status flag with its read path
+     - a scan flop with reset, two NOR2 for set and clear, and an AOI21 or a NAND2 with an inverter into the read multiplexer
+     - one group
+   * - hold repair on a new scan segment
+     - one or two delay cells or buffers
+     - the group's DLYGATE4SD3 and BUF_2
+
+A group therefore holds two INV_1, two NAND2_1, two NOR2_1, an A21OI_1, an O21AI_1, a MUX2_1, an XNOR2_1, a BUF_2, a DLYGATE4SD3_1 and one SDFRBPQ_1, the design's own scan flop with reset. Every input is tied through the kit's tie cells: four TIELO for the 26 inputs held low (D, SCD and SCE of the flop included), since the library's fanout limit of 8 binds the tie nets too, and a TIEHI for the flop's reset. Outputs are left open. The gates and ties are dont_touch. The flop is not, because the tree builder refuses a dont_touch register, and nothing else has a reason to touch it. A group is 18 cells, with its gates and ties in one row and its flop in the row above.
+
+Each region gets an even grid of group centres, with as few columns and rows as keep neighbouring centres at most 215 um apart. A group goes to the free span nearest its centre. In the partition the regions are the logic strip (2 x 6 groups), the two bands and the lane rows (4 groups each). At the top they are the spine (2 x 12) and the west channel (6). The memories in the spine move the groups of the ends up to 115 um off their centres.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 30 30
+
+   * - level
+     - groups
+     - spare cells
+     - largest distance from a cell to a group, and to a spare flop
+   * - partition
+     - 24
+     - 432, 2.2 % of its standard cells and 1.33 % of their area
+     - 142.5 um, 151.1 um
+   * - top
+     - 30
+     - 540, 4.1 % of its standard cells and 2.06 % of their area
+     - 135.0 um, 142.0 um
+
+The distances are straight lines from each standard cell's centre to the centre of the nearest group's gates and to the nearest spare flop, over the final layouts (``make spare-maps``, which also writes each level's map of spare cells and fails over 150 um and 250 um). The partition keeps close to 2 % of its cells. The top is over it: its spine runs 2.37 mm and its channel 1.27 mm, and a 150 um reach along them needs 30 groups for its 12,500 cells.
+
+Each spare flop hangs on the clock tree as a sink, so that a change only wires its data, reset and output. At the workload the 24 spare flops of a partition take 0.12 mW and the top's 30 take 0.15 mW, together 0.64 mW of the design (sign-off's power of each level, instance table). A trial with the clock pins tied low gave a partition tree with 0.44 ns of spread instead of 0.27 ns, so the flops stay on the tree. They stay off the scan chains until a change uses them. The scan check holds a flop named as a spare, with its outputs open and its D, SCD and SCE tied low, apart from loose flops, and fails a spare flop whose scan enable is wired.
+
 Power and routing
 -----------------
 
@@ -794,10 +843,10 @@ Every partition port is registered on both sides, so each side gets half the per
      - -0.1 ns
      - derived from flat timing, 0.1 ns under the least group figure (below)
    * - output delay, min
-     - -0.15 ns, result outputs -0.4 ns
+     - -0.15 ns, result outputs -0.55 ns (-0.4 ns until release 1.3)
      - derived from flat timing, 0.1 ns under the least group figure (below)
 
-Releases up to 1.2 had min budgets of -0.5 and -0.6 ns from the plan's spread of 0.6 ns over all sinks. The top side measured 0.54 to 0.65 ns above them, and they put most of the partition's 1,012 hold cells on its port paths (run record "Partition hold budgets and repair margins"). Release 1.3 derives them from the clock arrivals measured flat across both levels (``make hold-budgets``). An input's figure is its earliest arrival at the first cells inside, and an output's is the hold that the outside register needs after the pin, both counted from the partition's mean clock arrival at its port registers. The partition's own check sees neither the late derate of the top's trunk nor the reconvergence credit at an output, so 5 % of the mean arrival is kept back for OCV, and 0.1 ns of margin besides. The least figure over the four placements, both modes and both corners sets each group's derived budget, rounded down to 0.05 ns. The constraints use 0.1 ns less than the least derived budget of each kind, so that a new layout's trees do not undo them. The result outputs need the most, because the scorer's result buffers at the top are clocked about 0.3 ns after the partition's port registers. The same check times the partition alone with the derived budgets, requires every port's flat hold slack to stay at least 0.1 ns above the partition's own, and holds each group's constrained min delay to at most its derived budget. Its figures for the release are in the run record "Targets" and the README.
+Releases up to 1.2 had min budgets of -0.5 and -0.6 ns from the plan's spread of 0.6 ns over all sinks. The top side measured 0.54 to 0.65 ns above them, and they put most of the partition's 1,012 hold cells on its port paths (run record "Partition hold budgets and repair margins"). Release 1.3 derives them from the clock arrivals measured flat across both levels (``make hold-budgets``). An input's figure is its earliest arrival at the first cells inside, and an output's is the hold that the outside register needs after the pin, both counted from the partition's mean clock arrival at its port registers. The partition's own check sees neither the late derate of the top's trunk nor the reconvergence credit at an output, so 5 % of the mean arrival is kept back for OCV, and 0.1 ns of margin besides. The least figure over the four placements, both modes and both corners sets each group's derived budget, rounded down to 0.05 ns. The constraints use 0.1 ns less than the least derived budget of each kind, so that a new layout's trees do not undo them. The result outputs need the most, because the scorer's result buffers at the top are clocked about 0.3 ns after the partition's port registers in release 1.3, and up to 0.4 ns after them in release 1.4. Release 1.4's new trees moved the least derived result-output figure from -0.30 to -0.45 ns, so the constraint went from -0.4 to -0.55 ns (run record "Release 1.4"). The same check times the partition alone with the derived budgets, requires every port's flat hold slack to stay at least 0.1 ns above the partition's own, and holds each group's constrained min delay to at most its derived budget. Its figures for the release are in the run record "Targets" and the README.
 
 Each level still meets hold alone, and flat timing across both levels shows the real margin. One constraint set must hold in all four placements. The partition is one design with one pin placement, so its constraints do not depend on its orientation, and flat timing checks each placement.
 
@@ -862,6 +911,8 @@ Hold buffers must stay under 10 % of cell area at each level. We expect them on 
 Releases 1.1 and 1.2 have 1,012 hold cells in the partition, 3.16 % of its cell area, and 71 at the top, 0.30 %. Traced to the endpoints that they delay, the partition's are 142 on SRAM pins, 709 on port paths and 161 on other paths, 135 of those on scan data pins, and the top's are all on its SRAM pins (run record "Power breakdown of release 1.2", rows P29 to P32). The port cells answered the min budgets of -0.5 and -0.6 ns, which release 1.3 derives again (section Partition ports). Hold cells took 0.09 mW of the partition's power (row P2), so the change is for area, not power.
 
 Hold is repaired at the clock tree stage with 0.1 ns in hand on the placement estimate, and again after detailed routing on the flow's extraction. Routing lowered the partition's worst hold slack by up to 0.145 ns in release 1.2, which the second repair mends. Sign-off's extraction takes up to 0.099 ns from an endpoint's hold slack at fast against the flow's, and up to 0.061 ns among endpoints under 0.2 ns, so the repair after routing keeps 0.1 ns in hand from release 1.3 on, where it kept 0.05 ns (``make hold-margins``; run record "Partition hold budgets and repair margins"). The hold cells of release 1.3 by group are in the run record "Power breakdown of release 1.3".
+
+Release 1.3 raised the top's hold cells from 71 to 464, 332 of them on the scan data pins of its own chains. A chain stitched by place alone joins registers on far branches of the tree. Each clock path carries a 5 % derate either way, and a hold check gives back only the part that launch and capture share, so such a step loses up to 0.12 ns at fast even where the registers' mean arrivals match. From release 1.4 the top's chains are stitched again once the tree stands. The flops are taken depth first along the tree, so that neighbours share their leaf or the nearest branch point, and the branches below each point are taken nearest first to keep the chain short. Chain 4's 3,339 registers lie 91.6 mm apart from flop to flop, against 66.1 mm in release 1.3's order by place (lower left corners, Manhattan, final layouts). The scan check and the shift simulation trace the chains from the netlist, so they follow the new order. The top then has 249 hold cells: 163 on SRAM pins, 82 on register data pins of short pipelines (the dispatcher's queue slots and stage registers) and 4 on scan data pins. The tree's target for the top's own registers was not changed. A trial that stitched the partition's chains the same way cut its hold cells from 642 to 431, but the top's tree builder answered the partition's new views, whose clock paths moved by under 5 ps, with a trunk 0.3 ns slower, and the top's setup slack fell from +1.55 to +0.42 ns. The partition's chains therefore keep their stitch by place.
 
 Timing views
 ~~~~~~~~~~~~
