@@ -417,7 +417,7 @@ The engine has full scan with six chains. In ``shift`` both clocks run at 25 MHz
    * - 0
      - ``clk``
      - 3,800
-     - ``u_partition_nw`` chain 0 (1,977 flops), then its chain 1 (1,978)
+     - ``u_partition_nw`` chain 0 (1,900 flops), then its chain 1 (1,900)
    * - 1
      - ``clk``
      - 3,800
@@ -439,7 +439,12 @@ The engine has full scan with six chains. In ``shift`` both clocks run at 25 MHz
      - 230
      - the ring node's ``ring_clk`` flops
 
-Inside each chain the flops are stitched by location after placement, and the order is that of the final netlist. The lengths above were traced by the scan check on the final netlists of both levels, and the scan shift simulation shifted a pattern through all six chains in the release 1.3 run of ``make signoff`` (``make top-scan-sim``). They must be traced again on any netlist delivered later.
+The partition's chains are stitched by location after placement. From release 1.4 the top's chains 4 and 5 are stitched again once its clock tree is built, depth first along the tree, so that neighbours in a chain share their clock leaf or nearest branch point. The order is that of the final netlist. The lengths above were traced by the scan check on the final netlists of both levels, and the scan shift simulation shifted a pattern through all six chains in the release 1.4 run of ``make signoff`` (``make top-scan-sim``). They must be traced again on any netlist delivered later.
+
+Spare cells
+-----------
+
+From release 1.4 both levels hold spare cells for metal-only changes: 24 groups in each partition and 30 at the top, named ``spare_NN_KIND``, each with twelve gates, one scan flop with reset (``sg13g2_sdfrbpq_1``) and its tie cells. Their inputs are tied and their outputs open. The gates and ties are dont_touch, and the flops are clock sinks on the tree and stay off the scan chains until used. ``runs/spare_map_raycast_partition.csv`` and ``runs/spare_map_raycast_top.csv`` give every spare's cell, group and place. Equivalence and the scan check treat unused spares as extra cells with no load, so a netlist that uses one must be checked again.
 
 Views
 -----

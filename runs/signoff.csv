@@ -1,29 +1,29 @@
 name,figure,value
-raycast_partition,cell_area_um2,384696
+raycast_partition,cell_area_um2,390375
 raycast_partition,core_area_um2,1.38584e+06
 raycast_partition,die_area_um2,1.46113e+06
 raycast_partition,excepted_endpoints,712
 raycast_partition,exceptions,6
-raycast_partition,hold_slack_ns,0.067593
+raycast_partition,hold_slack_ns,0.031293
 raycast_partition,max_delays_ns,8
 raycast_partition,period_ns,8.47
-raycast_partition,power_mw,20.9962
-raycast_partition,setup_slack_ns,1.02163
+raycast_partition,power_mw,21.2915
+raycast_partition,setup_slack_ns,0.923941
 raycast_partition,synth_cells,14291
 raycast_partition,timed_endpoints,16340
-raycast_partition,wire_length_um,1.49707e+06
+raycast_partition,wire_length_um,1.51649e+06
 raycast_top,bench_cycles,25224
 raycast_top,bench_steps,280441
-raycast_top,cell_area_um2,316393
+raycast_top,cell_area_um2,318986
 raycast_top,core_area_um2,3.9072e+06
 raycast_top,die_area_um2,7.07945e+06
 raycast_top,excepted_endpoints,812
 raycast_top,exceptions,10
-raycast_top,hold_slack_ns,0.087617
+raycast_top,hold_slack_ns,0.127313
 raycast_top,max_delays_ns,8
 raycast_top,period_ns,8.47
-raycast_top,power_mw,102.404
-raycast_top,setup_slack_ns,1.0127
+raycast_top,power_mw,103.878
+raycast_top,setup_slack_ns,1.7165
 raycast_top,synth_cells,8459
 raycast_top,timed_endpoints,17820
-raycast_top,wire_length_um,1.25244e+06
+raycast_top,wire_length_um,1.26423e+06
