@@ -375,3 +375,19 @@ Release 1.4 lays both levels out again from their RTL with spare cells, so that 
      - minor
      - ``make cell-counts`` counts spare cells apart, and the targets table has a size row with both.
      - ``make targets`` and ``make cell-counts``, steps of ``make signoff``.
+   * - F5
+     - Release 1.3's benches let six mutants survive sign-off's default draw, among them a dispatcher that skips a ready partition, and were never tried on other draws.
+     - minor
+     - Port-level runs for every survivor that a port can show (top ``dispatch``; partition ``contexts``, ``words`` and ``edges``; ``midload`` reads STATUS during a load), with the dispatcher's rotating search stated in the specification (section Beam dispatcher). Survivors that no port can show keep their checkers in ``make bench-checkers``, and equivalent ones keep their arguments.
+     - Sign-off's mutants check at both levels on the default draw and seeds 1 to 3, before and after (run record "Mutants: tests for the survivors of release 1.3"); ``make signoff`` of release 1.4.
+   * - F6
+     - The top bench stopped counting at 20 failures and did not show that its workload meets back-to-back dropouts of one particle or a dropout beside a forwarded hit.
+     - minor
+     - The bench counts every failure and prints the count, and it counts both dropout pairs with a minimum for each in the dropout run.
+     - ``make own-dropout-self-test`` reports 181 to 1,200 failures for each wrong scorer; a copy of the bench with the minimums raised to 5,000 fails the dropout run (run record "Mutants: tests for the survivors of release 1.3").
+   * - F7
+     - The new trees moved the partition's least derived result-output hold budget from -0.30 to -0.45 ns, under the constraint of -0.4 ns, and ``make hold-budgets`` failed.
+     - minor
+     - The result outputs' min budget is -0.55 ns, 0.1 ns under the derived figure (specification, section Partition ports).
+     - ``make hold-budgets`` 40 of 40 in release 1.4's ``make signoff``.
+

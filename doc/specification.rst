@@ -610,7 +610,7 @@ Each region gets an even grid of group centres, with as few columns and rows as 
 
 The distances are straight lines from each standard cell's centre to the centre of the nearest group's gates and to the nearest spare flop, over the final layouts (``make spare-maps``, which also writes each level's map of spare cells and fails over 150 um and 250 um). The partition keeps close to 2 % of its cells. The top is over it: its spine runs 2.37 mm and its channel 1.27 mm, and a 150 um reach along them needs 30 groups for its 12,500 cells.
 
-Each spare flop hangs on the clock tree as a sink, so that a change only wires its data, reset and output. At the workload the 24 spare flops of a partition take 0.12 mW and the top's 30 take 0.15 mW, together 0.64 mW of the design (sign-off's power of each level, instance table). A trial with the clock pins tied low gave a partition tree with 0.44 ns of spread instead of 0.27 ns, so the flops stay on the tree. They stay off the scan chains until a change uses them. The scan check holds a flop named as a spare, with its outputs open and its D, SCD and SCE tied low, apart from loose flops, and fails a spare flop whose scan enable is wired.
+Each spare flop hangs on the clock tree as a sink, so that a change only wires its data, reset and output. At the workload the 24 spare flops of a partition take 0.12 mW and the top's 30 take 0.15 mW, together 0.64 mW of the design's 103.88 mW (power breakdown, group spare cells). A trial with the clock pins tied low gave a partition tree with 0.44 ns of spread instead of 0.27 ns, so the flops stay on the tree. They stay off the scan chains until a change uses them. The scan check holds a flop named as a spare, with its outputs open and its D, SCD and SCE tied low, apart from loose flops, and fails a spare flop whose scan enable is wired.
 
 Power and routing
 -----------------
@@ -912,7 +912,7 @@ Releases 1.1 and 1.2 have 1,012 hold cells in the partition, 3.16 % of its cell 
 
 Hold is repaired at the clock tree stage with 0.1 ns in hand on the placement estimate, and again after detailed routing on the flow's extraction. Routing lowered the partition's worst hold slack by up to 0.145 ns in release 1.2, which the second repair mends. Sign-off's extraction takes up to 0.099 ns from an endpoint's hold slack at fast against the flow's, and up to 0.061 ns among endpoints under 0.2 ns, so the repair after routing keeps 0.1 ns in hand from release 1.3 on, where it kept 0.05 ns (``make hold-margins``; run record "Partition hold budgets and repair margins"). The hold cells of release 1.3 by group are in the run record "Power breakdown of release 1.3".
 
-Release 1.3 raised the top's hold cells from 71 to 464, 332 of them on the scan data pins of its own chains. A chain stitched by place alone joins registers on far branches of the tree. Each clock path carries a 5 % derate either way, and a hold check gives back only the part that launch and capture share, so such a step loses up to 0.12 ns at fast even where the registers' mean arrivals match. From release 1.4 the top's chains are stitched again once the tree stands. The flops are taken depth first along the tree, so that neighbours share their leaf or the nearest branch point, and the branches below each point are taken nearest first to keep the chain short. Chain 4's 3,339 registers lie 91.6 mm apart from flop to flop, against 66.1 mm in release 1.3's order by place (lower left corners, Manhattan, final layouts). The scan check and the shift simulation trace the chains from the netlist, so they follow the new order. The top then has 249 hold cells: 163 on SRAM pins, 82 on register data pins of short pipelines (the dispatcher's queue slots and stage registers) and 4 on scan data pins. The tree's target for the top's own registers was not changed. A trial that stitched the partition's chains the same way cut its hold cells from 642 to 431, but the top's tree builder answered the partition's new views, whose clock paths moved by under 5 ps, with a trunk 0.3 ns slower, and the top's setup slack fell from +1.55 to +0.42 ns. The partition's chains therefore keep their stitch by place.
+Release 1.3 raised the top's hold cells from 71 to 464, 332 of them on the scan data pins of its own chains. A chain stitched by place alone joins registers on far branches of the tree. Each clock path carries a 5 % derate either way, and a hold check gives back only the part that launch and capture share, so such a step loses up to 0.12 ns at fast even where the registers' mean arrivals match. From release 1.4 the top's chains are stitched again once the tree stands. The flops are taken depth first along the tree, so that neighbours share their leaf or the nearest branch point, and the branches below each point are taken nearest first to keep the chain short. Chain 4's 3,339 registers lie 91.6 mm apart from flop to flop, against 66.1 mm in release 1.3's order by place (lower left corners, Manhattan, final layouts). The scan check and the shift simulation trace the chains from the netlist, so they follow the new order. The top then has 249 hold cells: 195 on SRAM pins, 54 on register data pins of short pipelines (the dispatcher's queue slots and stage registers) and none on scan data pins (power breakdown in the run record "Release 1.4"). The tree's target for the top's own registers was not changed. A trial that stitched the partition's chains the same way cut its hold cells from 642 to 431, but the top's tree builder answered the partition's new views, whose clock paths moved by under 5 ps, with a trunk 0.3 ns slower, and the top's setup slack fell from +1.55 to +0.42 ns. The partition's chains therefore keep their stitch by place.
 
 Timing views
 ~~~~~~~~~~~~

@@ -72,8 +72,8 @@ Cost
      - +0.29 mW, of which the spares 0.12 mW
    * - top's own power at the workload
      - 18.42 mW
-     - 18.83 mW
-     - +0.41 mW, of which the spares 0.15 mW
+     - 18.71 mW
+     - +0.29 mW, of which the spares 0.15 mW
    * - partition utilization: strip, south band, lane rows, north band
      - 57.9, 43.3, 47.6, 41.8 %
      - 58.5, 44.2, 48.9, 43.1 %
@@ -84,12 +84,12 @@ Cost
      -
    * - partition setup and hold slack (sign-off)
      - +1.022, +0.068 ns
-     - +0.926, +0.012 ns
-     - -0.096, -0.056 ns
+     - +0.924, +0.031 ns
+     - -0.098, -0.037 ns
    * - top setup and hold slack (sign-off)
      - +1.013, +0.088 ns
-     - +1.539, +0.141 ns
-     - +0.526, +0.053 ns
+     - +1.717, +0.127 ns
+     - +0.704, +0.039 ns
 
 The spares' power is their flops' clock pins (0.0051 mW a flop) and the leakage of the rest, from
 sign-off's instance table and the power breakdown's own group. The rest of each change comes from the
@@ -117,7 +117,8 @@ again after the clock tree, depth first along the tree (``flow/scan_restitch.tcl
    scan: chain scan_in[5] restitched along the clock tree, 230 flops, 0 steps over 0.030 ns of skew, 4702 um from flop to flop
    scan: 3171 scan inputs moved, 8 repeaters removed
 
-The top's hold cells by the pins that they serve, from the power breakdown of each build:
+The top's hold cells by the pins that they serve, from the power breakdown of each release's
+``make signoff``:
 
 .. list-table::
    :header-rows: 1
@@ -128,25 +129,27 @@ The top's hold cells by the pins that they serve, from the power breakdown of ea
      - release 1.4
    * - SRAM pins
      - 131
-     - 164
+     - 195
    * - others
      - 333, 332 of them on scan data pins
-     - 85, 4 of them on scan data pins
+     - 54, none on scan data pins
    * - all
      - 464 (1.19 % of cell area)
-     - 249 (0.75 %)
+     - 249 (0.77 %)
 
-The other 81 are on the data pins of short register pipelines (the dispatcher's queue slots and
+The other 54 are on the data pins of short register pipelines (the dispatcher's queue slots and
 stage registers), which the new tree puts on different branches. A first order by nearest neighbour
 under a limit on arrival skew, without regard to the tree, left 478 cells after routing, which is how
 the shared clock path was found to matter. Release 1.2's top had 71, all on SRAM pins, so the aim of
-about 71 plus what the SRAM pins need is met on the scan pins and missed by the 81 pipeline cells.
+about 71 plus what the SRAM pins need is met on the scan pins and missed by the 54 pipeline cells. The
+SRAM pins need 195 cells against 131, since the new tree clocks the spine memories differently.
 
 The same stitch at the partition cut its hold cells from 642 to 431. But the top's tree builder answered
 the partition's new views, whose clock tree paths moved by under 5 ps, with a trunk that put the
 partition clock pins at 0.891 ns instead of 0.581 ns at slow, and the top's setup slack fell from
 +1.55 to +0.42 ns. With no way found yet to hold the top's tree steady, the partition keeps its stitch
-by place, and its worst hold slack stays at +0.012 ns.
+by place, and its worst hold slack was +0.012 ns on the layout of commit 5e67acf and is +0.031 ns on the
+release layout.
 
 Not checked
 -----------

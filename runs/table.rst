@@ -265,3 +265,11 @@ cell area without fill.
      - 0
      - 0
      - as the row above; final DEFs equal
+   * - release 1.4: spare cells in both levels, the top's chains stitched along its tree, result-output budget -0.55 ns; ``make signoff`` from a clean checkout of commit f5745d9 (run record "Release 1.4")
+     - GDS, whole sign-off of both levels (SIGNOFF PASS at each), own checks 17 of 17, ``make handoff``, ``make handoff-sdc-check``, ``signoff run --release`` at both levels
+     - partition +0.924, top +1.717
+     - 0
+     - partition +0.031, top +0.127
+     - 0
+     - 0
+     - partition 390,375 um2 (432 spare cells), top 318,986 um2 (540 spare cells)
