@@ -193,7 +193,7 @@ Registers are in the core clock domain and are reset by ``rst_n``.
    * - 0x02
      - ``STATUS``
      - R
-     - bit 0 ``armed``, 1 ``pending``, 2 ``running`` (scan start to the last weight word), 3 ``map_loaded``, 4 ``ranges_loaded``, 5 ``poses_loaded``, 6 ``directions_loaded``; ``[27:16]`` ``remaining``, words left in the armed load
+     - bit 0 ``armed``, 1 ``pending``, 2 ``running`` (scan start to the last weight word), 3 ``map_loaded``, 4 ``ranges_loaded``, 5 ``poses_loaded``, 6 ``directions_loaded``, 7 ``dropout_seen`` (from release 1.5); ``[27:16]`` ``remaining``, words left in the armed load
    * - 0x03
      - ``LOAD``
      - RW
@@ -233,6 +233,8 @@ Scan
 A scan scores P particles against B beams. It sends the maximum range to the partitions, clears every particle's first-hit flag, dispatches the P x B beam jobs in the order particle 0 beam 0, particle 0 beam 1, and so on, adds each result's likelihood entry to its particle's log-weight, and streams the P log-weights out. Results come back in any order. The first result of each particle in a scan starts from 0, so no weight is carried over between scans.
 
 A beam whose range is loaded as 0 is a dropout. From release 1.2 it adds 0 to the log-weight, and its job, result and steps are as for any other beam. A range above 1,023 reads as 1,023, beyond any maximum range, and is not a dropout.
+
+From release 1.5, ``STATUS.dropout_seen`` tells whether the current or last scan had a dropout. It is set once the scorer has scored the first dropout result of a scan, so a read during the scan sees 1 from then on. It is cleared when the next scan begins and by a core reset, and ``ring_rst_n`` leaves it unchanged. After the last weight word of a scan it reads 1 if any of the scan's P x B beams was a dropout, and 0 otherwise.
 
 Partition ports
 ---------------

@@ -355,7 +355,7 @@ What a reset of one domain alone does:
      - Registers return to their reset values. An armed load is disarmed and its count is lost. A pending start and a running scan end. The weight stream ends.
      - Unchanged. Loads, scans and the weight stream go on.
    * - SRAMs and table
-     - Every SRAM's content is undefined, and the four loaded flags of ``STATUS`` are cleared. The likelihood table is cleared to 0.
+     - Every SRAM's content is undefined, and the four loaded flags and ``dropout_seen`` of ``STATUS`` are cleared. The likelihood table is cleared to 0.
      - Unchanged.
    * - partitions
      - Contexts, the result queue and the map write path are cleared. Jobs and results in flight are lost.
@@ -1128,3 +1128,45 @@ Result, from sign-off's frozen check of the top in the release run (run record "
    * - flops added to the clock tree
      - 1
      - within; listed under ``except`` of the clock tree item, with its reason
+
+Dropout flag (release 1.5)
+--------------------------
+
+Release 1.5 adds ``dropout_seen``, bit 7 of ``STATUS``, so that the SoC's firmware can flag a blinded scanner without counting ranges itself. The bit is set in the cycle after the scorer takes the result of a dropout beam into its stage 3 (``table_valid`` with ``table_dropout``), is cleared by ``scan_start`` and by a core reset, and is otherwise held. It therefore reads 1 from the first scored dropout of a scan on, and stays valid after the last weight word until the next scan begins. A read in the same cycle as the set or the clear can see either value, since the register ring answers several core cycles after the request. Nothing else changes: result count, weight stream, cycle counts and every port are release 1.4's.
+
+The RTL changes at the top only. The scorer brings out ``dropout_scored`` and the control registers hold the flag beside the sequencer. The partition is not touched, and its layout, views and sign-off are release 1.4's.
+
+The patch. The change is made in the metal and via layers of release 1.4's routed top, with the top's own spare cells. The top's flow builds release 1.4's top again from release 1.4's RTL (kept for that purpose), and the patch stage first checks that the resynthesized netlist adds the register ``u_registers.dropout_seen`` and no other, and drops none. The new logic is five gates and a flop, taken from one spare group:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - spare
+     - function
+   * - SDFRBPQ_1
+     - the flag, on the clock leaf that its group's flop already hangs on, with its reset on a core reset net of the control registers
+   * - A21OI_1, NOR2_1
+     - next state, ``~scan_start & (flag | table_valid & table_dropout)``
+   * - NAND2_1, NAND2_1, INV_1
+     - read path. Bit 7 of the read data is ``a21oi(A1, A2, write)``, and A2 becomes ``A2 & ~(select & flag)``, where ``select`` is the existing decode of address 0x02.
+
+The group is the one whose gates lie nearest, in sum, to the scorer's two stage 2 registers, ``scan_start``, the read gate and the select's driver. The decode of address 0x02 is found in the start's read multiplexer by simulating its cone. The flag joins the chain between two registers that follow each other, nearest the flag and on its own clock leaf, and takes that chain's scan enable net. Each net whose pins changed loses its wires, and the router routes those and the new nets. Equivalence of the patched layout with the resynthesized netlist and with the RTL is sign-off's.
+
+Bound on the change, against sign-off's frozen figures of the top. It was set after a trial route of the patch stage, which changed the pins of 19 nets (6 of them new), and before sign-off's first frozen count:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - figure
+     - at most
+     - reason
+   * - cells added, removed, resized or moved
+     - 0
+     - a metal-only change uses spares in place
+   * - nets rerouted
+     - 30
+     - the 19 nets of the patch (6 new; the select, the read term, three stage and sequencer outputs, a reset, a scan enable and a scan data net with new pins; the five tie nets of the group) and up to 11 neighbours that the router moves to clear its own first-pass violations
+
+If the spares cannot carry the change, no cell is added. The miss is listed with the kind that was missing and where, and the spare mix of section Spare cells is corrected for the next base.

@@ -10,6 +10,7 @@ module beam_scorer (
     input  wire         job_issue,
     input  wire         walk_done,
     output wire         scan_done,
+    output wire         dropout_scored,
 
     input  wire [3:0]   result_valid,
     output reg  [3:0]   result_ready,
@@ -206,6 +207,8 @@ always @(posedge clk) begin
     table_index <= index;
     table_dropout <= dropout;
 end
+
+assign dropout_scored = table_valid & table_dropout;
 
 // STAGE 3: FORWARD AND ADD
 reg         add_valid;

@@ -23,6 +23,7 @@ module control_registers (
 
     output reg         scan_start,
     input  wire        scan_done,
+    input  wire        dropout_scored,
     output reg  [8:0]  particle_count,
     output reg  [9:0]  beam_count,
     output wire [15:0] beam_start,
@@ -47,6 +48,7 @@ reg  [2:0]  error_flags;        // refused, type mismatch, start dropped
 reg         start_pending;
 reg         scan_running;
 reg  [3:0]  loaded;             // map, ranges, poses, directions
+reg         dropout_seen;
 wire        load_clk;
 wire        angle_clk;
 
@@ -101,7 +103,7 @@ end
 
 wire accepted = write & writable & ~refused;
 wire refusal = write & writable & refused;
-wire [31:0] status_word = {4'd0, load_words_left, 9'd0, loaded[3], loaded[2], loaded[1], loaded[0], scan_running, start_pending, load_armed};
+wire [31:0] status_word = {4'd0, load_words_left, 8'd0, dropout_seen, loaded[3], loaded[2], loaded[1], loaded[0], scan_running, start_pending, load_armed};
 
 always @* begin
     access_read_data = 32'd0;
@@ -201,6 +203,16 @@ always @(posedge clk or negedge rst_n) begin
             scan_running <= 1'b0;
         loaded <= loaded | load_finished;
     end
+end
+
+// DROPOUT FLAG
+always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+        dropout_seen <= 1'b0;
+    else if (scan_start)
+        dropout_seen <= 1'b0;
+    else if (dropout_scored)
+        dropout_seen <= 1'b1;
 end
 
 // ERROR FLAGS

@@ -47,6 +47,7 @@ wire [3:0]   load_finished;
 
 wire         scan_start;
 wire         scan_done;
+wire         dropout_scored;
 wire [8:0]   particle_count;
 wire [9:0]   beam_count;
 wire [15:0]  beam_start;
@@ -131,6 +132,7 @@ control_registers u_registers (
     .load_finished     (load_finished),
     .scan_start        (scan_start),
     .scan_done         (scan_done),
+    .dropout_scored    (dropout_scored),
     .particle_count    (particle_count),
     .beam_count        (beam_count),
     .beam_start        (beam_start),
@@ -206,6 +208,7 @@ beam_scorer u_scorer (
     .job_issue      (job_issue),
     .walk_done      (walk_done),
     .scan_done      (scan_done),
+    .dropout_scored (dropout_scored),
     .result_valid   (result_valid),
     .result_ready   (result_ready),
     .result_data    (result_data),
