@@ -368,14 +368,14 @@ $(T)/route/route.odb: $(T)/route/inputs.sha256
 	$(TOP_ENV) ROUTE_THREADS=$(ROUTE_THREADS) STAGE_DIR=$(@D) STAGE_INPUT=$(T)/cts/cts.odb SDC_FILE=$(TOP_SDC) \
 	$(call layout,$(TOP_FLOW)/route.tcl,$(@D)/route.log)
 
-# RELEASE 1.2 PATCH
-# Release 1.2's top was release 1.1's routed top with the dropout patch of the scorer. With TOP_ECO=1
-# the start is built by this same flow from release 1.1's scorer, kept in rtl/release_1.1, in a folder
-# of its own, and the patch stage adds the new logic to it without moving a placed cell. Release 1.3
-# lays the top out from its RTL, so the patch is off by default; release 1.2 builds from its own commit.
-TOP_ECO ?= 0
+# RELEASE 1.5 PATCH
+# Release 1.5's top is release 1.4's routed top with the dropout flag of STATUS mapped onto its spare
+# cells in metal. With TOP_ECO=1 the start is built by this same flow from release 1.4's RTL, kept in
+# rtl/release_1.4, in a folder of its own, and the patch stage rewires spare cells of that start.
+# TOP_ECO=0 lays the top out from its current RTL instead.
+TOP_ECO ?= 1
 T_BASE ?= build/raycast_top_base
-TOP_BASE_RTL = $(subst rtl/beam_scorer.v,rtl/release_1.1/beam_scorer.v,$(TOP_RTL))
+TOP_BASE_RTL = $(foreach file,$(TOP_RTL),$(if $(filter rtl/control_registers.v rtl/beam_scorer.v rtl/raycast_top.v,$(file)),$(subst rtl/,rtl/release_1.4/,$(file)),$(file)))
 
 ifeq ($(TOP_ECO),1)
 TOP_FINAL_INPUT := $(T)/eco/eco.odb
@@ -387,11 +387,15 @@ $(T_BASE)/final/final.odb: FORCE
 $(T_BASE)/final/final.def $(T_BASE)/place/placed.def: $(T_BASE)/final/final.odb
 
 $(T)/eco/inputs.sha256: $(T_BASE)/final/final.odb $(T)/synth/synth.v FORCE
-	$(call stamp,$(T_BASE)/final/final.def $(T)/synth/synth.v $(TOP_SDC) $(TOP_FLOW)/eco.tcl $(TOP_SCENES) $(TOP_INPUTS))
+	$(call stamp,$(T_BASE)/final/final.def $(T_BASE)/final/final.v $(T)/synth/synth.v $(TOP_SDC) $(TOP_FLOW)/eco.tcl \
+	    scripts/status_select.py $(TOP_SCENES) $(TOP_INPUTS))
 
+# The STATUS select is found in the start's read multiplexer by simulation; sign-off's equivalence
+# checks prove the patch that uses it.
 $(T)/eco/eco.odb: $(T)/eco/inputs.sha256
+	python3 scripts/status_select.py --netlist $(T_BASE)/final/final.v > $(@D)/status_select.txt
 	$(TOP_ENV) ROUTE_THREADS=$(ROUTE_THREADS) STAGE_DIR=$(@D) STAGE_INPUT=$(T_BASE)/final/final.odb NETLIST=$(T)/synth/synth.v \
-	SDC_FILE=$(TOP_SDC) $(call layout,$(TOP_FLOW)/eco.tcl,$(@D)/eco.log)
+	STATUS_SELECT=$$(cat $(@D)/status_select.txt) SDC_FILE=$(TOP_SDC) $(call layout,$(TOP_FLOW)/eco.tcl,$(@D)/eco.log)
 else
 TOP_FINAL_INPUT := $(T)/route/route.odb
 TOP_PLACED_DEF := $(T)/place/placed.def
@@ -453,7 +457,7 @@ top-final: $(T)/final/final.odb $(T)/final/final.gds
 top-picture: runs/raycast_top_place.png runs/raycast_top.png
 
 # One whole sign-off at a time on the machine; the timing groups alone take minutes.
-TOP_SIGNOFF_VARS = -D level_dir=$(T) -D partition_dir=$(P)
+TOP_SIGNOFF_VARS = -D level_dir=$(T) -D partition_dir=$(P) -D base_dir=$(T_BASE)
 top-timing: $(T)/final/final.gds
 	signoff run signoff/raycast_top.toml $(TOP_SIGNOFF_VARS) --only slack,electrical,clocks --out build/signoff_t/timing
 

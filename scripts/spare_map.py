@@ -81,6 +81,21 @@ def main():
             width, height = height, width
         return x + width / 2, y + height / 2
 
+    # A spare is used once an output reaches a port, a cell that is not a spare, or a used spare.
+    def reached(name, master):
+        return {other for pin in outputs.get(master, ()) if pins.get(name, {}).get(pin)
+                for other in members[pins[name][pin]] if other != name}
+
+    spare_cells = {cell[0]: cell[1] for cell in cells if SPARE.match(cell[0])}
+    used_spares = set()
+    while True:
+        grown = {name for name, master in spare_cells.items() if name not in used_spares
+                 and any(other == "PIN" or other in used_spares or not SPARE.match(other)
+                         for other in reached(name, master))}
+        if not grown:
+            break
+        used_spares |= grown
+
     groups, rows, logic = {}, [], []
     try:
         for cell in cells:
@@ -89,10 +104,7 @@ def main():
             if match:
                 group = int(match.group(1))
                 x, y = centre(cell)
-                # A spare is used once an output reaches a port or a cell that is not a spare.
-                used = any(other == "PIN" or not SPARE.match(other)
-                           for pin in outputs.get(master, ()) if pins.get(name, {}).get(pin)
-                           for other in members[pins[name][pin]])
+                used = name in used_spares
                 groups.setdefault(group, []).append((name, master, x, y, used))
                 rows.append((name, master, group, cell[2], cell[3], "used" if used else "free"))
             elif master.startswith("sg13g2_") and not NOT_LOGIC.match(master):

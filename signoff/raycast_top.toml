@@ -6,11 +6,17 @@ design = "designs/raycast_top.json"
 level_dir = "build/raycast_top"
 partition_dir = "build/raycast_partition"
 partition_signoff = "build/signoff_p/full"
+base_dir = "build/raycast_top_base"
 
 [files]
 synth = "$level_dir/synth/synth.v"
 def = "$level_dir/final/final.def"
 gds = "$level_dir/final/final.gds"
+
+# Release 1.5 is a metal-only patch of release 1.4's routed top, rebuilt from release 1.4's RTL.
+[frozen]
+start = "$base_dir/final/final.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
 
 # Feed points as the power grid stage writes them: both ends of each TopMetal2 strap, on the west and
 # east edges, where the package feeds the top.

@@ -3,8 +3,6 @@ source [file dirname [info script]]/reports.tcl
 set ::clock_tree_built 1
 read_modes
 set reports $::env(STAGE_DIR)
-set db [ord::get_db]
-set site [ord::microns_to_dbu 0.48]
 
 proc find_inst {name} {
     set inst [[ord::get_db_block] findInst $name]
@@ -26,9 +24,47 @@ proc loads {net} {
     expr {[llength [$net getITerms]] - 1}
 }
 
+proc tie_net {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc distance {a b} {
+    lassign [centre $a] xa ya
+    lassign [centre $b] xb yb
+    expr {abs($xa - $xb) + abs($ya - $yb)}
+}
+
+# Every cell of the start keeps its master, place and orientation, so that only metal and vias change.
+proc placement_of {block} {
+    set places {}
+    foreach inst [$block getInsts] {
+        lappend places [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    lsort -index 0 $places
+}
+set start_places [placement_of $block]
+
 # REGISTERS AGAINST THE NEW NETLIST
-# The patch adds exactly the registers that the resynthesized RTL has and the start database lacks, and
-# the database keeps every other register under the same name.
+# The patch adds exactly u_registers.dropout_seen and drops none; spare flops are not registers yet.
 set netlist [open $::env(NETLIST)]
 set new_registers {}
 while {[gets $netlist line] >= 0} {
@@ -39,304 +75,210 @@ while {[gets $netlist line] >= 0} {
 close $netlist
 set old_registers {}
 foreach inst [$block getInsts] {
-    if {[string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} {
-        lappend old_registers [string map {\\ {}} [$inst getName]]
+    set name [$inst getName]
+    if {[string match sg13g2_sdfrbp* [[$inst getMaster] getName]] && ![string match spare_* $name]} {
+        lappend old_registers [string map {\\ {}} $name]
     }
 }
-set added_registers {}
-foreach name $new_registers {
-    if {$name ni $old_registers} {
-        lappend added_registers $name
-    }
-}
-set dropped_registers {}
-foreach name $old_registers {
-    if {$name ni $new_registers} {
-        lappend dropped_registers $name
-    }
-}
+set added_registers [lmap name $new_registers {expr {$name ni $old_registers ? $name : [continue]}}]
+set dropped_registers [lmap name $old_registers {expr {$name ni $new_registers ? $name : [continue]}}]
 puts "eco: [llength $new_registers] registers in the new netlist, [llength $old_registers] in the start database"
-if {[llength $added_registers] != 1 || [lindex $added_registers 0] ne "u_scorer.table_dropout\$_DFF_P_" || [llength $dropped_registers]} {
-    error "eco: the patch adds u_scorer.table_dropout only, but the new netlist adds {$added_registers} and drops {$dropped_registers}"
+if {[llength $added_registers] != 1 || ![string match "u_registers.dropout_seen\$*" [lindex $added_registers 0]] \
+    || [llength $dropped_registers]} {
+    error "eco: the patch adds u_registers.dropout_seen only, but the new netlist adds {$added_registers} and drops {$dropped_registers}"
 }
 
-# FILL SITES
-# New cells take the sites of fill cells, so that no placed cell moves. Runs of abutting fill cells
-# are kept by row, and a cell goes into the run nearest its loads.
-set fill_masters {}
-foreach width {8 4 2 1} {
-    dict set fill_masters $width [$db findMaster sg13g2_fill_$width]
+# NETS OF THE CHANGE
+set table_valid [pin_net [find_inst "u_scorer.table_valid\$_DFF_PP0_"] Q]
+set table_dropout [pin_net [find_inst "u_scorer.table_dropout\$_DFF_P_"] Q]
+set scan_start_flop [find_inst "u_registers.scan_start\$_DFF_PP0_"]
+set scan_start [pin_net $scan_start_flop Q]
+set status_select [$block findNet $::env(STATUS_SELECT)]
+if {$status_select eq "NULL"} {
+    error "eco: no net $::env(STATUS_SELECT) for the STATUS select"
 }
-set fill_rows [dict create]
+
+# Bit 7 of the read data is a21oi(A1, A2, B1) with B1 the request's write: A2 takes the new term.
+set response [find_inst "u_ring_node.response_data\\\[7\\\]\$_DFF_P_"]
+set read_gate [[driver [pin_net $response D]] getInst]
+if {[[$read_gate getMaster] getName] ne "sg13g2_a21oi_1"} {
+    error "eco: bit 7 of the read data comes from [[$read_gate getMaster] getName], not sg13g2_a21oi_1"
+}
+set read_term [pin_net $read_gate A2]
+
+# SPARE GROUP
+# The group whose gates lie nearest the cells that the patch joins, with its flop and the gates
+# that the change needs still free.
+set joined [list $scan_start_flop $read_gate [find_inst "u_scorer.table_valid\$_DFF_PP0_"] \
+    [find_inst "u_scorer.table_dropout\$_DFF_P_"] [[driver $status_select] getInst]]
+set needed {flop aoi0 nor20 nand20 nand21 inv0}
+set best {}
 foreach inst [$block getInsts] {
-    if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
-        lassign [$inst getLocation] x y
-        dict lappend fill_rows $y [list $x [[$inst getMaster] getWidth] $inst]
-    }
-}
-dict for {y cells} $fill_rows {
-    dict set fill_rows $y [lsort -integer -index 0 $cells]
-}
-set fill_count 0
-set removed_fill {}
-
-proc fill_gap {x_from x_to y orient} {
-    global fill_masters fill_count block site
-    while {$x_from < $x_to} {
-        foreach width {8 4 2 1} {
-            if {$x_from + $width * $site <= $x_to} break
+    if {![regexp {^spare_([0-9]+)_flop$} [$inst getName] -> group]} continue
+    set free 1
+    foreach kind $needed {
+        set candidate [$block findInst spare_${group}_$kind]
+        if {$candidate eq "NULL"} {
+            set free 0
+            break
         }
-        set inst [odb::dbInst_create $block [dict get $fill_masters $width] eco_fill_$fill_count]
-        incr fill_count
-        $inst setOrient $orient
-        $inst setLocation $x_from $y
-        $inst setPlacementStatus PLACED
-        set x_from [expr {$x_from + $width * $site}]
-    }
-}
-
-proc place_in_fill {inst x_target y_target} {
-    global fill_rows site removed_fill
-    set width [[$inst getMaster] getWidth]
-    set best {}
-    dict for {y cells} $fill_rows {
-        if {abs($y - $y_target) > [ord::microns_to_dbu 200]} continue
-        set start 0
-        set count [llength $cells]
-        while {$start < $count} {
-            set end $start
-            while {$end + 1 < $count && [lindex $cells $end+1 0] == [lindex $cells $end 0] + [lindex $cells $end 1]} {
-                incr end
+        foreach iterm [$candidate getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [loads [$iterm getNet]] > 0} {
+                set free 0
             }
-            set run_from [lindex $cells $start 0]
-            set run_to [expr {[lindex $cells $end 0] + [lindex $cells $end 1]}]
-            if {$run_to - $run_from >= $width} {
-                set x [expr {$x_target - $width / 2}]
-                set x [expr {$run_from + round(double($x - $run_from) / $site) * $site}]
-                set x [expr {max($run_from, min($x, $run_to - $width))}]
-                set cost [expr {abs($x + $width / 2 - $x_target) + abs($y - $y_target)}]
-                if {$best eq {} || $cost < [lindex $best 0]} {
-                    set best [list $cost $x $y]
-                }
-            }
-            set start [expr {$end + 1}]
         }
     }
-    if {$best eq {}} {
-        error "eco: no run of fill sites for [$inst getName] within 200 um"
+    if {!$free} continue
+    set cost 0
+    foreach cell $joined {
+        incr cost [distance [find_inst spare_${group}_nand20] $cell]
     }
-    lassign $best cost x y
-    set kept {}
-    foreach cell [dict get $fill_rows $y] {
-        lassign $cell fill_x fill_width fill
-        if {$fill_x + $fill_width <= $x || $fill_x >= $x + $width} {
-            lappend kept $cell
-            continue
-        }
-        set orient [$fill getOrient]
-        lappend removed_fill [$fill getName]
-        odb::dbInst_destroy $fill
-        if {$fill_x < $x} {
-            fill_gap $fill_x $x $y $orient
-        }
-        if {$fill_x + $fill_width > $x + $width} {
-            fill_gap [expr {$x + $width}] [expr {$fill_x + $fill_width}] $y $orient
-        }
+    if {$best eq {} || $cost < [lindex $best 0]} {
+        set best [list $cost $group]
     }
-    dict set fill_rows $y $kept
-    $inst setOrient $orient
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
-
-proc centre {insts} {
-    set x 0
-    set y 0
-    foreach inst $insts {
-        set box [$inst getBBox]
-        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
-    }
-    list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]
+if {$best eq {}} {
+    error "eco: no spare group has a free flop, AOI21, NOR2, two NAND2 and an inverter"
 }
+set group [lindex $best 1]
+foreach kind $needed {
+    set spare($kind) [find_inst spare_${group}_$kind]
+}
+set flop $spare(flop)
+puts "eco: spare group $group, [format %.1f [ord::dbu_to_microns [lindex $best 0]]] um in all from the joined cells"
 
-# START
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.3
-set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
+# RECONNECTION
 global_route -start_incremental
-
-# DROPOUT FLAG
-# The flag register sits on clknet_leaf_111_clk, the one register leaf near the scorer with free
-# fanout, whose arrival matches the scorer's stage registers. Its zero detect sits by the measured
-# range registers, and two buffers carry it to the gates at the entry registers.
-set measured {}
-foreach bit {0 1 2 3 4 5 6 7 8 9} {
-    lappend measured [find_inst "u_scorer.index_measured\\\[$bit\\\]\$_DFF_P_"]
-}
-set entries {}
-foreach bit {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} {
-    lappend entries [find_inst "u_scorer.add_entry\\\[$bit\\\]\$_DFF_P_"]
-}
-set clock_leaf [$block findNet clknet_leaf_111_clk]
-if {$clock_leaf eq "NULL" || [loads $clock_leaf] > 7} {
-    error "eco: clknet_leaf_111_clk is missing or has no free fanout"
-}
-set touched [list $clock_leaf]
-set added {}
-
-proc add_cell {master name} {
-    global block db added
-    set inst [odb::dbInst_create $block [$db findMaster $master] $name]
-    if {$inst eq "NULL"} {
-        error "eco: cannot create $name ($master)"
-    }
-    lappend added $inst
-    return $inst
-}
+set touched {}
+set created {}
 
 proc new_net {name} {
-    global block
+    global block created
     set net [odb::dbNet_create $block $name]
     $net setSigType SIGNAL
+    lappend created $net
     return $net
 }
 
-set detect_low [add_cell sg13g2_nor4_1 eco_dropout_low]
-set detect_middle [add_cell sg13g2_nor4_1 eco_dropout_middle]
-set detect_high [add_cell sg13g2_nor2_1 eco_dropout_high]
-set detect [add_cell sg13g2_and3_1 eco_dropout_detect]
-foreach {cell pins bits} [list $detect_low {A B C D} {0 1 2 3} $detect_middle {A B C D} {4 5 6 7} $detect_high {A B} {8 9}] {
-    foreach pin $pins bit $bits {
-        set net [pin_net [lindex $measured $bit] Q]
-        lappend touched $net
-        [$cell findITerm $pin] connect $net
+# A used spare is logic from here on, so it loses its dont_touch, and so do the tie nets it leaves.
+proc reconnect {inst pin net} {
+    global touched
+    $inst setDoNotTouch 0
+    set iterm [$inst findITerm $pin]
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+        $old setDoNotTouch 0
+        lappend touched $old
+        $iterm disconnect
     }
-}
-foreach cell [list $detect_low $detect_middle $detect_high] pin {A B C} name {eco_dropout_low_zero eco_dropout_middle_zero eco_dropout_high_zero} {
-    set net [new_net $name]
-    [$cell findITerm Y] connect $net
-    [$detect findITerm $pin] connect $net
+    $iterm connect $net
+    lappend touched $net
 }
 
-set flag [add_cell sg13g2_sdfrbpq_1 "u_scorer.table_dropout\$_DFF_P_"]
-set tie [add_cell sg13g2_tiehi eco_dropout_tie]
-set next_net [new_net eco_dropout_next]
-[$detect findITerm X] connect $next_net
-[$flag findITerm D] connect $next_net
-set flag_net [new_net u_scorer.table_dropout]
-[$flag findITerm Q] connect $flag_net
-[$flag findITerm CLK] connect $clock_leaf
-set tie_net [new_net eco_dropout_reset]
-[$tie findITerm L_HI] connect $tie_net
-[$flag findITerm RESET_B] connect $tie_net
+# Next state: cleared by a scan start, set by a scored dropout, held otherwise.
+set flag [new_net eco_dropout_seen]
+set hold_or_set [new_net eco_dropout_seen_keep_n]
+set next [new_net eco_dropout_seen_next]
+reconnect $spare(aoi0) A1 $table_valid
+reconnect $spare(aoi0) A2 $table_dropout
+reconnect $spare(aoi0) B1 $flag
+reconnect $spare(aoi0) Y $hold_or_set
+reconnect $spare(nor20) A $hold_or_set
+reconnect $spare(nor20) B $scan_start
+reconnect $spare(nor20) Y $next
+reconnect $flop D $next
+reconnect $flop Q $flag
+
+# Read path: A2 becomes A2 & ~(select & flag).
+set select_flag_n [new_net eco_status_select_seen_n]
+set term_n [new_net eco_read_term_n]
+set term [new_net eco_read_term]
+reconnect $spare(nand20) A $status_select
+reconnect $spare(nand20) B $flag
+reconnect $spare(nand20) Y $select_flag_n
+reconnect $spare(nand21) A $read_term
+reconnect $spare(nand21) B $select_flag_n
+reconnect $spare(nand21) Y $term_n
+reconnect $spare(inv0) A $term_n
+reconnect $spare(inv0) Y $term
+reconnect $read_gate A2 $term
+
+# Core reset: the reset net of the nearest control register that has a free fanout.
+set reset {}
+foreach inst [$block getInsts] {
+    if {![string match "u_registers.*" [$inst getName]]} continue
+    set iterm [$inst findITerm RESET_B]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    if {[tie_net $net] || [loads $net] > 7} continue
+    set cost [distance $inst $flop]
+    if {$reset eq {} || $cost < [lindex $reset 0]} {
+        set reset [list $cost $net]
+    }
+}
+if {$reset eq {}} {
+    error "eco: no core reset net of the control registers has a free fanout"
+}
+set reset [lindex $reset 1]
+reconnect $flop RESET_B $reset
 
 # SCAN
-# The flag joins the chain between two registers of its own leaf that follow each other in a chain,
-# and takes the nearest scan enable net that has a free fanout.
+# The flag joins a chain between two registers that follow each other in it, nearest the flag and on
+# its own clock leaf where the chain allows, and takes a scan enable net with a free fanout.
+set clock_leaf [pin_net $flop CLK]
 set stitch {}
-foreach iterm [$clock_leaf getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set previous [$iterm getInst]
-    if {$previous eq $flag} continue
-    set q_net [[$previous findITerm Q] getNet]
-    foreach load [$q_net getITerms] {
-        set next [$load getInst]
-        if {[[$load getMTerm] getName] eq "SCD" && [[[$next findITerm CLK] getNet] getName] eq "clknet_leaf_111_clk"} {
-            set stitch [list $previous $next]
-            break
+foreach inst [$block getInsts] {
+    set data [$inst findITerm SCD]
+    if {$data eq "NULL" || $inst eq $flop || [$data getNet] eq "NULL"} continue
+    set driver [driver [$data getNet]]
+    if {$driver eq "NULL" || [[$driver getMTerm] getName] ne "Q"} continue
+    set previous [$driver getInst]
+    if {[string match spare_* [$previous getName]] || [string match spare_* [$inst getName]]} continue
+    set cost [expr {[distance $previous $flop] + [distance $inst $flop]}]
+    foreach neighbour [list $previous $inst] {
+        if {[[$neighbour findITerm CLK] getNet] ne $clock_leaf} {
+            incr cost [ord::microns_to_dbu 1000]
         }
     }
-    if {[llength $stitch]} break
-}
-if {![llength $stitch]} {
-    error "eco: no two registers of clknet_leaf_111_clk follow each other in a scan chain"
-}
-lassign $stitch previous next
-set previous_net [pin_net $previous Q]
-lassign [centre [list $next]] x_next y_next
-set enable_net {}
-set nearest {}
-foreach inst [$block getInsts] {
-    set enable [$inst findITerm SCE]
-    if {$enable eq "NULL" || [$enable getNet] eq "NULL" || [loads [$enable getNet]] > 7} continue
-    lassign [centre [list $inst]] x y
-    set distance [expr {abs($x - $x_next) + abs($y - $y_next)}]
-    if {$nearest eq {} || $distance < $nearest} {
-        set nearest $distance
-        set enable_net [$enable getNet]
+    if {$stitch eq {} || $cost < [lindex $stitch 0]} {
+        set stitch [list $cost $previous $inst]
     }
 }
-if {$enable_net eq {}} {
-    error "eco: no scan enable net has free fanout"
+if {$stitch eq {}} {
+    error "eco: no two chain registers follow each other"
 }
-[$next findITerm SCD] disconnect
-[$next findITerm SCD] connect $flag_net
-[$flag findITerm SCD] connect $previous_net
-[$flag findITerm SCE] connect $enable_net
-lappend touched $previous_net $enable_net
-puts "eco: the flag is stitched between [$previous getName] and [$next getName], with the scan enable [$enable_net getName]"
+lassign $stitch cost previous following
+set enable [pin_net $following SCE]
+if {[tie_net $enable] || [loads $enable] > 7} {
+    set enable {}
+    foreach inst [$block getInsts] {
+        set iterm [$inst findITerm SCE]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [string match spare_* [$inst getName]]} continue
+        set net [$iterm getNet]
+        if {[tie_net $net] || [loads $net] > 7} continue
+        set cost [distance $inst $flop]
+        if {$enable eq {} || $cost < [lindex $enable 0]} {
+            set enable [list $cost $net]
+        }
+    }
+    if {$enable eq {}} {
+        error "eco: no scan enable net has a free fanout"
+    }
+    set enable [lindex $enable 1]
+}
+reconnect $flop SCD [pin_net $previous Q]
+reconnect $following SCD $flag
+reconnect $flop SCE $enable
+puts "eco: the flag is stitched between [$previous getName] and [$following getName] ([$clock_leaf getName]),\
+    with the scan enable [$enable getName] and the reset [$reset getName]"
 
-# ENTRY GATES
-# Each entry register's data passes a gate that forces it to 0 while the flag is set. The gates go in
-# two groups of eight, south and north, each behind a buffer, within the fanout limit of 8.
-set ordered [lsort -command {apply {{a b} {expr {[lindex [[$a getBBox] yMin]] - [lindex [[$b getBBox] yMin]]}}}} $entries]
-set groups [list [lrange $ordered 0 7] [lrange $ordered 8 15]]
-set buffers {}
-foreach group $groups side {south north} {
-    set buffer [add_cell sg13g2_buf_2 eco_dropout_$side]
-    [$buffer findITerm A] connect $flag_net
-    set buffer_net [new_net eco_dropout_${side}_flag]
-    [$buffer findITerm X] connect $buffer_net
-    lappend buffers $buffer
-    foreach entry $group {
-        regexp {\[([0-9]+)\\?\]} [string map {\\ {}} [$entry getName]] -> bit
-        set gate [add_cell sg13g2_nor2b_1 eco_dropout_gate_$bit]
-        set data_net [pin_net $entry D]
-        lappend touched $data_net
-        [$entry findITerm D] disconnect
-        [$gate findITerm B_N] connect $data_net
-        [$gate findITerm A] connect $buffer_net
-        set gated_net [new_net eco_dropout_entry_$bit]
-        [$gate findITerm Y] connect $gated_net
-        [$entry findITerm D] connect $gated_net
-        dict set gate_of $gate $entry
-    }
+# Nothing may have moved or changed master.
+if {[placement_of $block] ne $start_places} {
+    error "eco: a cell of the start was added, removed, moved or changed"
 }
-
-# PLACEMENT
-set placements {}
-foreach cell [list $detect_low $detect_middle $detect_high] bits {{0 1 2 3} {4 5 6 7} {8 9}} {
-    lassign [centre [lmap bit $bits {lindex $measured $bit}]] x y
-    lappend placements [$cell getName] [place_in_fill $cell $x $y]
-}
-lassign [centre [list $detect_low $detect_middle $detect_high]] x y
-lappend placements [$detect getName] [place_in_fill $detect $x $y]
-set leaf_sinks {}
-foreach iterm [$clock_leaf getITerms] {
-    if {![$iterm isOutputSignal] && [$iterm getInst] ne $flag} {
-        lappend leaf_sinks [$iterm getInst]
-    }
-}
-lassign [centre $leaf_sinks] x y
-lappend placements [$flag getName] [place_in_fill $flag $x $y]
-lassign [centre [list $flag]] x y
-lappend placements [$tie getName] [place_in_fill $tie $x $y]
-dict for {gate entry} $gate_of {
-    lassign [centre [list $entry]] x y
-    lappend placements [$gate getName] [place_in_fill $gate $x $y]
-}
-foreach buffer $buffers group $groups {
-    lassign [centre $group] x y
-    lappend placements [$buffer getName] [place_in_fill $buffer $x $y]
-}
-global_connect
-check_placement -verbose
 
 # ROUTE
-# Only the nets whose pins changed lose their wires. The router then routes them and the new nets,
-# and leaves the rest as they are unless a repair needs their tracks.
+# Only the nets whose pins changed lose their wires; the router routes them and the new nets.
 set touched [lsort -unique $touched]
 foreach net $touched {
     set wire [$net getWire]
@@ -350,14 +292,20 @@ detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1
 set_thread_count $::env(THREADS)
 check_antennas -report_file $reports/antenna.rpt
 wiring_check
+if {[placement_of $block] ne $start_places} {
+    error "eco: routing added, removed or moved a cell"
+}
 
 # PATCH REPORT
 set report [open $reports/eco.rpt w]
-puts $report "cells added [llength $added], fill cells replaced [llength $removed_fill], fill cells added $fill_count"
-foreach {name location} $placements {
-    puts $report [format "  %-36s at %9.2f %9.2f" $name {*}$location]
+puts $report "spare group $group, cells added 0, nets whose pins changed [llength $touched]"
+foreach kind $needed {
+    lassign [centre $spare($kind)] x y
+    puts $report [format "  %-22s %-22s at %9.2f %9.2f" [$spare($kind) getName] [[$spare($kind) getMaster] getName] \
+        [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
-puts $report "nets whose pins changed [llength $touched]"
+puts $report "chain: [$previous getName] -> [$flop getName] -> [$following getName]"
+puts $report "clock [$clock_leaf getName], reset [$reset getName], scan enable [$enable getName], select [$status_select getName]"
 foreach net $touched {
     puts $report "  [$net getName]"
 }
@@ -366,9 +314,13 @@ close $report
 # TIMING
 extract_routed_wires
 stage_reports $reports
-set patch_pins [get_pins -of_objects [get_cells [concat [lmap inst $added {$inst getName}] [lmap inst $entries {$inst getName}]]]]
-report_checks -path_delay max -scenes {func_slow shift_slow} -through $patch_pins -group_path_count 5 -digits 3 > $reports/patch_setup.rpt
-report_checks -path_delay min -scenes {func_fast shift_fast func_slow} -through $patch_pins -group_path_count 5 -digits 3 > $reports/patch_hold.rpt
+set patch_names [lmap inst [list $response $following $read_gate] {$inst getName}]
+foreach kind $needed {
+    lappend patch_names [$spare($kind) getName]
+}
+set patch_pins [get_pins -of_objects [get_cells $patch_names]]
+report_checks -path_delay max -scenes {func_slow shift_slow} -through $patch_pins -group_path_count 8 -digits 3 > $reports/patch_setup.rpt
+report_checks -path_delay min -scenes {func_fast shift_fast func_slow} -through $patch_pins -group_path_count 8 -digits 3 > $reports/patch_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
 
 write_db $reports/eco.odb
