@@ -492,6 +492,7 @@ ci:
 	@$(call ci_step,bench_checkers,$(CI_MAKE) bench-checkers)
 	@$(call ci_step,bench_checkers_self_test,$(CI_MAKE) own-bench-checkers-self-test)
 	@$(call ci_step,dropout_self_test,$(CI_MAKE) own-dropout-self-test)
+	@$(call ci_step,dropout_seen_self_test,$(CI_MAKE) own-dropout-seen-self-test)
 	@$(call ci_step,partition_flow,$(CI_MAKE) ci-flow)
 	@$(call ci_step,partition_equivalence,$(CI_MAKE) partition-equivalence)
 	@$(call ci_step,partition_floorplan,$(CI_MAKE) partition-floorplan-check)
@@ -829,8 +830,8 @@ own-dropout-self-test:
 	$(call own_need,$(TOP_CHECKER_RTL) $(CHECKER_MODELS) tb/raycast_top_tb.sv rtl/release_1.1/beam_scorer.v)
 	@for fault in $(DROPOUT_FAULTS); do \
 	    scorer=$(DROPOUT_BROKEN)/$$fault/beam_scorer.v; mkdir -p $(DROPOUT_BROKEN)/$$fault; \
-	    if [ $$fault = release_1.1 ]; then cp rtl/release_1.1/beam_scorer.v $$scorer; \
-	    else python3 scripts/scorer_faults.py --fault $$fault rtl/beam_scorer.v $$scorer || exit 1; fi; \
+	    source=rtl/beam_scorer.v; [ $$fault != release_1.1 ] || source=rtl/release_1.1/beam_scorer.v; \
+	    python3 scripts/scorer_faults.py --fault $$fault $$source $$scorer || exit 1; \
 	    ! cmp -s rtl/beam_scorer.v $$scorer || { echo "$@: fault $$fault leaves the scorer unchanged"; exit 1; }; \
 	done
 	@mkdir -p $(DROPOUT_BROKEN)/unbroken
@@ -912,7 +913,7 @@ targets:
 	    --cell-counts runs/cell_counts.rst --signoff-report $(PARTITION_SIGNOFF_RUN)/report.json --signoff-report $(TOP_SIGNOFF_RUN)/report.json \
 	    --bench-logs 'build/signoff_*/*/bench/run.test=workload*.log' --output runs/targets.rst
 
-own-self-test: own-scan-self-test own-four-state-self-test own-flat-timing-self-test own-clock-latency-self-test own-hold-share-self-test \
+own-self-test: own-dropout-seen-self-test own-scan-self-test own-four-state-self-test own-flat-timing-self-test own-clock-latency-self-test own-hold-share-self-test \
 	own-outline-self-test own-bench-checkers-self-test own-dropout-self-test own-partition-budgets-self-test own-current-density-self-test \
 	own-power-breakdown-self-test own-hold-budgets-self-test own-spare-map-self-test
 
@@ -967,6 +968,7 @@ include flow/current_density.mk
 include flow/hold_budgets.mk
 include flow/power_breakdown.mk
 include flow/density_rules.mk
+include flow/dropout_seen_self_test.mk
 
 # PORT PATH
 # One partition port's paths, setup at slow and hold at fast, on the routed netlist with sign-off's

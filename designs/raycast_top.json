@@ -90,7 +90,7 @@
       "+test=reset_random +seed=1",
       "+test=reset_random +seed=2",
       "+test=midload",
-      "+test=dropout",
+      "+test=dropout,dropout_seen",
       "+test=dispatch"
     ]
   },

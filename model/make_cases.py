@@ -242,22 +242,24 @@ def generate(folder, report=False):
     poses = workload_poses(generator)
     ranges = workload_ranges(generator, clearance, directions, poses[0])
     beam_angle = model.beam_angle_register(BEAM_START, BEAM_INCREMENT)
-    weights, steps = model.scan(poses, ranges, beam_angle, WORKLOAD_MAX_RANGE, directions, likelihood, clearance)
+    weights, steps, dropout_seen = model.scan(poses, ranges, beam_angle, WORKLOAD_MAX_RANGE, directions, likelihood,
+                                              clearance)
     jobs = PARTICLES * BEAMS
     write_hex(folder, "workload_poses.hex", [model.pose_word(*pose) for pose in poses], 12)
     write_hex(folder, "workload_ranges.hex", model.range_words(ranges), 8)
     write_hex(folder, "workload_weights.hex", weights, 8)
     write_hex(folder, "workload_params.hex",
-              [PARTICLES, BEAMS, beam_angle, WORKLOAD_MAX_RANGE, steps, jobs], 8)
+              [PARTICLES, BEAMS, beam_angle, WORKLOAD_MAX_RANGE, steps, jobs, int(dropout_seen)], 8)
 
     # dropouts on the workload's map and first poses
     dropped = dropout_ranges(ranges)
-    dropout_weights, dropout_steps = model.scan(poses[:DROPOUT_PARTICLES], dropped, beam_angle, WORKLOAD_MAX_RANGE,
-                                                directions, likelihood, clearance)
+    dropout_weights, dropout_steps, dropout_seen = model.scan(poses[:DROPOUT_PARTICLES], dropped, beam_angle,
+                                                              WORKLOAD_MAX_RANGE, directions, likelihood, clearance)
     write_hex(folder, "dropout_ranges.hex", model.range_words(dropped), 8)
     write_hex(folder, "dropout_weights.hex", dropout_weights, 8)
     write_hex(folder, "dropout_params.hex",
-              [DROPOUT_PARTICLES, BEAMS, beam_angle, WORKLOAD_MAX_RANGE, dropout_steps, DROPOUT_PARTICLES * BEAMS], 8)
+              [DROPOUT_PARTICLES, BEAMS, beam_angle, WORKLOAD_MAX_RANGE, dropout_steps, DROPOUT_PARTICLES * BEAMS,
+               int(dropout_seen)], 8)
 
     # partition bench
     partition = partition_jobs(generator, clearance, directions, obstacle)

@@ -17,6 +17,7 @@ REASON_NAMES = {HIT: "hit", MAXIMUM_RANGE: "maximum range", OFF_MAP: "off map"}
 
 Job = namedtuple("Job", "x y dx dy measured particle")
 Trace = namedtuple("Trace", "expected reason steps")
+Scan = namedtuple("Scan", "weights steps dropout_seen")
 
 
 # BIT FIELDS
@@ -126,9 +127,11 @@ def score(measured, expected, max_range, likelihood):
     return signed(likelihood[score_index(measured, expected, max_range)], 16)
 
 
+# dropout_seen is STATUS bit 7 as it reads after the scan
 def scan(poses, ranges, beam_angle_value, max_range, directions, likelihood, clearance):
     weights = []
     steps = 0
+    dropout_seen = False
     for particle, pose in enumerate(poses):
         total = 0
         for beam, range_value in enumerate(ranges):
@@ -136,8 +139,9 @@ def scan(poses, ranges, beam_angle_value, max_range, directions, likelihood, cle
             result = trace(job, clearance, max_range)
             steps += result.steps
             total += score(job.measured, result.expected, max_range, likelihood)
+            dropout_seen |= job.measured == 0
         weights.append(unsigned(total, 32))
-    return weights, steps
+    return Scan(weights, steps, dropout_seen)
 
 
 # MAP ORGANISATION

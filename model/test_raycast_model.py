@@ -148,9 +148,10 @@ class ScoreTest(unittest.TestCase):
         likelihood[31] = 0x8000
         clearance = uniform_map(0)
         poses = [(0, 0, 0)]
-        weights, steps = model.scan(poses, [2] * 4, 0, 1023, DIRECTIONS, likelihood, clearance)
+        weights, steps, dropout_seen = model.scan(poses, [2] * 4, 0, 1023, DIRECTIONS, likelihood, clearance)
         self.assertEqual(weights, [(4 * -32768) & 0xFFFFFFFF])
         self.assertEqual(steps, 4)
+        self.assertFalse(dropout_seen)
 
     def test_dropout_adds_nothing(self):
         likelihood = [-100 - entry for entry in range(64)]
@@ -163,13 +164,33 @@ class ScoreTest(unittest.TestCase):
 
         # dropouts first, between and last, and 0xFFFF and 0x0400 clamping to the maximum-range entry
         ranges = [0, 80, 0, 0, 81, 0xFFFF, 0x0400, 0]
-        weights, steps = model.scan(poses, ranges, 0, 1023, DIRECTIONS, likelihood, clearance)
+        weights, steps, dropout_seen = model.scan(poses, ranges, 0, 1023, DIRECTIONS, likelihood, clearance)
         self.assertEqual(weights, [model.unsigned(-131 - 131 - 163 - 163, 32)])
         self.assertEqual(steps, 3 * len(ranges))
+        self.assertTrue(dropout_seen)
 
-        weights, steps = model.scan(poses, [0] * 5, 0, 1023, DIRECTIONS, likelihood, clearance)
+        weights, steps, dropout_seen = model.scan(poses, [0] * 5, 0, 1023, DIRECTIONS, likelihood, clearance)
         self.assertEqual(weights, [0])
         self.assertEqual(steps, 15)
+        self.assertTrue(dropout_seen)
+
+    def test_dropout_seen(self):
+        likelihood = list(range(64))
+        clearance = uniform_map(40)
+        poses = [(64, 64 * 128 + 64, 0), (64, 32 * 128 + 64, 0x4000)]
+
+        # readings whose low ten bits are 0 clamp to 1023 and are not dropouts
+        for ranges in ([1, 2, 3], [0x0400, 0xFC00, 0xFFFF, 0x8000], [1023]):
+            self.assertFalse(model.scan(poses, ranges, 0, 1023, DIRECTIONS, likelihood, clearance).dropout_seen)
+            self.assertFalse(model.scan(poses, ranges, 0, 0, DIRECTIONS, likelihood, clearance).dropout_seen)
+
+        # one dropout anywhere in the scan, also as its last beam or at MAX_RANGE 0
+        for ranges in ([0], [5, 0], [0, 5, 6], [7] * 9 + [0]):
+            self.assertTrue(model.scan(poses, ranges, 0, 1023, DIRECTIONS, likelihood, clearance).dropout_seen)
+            self.assertTrue(model.scan(poses[1:], ranges, 0, 0, DIRECTIONS, likelihood, clearance).dropout_seen)
+
+        # a scan with no result takes no dropout
+        self.assertFalse(model.scan([], [0, 0], 0, 1023, DIRECTIONS, likelihood, clearance).dropout_seen)
 
 
 # WORD FORMATS

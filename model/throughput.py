@@ -37,7 +37,7 @@ def load_workload(folder):
     directions = model.read_hex(os.path.join(folder, "directions.hex"))
     poses = [model.unpack_pose(word) for word in model.read_hex(os.path.join(folder, "workload_poses.hex"))]
     range_words = model.read_hex(os.path.join(folder, "workload_ranges.hex"))
-    particles, beams, beam_angle, max_range, steps, jobs = model.read_hex(os.path.join(folder, "workload_params.hex"))
+    particles, beams, beam_angle, max_range, steps, jobs, _ = model.read_hex(os.path.join(folder, "workload_params.hex"))
     ranges = []
     for word in range_words:
         ranges += [model.field(word, 0, 16), model.field(word, 16, 16)]

@@ -8,8 +8,13 @@ DROPOUT_FLAG_AT_ADD = [
      "    add_seen <= hit_seen[table_particle];\n    add_dropout <= table_dropout;\n"),
 ]
 
-# Each edit replaces text that occurs exactly once in the scorer.
+# Each edit replaces text that occurs exactly once in the scorer. Release 1.1's scorer gets the port that the
+# current top connects, tied low, since it has no dropout flag to drive it.
 FAULTS = {
+    "release_1.1": [
+        ("    output wire         scan_done,\n\n", "    output wire         scan_done,\n    output wire         dropout_scored,\n\n"),
+        ("\nendmodule", "\nassign dropout_scored = 1'b0;\n\nendmodule"),
+    ],
     "early_flag": [
         ("add_entry <= table_dropout ? 16'd0", "add_entry <= dropout ? 16'd0"),
     ],
