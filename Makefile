@@ -432,6 +432,20 @@ $(T)/final/raycast_top.png: $(T)/final/picture.sha256
 	$(TOP_ENV) STAGE_INPUT=$(T)/final/final.def PICTURE=$@ \
 	$(call picture,$(TOP_FLOW)/picture.tcl,$(T)/final/picture.log)
 
+# PATCHED PATHS
+# Setup and hold into each pin that release 1.5's patch wired, on the final layout.
+$(T)/final/patch_paths.sha256: $(T)/final/final.odb FORCE
+	$(call stamp,$< $(TOP_SDC) scripts/patch_paths.tcl $(TOP_SCENES) $(TOP_INPUTS))
+
+$(T)/final/patch_paths.rpt: $(T)/final/patch_paths.sha256
+	$(TOP_ENV) STAGE_INPUT=$(T)/final/final.odb SDC_FILE=$(TOP_SDC) PATCH_REPORT=$@ \
+	$(call layout,scripts/patch_paths.tcl,$(T)/final/patch_paths.log)
+
+top-patch-paths: $(T)/final/patch_paths.rpt
+	@cat $<
+
+.PHONY: top-patch-paths
+
 # HAND-OFF VIEWS
 # The top's LEF and one Liberty view a corner, written from the routed layout, one session a corner.
 $(T)/abstract/inputs.sha256: $(T)/final/final.odb FORCE
@@ -928,7 +942,7 @@ own-self-test: own-dropout-seen-self-test own-scan-self-test own-four-state-self
 SIGNOFF_OUT := build/signoff_all
 SIGNOFF_STEPS := partition_signoff top_signoff partition_scan_sim top_scan_sim four_state_sim \
 	bench_checkers flat_timing clock_latency hold_share partition_budgets current_density region_utilization targets cell_counts \
-	spare_maps
+	spare_maps $(if $(filter 1,$(TOP_ECO)),patch_paths)
 
 signoff:
 	@mkdir -p $(SIGNOFF_OUT)
@@ -939,6 +953,7 @@ signoff:
 	@$(call signoff_step,top_signoff,$(CI_MAKE) top-signoff)
 	@$(call signoff_step,partition_scan_sim,$(CI_MAKE) partition-scan-sim)
 	@$(call signoff_step,top_scan_sim,$(CI_MAKE) top-scan-sim)
+	$(if $(filter 1,$(TOP_ECO)),@$(call signoff_step,patch_paths,$(CI_MAKE) top-patch-paths))
 	@$(call signoff_step,four_state_sim,$(CI_MAKE) four-state-sim)
 	@$(call signoff_step,bench_checkers,$(CI_MAKE) bench-checkers)
 	@$(call signoff_step,flat_timing,$(CI_MAKE) flat-timing)
