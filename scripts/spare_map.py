@@ -118,9 +118,9 @@ def main():
 
     # A group's place is the centre of its gates, its flop's the flop's own.
     gate_points, flop_points, faults = [], [], []
-    for group, members in sorted(groups.items()):
-        gates = [m for m in members if m[1] not in TIES and "sdf" not in m[1]]
-        flops = [m for m in members if "sdf" in m[1]]
+    for group, group_cells in sorted(groups.items()):
+        gates = [m for m in group_cells if m[1] not in TIES and "sdf" not in m[1]]
+        flops = [m for m in group_cells if "sdf" in m[1]]
         if not gates or not flops:
             faults.append(f"group {group} has {len(gates)} gates and {len(flops)} flops")
             continue
@@ -159,6 +159,22 @@ def main():
         faults.append(f"a cell lies {flop_worst:.1f} um from the nearest spare flop, over {args.flop_limit:.0f} um")
     for fault in faults:
         print(f"spare map fail: {args.level}: {fault}")
+    # Each used spare and the farthest cell that it drives or is driven by, centre to centre, Manhattan.
+    places = {cell[0]: (centre(cell), cell[1]) for cell in cells if cell[1] in sizes}
+    for name in sorted(used_spares):
+        (x, y), master = places[name]
+        farthest = (0.0, "nothing")
+        for pin, net in pins.get(name, {}).items():
+            for other in set(members.get(net, [])) - {name, "PIN"}:
+                if other not in places:
+                    continue
+                other_outputs = {p for p, n in pins.get(other, {}).items() if n == net} & outputs.get(places[other][1], set())
+                if pin in outputs.get(master, ()) or other_outputs:
+                    (ox, oy), _ = places[other]
+                    distance = abs(ox - x) + abs(oy - y)
+                    if distance > farthest[0]:
+                        farthest = (distance, f"{other} on {pin}")
+        print(f"used {name} {master}: farthest cell wired {farthest[0]:.1f} um ({farthest[1]})")
     print(f"spare map {'fail' if faults else 'pass'} {args.level}")
     return 1 if faults else 0
 
