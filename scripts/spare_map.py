@@ -125,7 +125,8 @@ def main():
             faults.append(f"group {group} has {len(gates)} gates and {len(flops)} flops")
             continue
         gate_points.append((sum(m[2] for m in gates) / len(gates), sum(m[3] for m in gates) / len(gates)))
-        flop_points.extend((m[2], m[3]) for m in flops)
+        # A used flop no longer serves the next change.
+        flop_points.extend((m[2], m[3]) for m in flops if not m[4])
 
     def farthest(points):
         worst, total = (0.0, None), 0.0
@@ -151,12 +152,12 @@ def main():
           f"{sum(1 for r in rows if 'sdf' in r[1])} flops, {spare_area:.0f} um2 against {logic_area:.0f} um2 of other standard cells "
           f"({100.0 * spare_area / (spare_area + logic_area):.2f} % of cell area)")
     print(f"{args.level}: over {len(logic)} standard cells, nearest group with gates at most {gate_worst:.1f} um "
-          f"(mean {gate_mean:.1f}, farthest {gate_cell}), nearest spare flop at most {flop_worst:.1f} um "
+          f"(mean {gate_mean:.1f}, farthest {gate_cell}), nearest free spare flop at most {flop_worst:.1f} um "
           f"(mean {flop_mean:.1f}, farthest {flop_cell})")
     if gate_worst > args.gate_limit:
         faults.append(f"a cell lies {gate_worst:.1f} um from the nearest group, over {args.gate_limit:.0f} um")
     if flop_worst > args.flop_limit:
-        faults.append(f"a cell lies {flop_worst:.1f} um from the nearest spare flop, over {args.flop_limit:.0f} um")
+        faults.append(f"a cell lies {flop_worst:.1f} um from the nearest free spare flop, over {args.flop_limit:.0f} um")
     for fault in faults:
         print(f"spare map fail: {args.level}: {fault}")
     # Each used spare and the farthest cell that it drives or is driven by, centre to centre, Manhattan.
