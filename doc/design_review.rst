@@ -391,3 +391,48 @@ Release 1.4 lays both levels out again from their RTL with spare cells, so that 
      - The result outputs' min budget is -0.55 ns, 0.1 ns under the derived figure (specification, section Partition ports).
      - ``make hold-budgets`` 40 of 40 in release 1.4's ``make signoff``.
 
+
+Changes for release 1.5
+-----------------------
+
+Release 1.5 adds ``STATUS.dropout_seen`` as a metal-only change of release 1.4's routed top, made with the top's spare cells. The points below are what came up while making it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The SoC's firmware had to count the ranges of a scan to tell that the scanner returned dropouts.
+     - minor
+     - ``STATUS`` bit 7, ``dropout_seen``: set when the scorer takes a dropout result, cleared when a scan begins and by a core reset (specification, section Dropout flag; interface note, sections Registers and Scan). The model gives the bit for a scan, and the case files carry it.
+     - Top bench run ``dropout_seen`` (116 checks) and bit 7 in every other run; ``make own-dropout-seen-self-test`` catches release 1.4's RTL and six wrong variants; sign-off's bench, coverage and mutants checks; run record "Release 1.5".
+   * - G2
+     - A functional change to a layout in its masks must leave every base layer as it is.
+     - serious
+     - The patch stage rebuilds release 1.4's routed top from release 1.4's RTL, maps the change onto six cells of spare group 15, and reroutes only the nets whose pins changed. It stops if a cell of the start is added, removed, moved or changed.
+     - Sign-off's frozen check (``base_layers``, ``ports``, ``pins``, ``pin_order``, ``outline``) and its equiv and rtl checks against the resynthesized netlist and the RTL; run record "Release 1.5".
+   * - G3
+     - The new register must be a clock sink, reset by the core reset and on a scan chain, with no cell added.
+     - minor
+     - The group's spare flop already hangs on a leaf of the tree. Its reset joins a core reset net of the control registers, and it is stitched into chain 4 between two registers of its own leaf with that chain's scan enable.
+     - ``make top-scan-sim`` (chain 4 is 3,340 flops); sign-off's clocks check with the flop among its sinks; integration notes, section Scan.
+   * - G4
+     - The spare map counted a used spare as free when its output reached only other spares, so four of the six used gates read ``free``.
+     - minor
+     - A spare is used when its output reaches a port, a cell that is not a spare, or a used spare.
+     - ``make spare-maps`` on the release 1.5 layout: 6 used, all in group 15.
+   * - G5
+     - The dropout self-test could no longer build release 1.1's scorer, which lacks the port that the top now connects.
+     - minor
+     - The self-test adds the port to that scorer, tied low.
+     - ``make own-dropout-self-test``: five wrong scorers caught.
+   * - G6
+     - A separate bench run for the flag would make 13 runs, over sign-off's limit of 12.
+     - minor
+     - The bench takes a list of tests in one run, each after the first from a core reset, and the dropout run also runs ``dropout_seen``.
+     - Sign-off's design and bench checks of the top.

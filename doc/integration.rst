@@ -432,19 +432,19 @@ The engine has full scan with six chains. In ``shift`` both clocks run at 25 MHz
      - ``u_partition_se`` chain 0, then chain 1
    * - 4
      - ``clk``
-     - 3,339
-     - the top's own ``clk`` flops (3,338 before release 1.2)
+     - 3,340
+     - the top's own ``clk`` flops (3,338 before release 1.2, 3,339 before release 1.5)
    * - 5
      - ``ring_clk``
      - 230
      - the ring node's ``ring_clk`` flops
 
-The partition's chains are stitched by location after placement. From release 1.4 the top's chains 4 and 5 are stitched again once its clock tree is built, depth first along the tree, so that neighbours in a chain share their clock leaf or nearest branch point. The order is that of the final netlist. The lengths above were traced by the scan check on the final netlists of both levels, and the scan shift simulation shifted a pattern through all six chains in the release 1.4 run of ``make signoff`` (``make top-scan-sim``). They must be traced again on any netlist delivered later.
+The partition's chains are stitched by location after placement. From release 1.4 the top's chains 4 and 5 are stitched again once its clock tree is built, depth first along the tree, so that neighbours in a chain share their clock leaf or nearest branch point. The order is that of the final netlist. From release 1.5 chain 4 holds the dropout flag, a used spare flop (``spare_15_flop``), between ``u_scorer.outstanding[7]`` and ``u_scorer.outstanding[8]``. The lengths above were traced by the scan check on the final netlists of both levels, and the scan shift simulation shifted a pattern through all six chains in the release 1.5 run of ``make signoff`` (``make top-scan-sim``). They must be traced again on any netlist delivered later.
 
 Spare cells
 -----------
 
-From release 1.4 both levels hold spare cells for metal-only changes: 24 groups in each partition and 30 at the top, named ``spare_NN_KIND``, each with twelve gates, one scan flop with reset (``sg13g2_sdfrbpq_1``) and its tie cells. Their inputs are tied and their outputs open. The gates and ties are dont_touch, and the flops are clock sinks on the tree and stay off the scan chains until used. ``runs/spare_map_raycast_partition.csv`` and ``runs/spare_map_raycast_top.csv`` give every spare's cell, group and place. Equivalence and the scan check treat unused spares as extra cells with no load, so a netlist that uses one must be checked again.
+From release 1.4 both levels hold spare cells for metal-only changes: 24 groups in each partition and 30 at the top, named ``spare_NN_KIND``, each with twelve gates, one scan flop with reset (``sg13g2_sdfrbpq_1``) and its tie cells. Their inputs are tied and their outputs open. The gates and ties are dont_touch, and the flops are clock sinks on the tree and stay off the scan chains until used. ``runs/spare_map_raycast_partition.csv`` and ``runs/spare_map_raycast_top.csv`` give every spare's cell, group and place. Equivalence and the scan check treat unused spares as extra cells with no load, so a netlist that uses one must be checked again. Release 1.5 uses six spares of the top's group 15 for ``STATUS.dropout_seen`` (the maps mark them ``used``), and none in the partition.
 
 Views
 -----

@@ -1170,3 +1170,21 @@ Bound on the change, against sign-off's frozen figures of the top. It was set af
      - the 19 nets of the patch (6 new; the select, the read term, three stage and sequencer outputs, a reset, a scan enable and a scan data net with new pins; the five tie nets of the group) and up to 11 neighbours that the router moves to clear its own first-pass violations
 
 If the spares cannot carry the change, no cell is added. The miss is listed with the kind that was missing and where, and the spare mix of section Spare cells is corrected for the next base.
+
+Result, from sign-off's frozen check of the top (run record "Release 1.5"):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - figure
+     - result
+     - against the bound
+   * - cells added, removed, resized or moved
+     - 0, 0, 0, 0
+     - within
+   * - nets rerouted
+     - 19
+     - within. These are the patch's own nets; the router moved no neighbour, and its first pass left no violation.
+
+The spares used are group 15's flop, A21OI_1, NOR2_1, both NAND2_1 and one INV_1, east of the scorer's stage 2 registers. The farthest cell that one of them is wired to lies 221 um away (Manhattan, centre to centre), the read gate ``_07668_``. The flag's data path has 6.263 ns of setup slack at slow and its own hold loop 0.252 ns at fast, its reset 6.651 and 0.484 ns, bit 7 of the read data 4.779 and 0.292 ns, and the new scan segment 0.214 ns of hold into the flag and 0.190 ns out of it (``make top-patch-paths``). No repair was needed, so the delay cell and buffer of the group stay free. Group 15 keeps seven free gates but no free flop, so the farthest standard cell now lies 219.4 um from a free spare flop, against 142.0 um before the patch and the 250 um of section Spare cells (``make spare-maps``).

@@ -19,11 +19,11 @@ raycast_top,core_area_um2,3.9072e+06
 raycast_top,die_area_um2,7.07945e+06
 raycast_top,excepted_endpoints,812
 raycast_top,exceptions,10
-raycast_top,hold_slack_ns,0.127313
+raycast_top,hold_slack_ns,0.127353
 raycast_top,max_delays_ns,8
 raycast_top,period_ns,8.47
 raycast_top,power_mw,103.878
-raycast_top,setup_slack_ns,1.7165
-raycast_top,synth_cells,8459
-raycast_top,timed_endpoints,17820
-raycast_top,wire_length_um,1.26423e+06
+raycast_top,setup_slack_ns,1.71649
+raycast_top,synth_cells,8468
+raycast_top,timed_endpoints,17825
+raycast_top,wire_length_um,1.26527e+06
