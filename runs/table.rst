@@ -273,3 +273,11 @@ cell area without fill.
      - 0
      - 0
      - partition 390,375 um2 (432 spare cells), top 318,986 um2 (540 spare cells)
+   * - release 1.5: ``STATUS.dropout_seen`` as a metal-only patch of release 1.4's routed top on spare group 15; ``make signoff`` from a clean checkout of commit bfdc6cc (run record "Release 1.5")
+     - GDS, whole sign-off of both levels (SIGNOFF PASS at each, frozen check of the top: 0 cells changed, 19 nets rerouted), own checks 18 of 18, ``make handoff``, ``make handoff-sdc-check``, ``signoff run --release`` at both levels
+     - partition +0.924, top +1.716
+     - 0
+     - partition +0.031, top +0.127
+     - 0
+     - 0
+     - partition 390,375 um2 (release 1.4's layout), top 318,986 um2 (6 of 540 spare cells used)
