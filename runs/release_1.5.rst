@@ -9,8 +9,9 @@ release runs ``make own-self-test``, the hand-off self-tests and the floorplan s
 
 From the empty build folder ``make signoff`` built the partition from its RTL, built release 1.4's top
 again from ``rtl/release_1.4`` in ``build/raycast_top_base``, synthesized the new RTL and ran the patch
-stage and the top's final stage on the patched database. The partition's routed database and final DEF
-equal release 1.4's (routed database bc51b7fa17f5, final DEF 5a7671d3f808), and so does the rebuilt top
+stage and the top's final stage on the patched database. The partition's routed and final databases, final DEF,
+LEF abstract and Liberty views equal release 1.4's (routed database bc51b7fa17f5, final database
+f0903ba2a642, final DEF 5a7671d3f808, LEF d6acb8ad8549), and so does the rebuilt top
 start (final DEF 63e6ffefd807). The patched top's database and final DEF equal, byte for byte, those of
 the working build on which ``runs/signoff.csv`` was recorded (final database cafc5551b57d, final DEF
 5b99a6ea3d73).
