@@ -57,3 +57,9 @@ Release 1.3. The stricter reading that the sign-off command's notes on closing g
 the metals up to that layer join it to the gate, ran once on release 1.3's top GDS with the four partitions merged in
 (``build/raycast_top/final/final.gds`` of the release checkout of commit 0f7e901), in a scratch folder
 and outside make. It took 16 minutes on one core and reported 0 markers in every rule group.
+
+Release 1.5. The same stricter reading ran once on release 1.5's top GDS, the patched top with the
+four partitions and the SRAMs merged in (``build/raycast_top/final/final.gds`` of the release checkout
+of commit bfdc6cc, SHA-256 06b952ff8bf9...), in a scratch folder and outside make. It took 18 min 45 s
+on one core and reported 0 markers in all 31 rule groups (Ant.a to Ant.i by layer). Release 1.4's top
+was not run on its own, since release 1.5 changes only 19 of its nets.

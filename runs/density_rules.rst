@@ -389,3 +389,79 @@ Release 1.2 layouts
 
 ``make density-rules`` ran again in the clean checkout of release 1.2 (commit cb7e2ba), whose partition is release 1.1's and whose top is release 1.1's with the dropout patch: 868 s and 2,650 s, the top's beside a CI run. The verdicts are the same, SIGNOFF FAIL at both levels on minimum densities alone, with the same rules failing in the same number of windows as on release 1.1's layouts (partition: M2Fil.h to M4Fil.h 2 of 6 windows each, M5Fil.h 6 of 6; top: M2Fil.h 26, M3Fil.h and M4Fil.h 20, M5Fil.h 35), and no maximum reached. The coverage ratios were not read out again.
 
+
+Release 1.5 layouts
+-------------------
+
+``make density-rules`` ran in the clean checkout of release 1.5 (commit bfdc6cc), whose partition is release 1.4's layout and whose top is release 1.4's with the metal-only patch, on GDS files with SHA-256 39c1e8edd418... (partition) and 06b952ff8bf9... (top): 1,270 s and 2,520 s on four cores beside other runs. The verdicts are those of every earlier release: SIGNOFF FAIL at both levels on minimum densities alone, and no maximum reached. The rules fail in the same number of windows as on release 1.3's layouts (partition: M2Fil.h to M4Fil.h 2 of 6 windows each, M5Fil.h 6 of 6; top: M2Fil.h 25 of 35, M3Fil.h and M4Fil.h 20, M5Fil.h 35). The worst coverage of each failing rule against release 1.0's, from the marker databases (``ratio_percent``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - partition, 1.0
+     - partition, 1.5
+     - top, 1.0
+     - top, 1.5
+   * - AFil.g
+     - 32.09 %
+     - 32.06 %
+     - 31.16 %
+     - 31.15 %
+   * - M1.j
+     - 29.73 %
+     - 29.58 %
+     - 28.41 %
+     - 28.31 %
+   * - M2.j
+     - 20.30 %
+     - 20.61 %
+     - 18.93 %
+     - 19.27 %
+   * - M3.j
+     - 23.53 %
+     - 23.95 %
+     - 22.16 %
+     - 22.51 %
+   * - M4.j
+     - 24.02 %
+     - 24.75 %
+     - 22.73 %
+     - 23.36 %
+   * - M5.j
+     - 12.75 %
+     - 13.47 %
+     - 11.26 %
+     - 11.97 %
+   * - M2Fil.h
+     - 17.12 %
+     - 17.24 %
+     - 9.33 %
+     - 9.86 %
+   * - M3Fil.h
+     - 20.48 %
+     - 20.37 %
+     - 12.41 %
+     - 12.24 %
+   * - M4Fil.h
+     - 20.05 %
+     - 20.60 %
+     - 12.35 %
+     - 13.73 %
+   * - M5Fil.h
+     - 10.77 %
+     - 10.68 %
+     - 2.11 %
+     - 2.51 %
+   * - TM1.c
+     - 8.48 %
+     - 8.48 %
+     - 9.35 %
+     - 9.61 %
+   * - TM2.c
+     - 0.00 %
+     - 0.00 %
+     - passes
+     - passes
+
+Seven figures lie lower than on release 1.0's layouts, each by under 0.2 points: AFil.g, M1.j, M3Fil.h and M5Fil.h in the partition, and AFil.g, M1.j and M3Fil.h at the top, whose worst M3Fil.h window is at 12.24 % against 12.41 %. The fill room was not estimated again, so the narrow M3Fil.h margin over the spine (about 26 % reachable against 25 %) and the narrow AFil.g margin stand as estimated on release 1.0's layouts. Release 1.4's layouts were not run on their own: the partition is the same layout, and the top differs from release 1.5's in 19 nets.

@@ -140,3 +140,11 @@ Not run
 - ``make density-rules``, since neither level has fill and the rules' verdict on minimum densities is
   known from earlier releases.
 - The strict antenna deck on the top's GDS.
+
+Run after the release
+---------------------
+
+Both items above ran later on this checkout's layouts, outside ``make signoff``. ``make density-rules``
+gave the verdicts of every earlier release, failing minimum densities alone (run record "Density rules
+on the unfilled layouts", section Release 1.5 layouts). The stricter reading of the kit's antenna deck
+found 0 markers on the top's GDS (run record "Antennas").
