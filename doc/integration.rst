@@ -210,7 +210,7 @@ Clocks
      - 40 ns (25 MHz) in both modes
      - The register ring's clock, asynchronous to ``clk``. Its flops count from their own port and are held to the same limits.
 
-Both clocks must run while either reset is held, because each half of the ring handshake clears on the other domain's reset through a synchronizer. A register access over the ring needs ``clk`` at about 42 MHz or faster, because the core takes up to five ``clk`` cycles to answer and the answer must be back within three ``ring_clk`` cycles (120 ns). With a slower ``clk`` an access is answered with error, and a write answered so may still take effect.
+Both clocks must run while either reset is held, because each half of the ring handshake clears on the other domain's reset through a synchronizer. A register access over the ring needs ``clk`` at 38 MHz or faster (a period of 26 ns or less), because the core answers on the third ``clk`` edge after the request and the answer must be back within two ``ring_clk`` cycles (80 ns). With a slower ``clk`` an access is answered with error, and a write answered so may still take effect.
 
 Every input, the clocks included, is timed as driven by ``sg13g2_buf_2``, and every output with a load of 20 fF. Setup is timed with 0.25 ns uncertainty and hold with 0.05 ns, both with 5 % OCV.
 
@@ -349,7 +349,7 @@ The scan group has budgets of its own, by mode, since the top's scan ports are n
 Load and weight streams
 -----------------------
 
-Both streams are valid/ready ports on ``clk``. The load stream can take one word a cycle, but ``load_ready`` also falls while a partition's map-write port is full, so a map load may run slower. A word whose ``load_type`` differs from the armed type is dropped and sets ``ERROR.type_mismatch``.
+Both streams are valid/ready ports on ``clk``. The load stream takes one word a cycle, with one idle cycle after the first word of a load whose type differs from the previous load's. A word whose ``load_type`` differs from the armed type is dropped and sets ``ERROR.type_mismatch``.
 
 Register ring
 -------------

@@ -7,6 +7,7 @@ Conventions
 -----------
 
 - A valid/ready port transfers one word on every rising edge of ``clk`` at which both ``valid`` and ``ready`` are high. A sender never drops ``valid`` or changes the data while ``valid`` is high and ``ready`` is low.
+- A sender raises ``valid`` as soon as it has a word, without waiting for ``ready``. A receiver may wait for ``valid`` before it raises ``ready``. The partition's dispatch port is the one exception (section Partition ports).
 - Cells are 10 cm. Distances are in quarter cells unless a field says otherwise.
 - Angles are binary angles of 16 bits: 65,536 units make a full turn, and the angle counts anticlockwise from the +x axis.
 - All multi-byte values are little-endian. Bit 0 is the least significant bit.
@@ -87,6 +88,8 @@ Load stream
 
 The host sends tables and the map over the load stream after arming a load over the ring (register ``LOAD``). ``load_ready`` is low unless a load is armed. An armed load takes exactly ``count`` words of its type, written to consecutive addresses from ``base``, and then disarms itself, so ``load_ready`` falls after the last word.
 
+An armed load takes one word in every ``clk`` cycle in which ``load_valid`` is high, so ``count`` words offered back to back are taken in ``count`` cycles. A load whose type differs from that of the last word counted before it takes one cycle more, because ``load_ready`` is low in the cycle after its first word. After a core reset the last word counted is taken to be a map word.
+
 .. list-table:: Load types
    :header-rows: 1
    :widths: 10 18 16 56
@@ -119,7 +122,7 @@ Outcomes where words meet:
 - A word whose ``load_type`` differs from the armed type is accepted, dropped, not counted, and sets ``ERROR.type_mismatch``.
 - Words offered while no load is armed wait, because ``load_ready`` is low.
 - A core reset disarms the load. Words after the reset wait until a new load is armed. The count of the interrupted load is lost, so the host arms the remainder again.
-- Map words are written to all four partitions. ``load_ready`` also falls while a partition's map-write port is full.
+- Map words are written to all four partitions, and each partition takes a map-write word in every cycle (section Partition ports).
 - A load of type 1, 2 or 3 writes the spine memory or the likelihood table one cycle after its transfer.
 
 Weight stream
@@ -165,7 +168,7 @@ Every frame addressed to the node gets exactly one answer, ten cycles after it a
    * - 0x01 done
      - the access was made (read data valid, or the write took effect)
    * - 0x02 error
-     - the access was not made: the core is in reset or was reset during the access, the previous access to this node has not finished, the core did not answer before byte 2 of the answer left the node, the address is not a register, the register is read-only, or the write was refused (table of registers). A write that the core answered too late may still take effect, which can happen only with ``clk`` far below its frequency
+     - the access was not made: the core is in reset or was reset during the access, the previous access to this node has not finished, the core did not answer within three ``ring_clk`` cycles of the edge that took byte 6 (specification, section Ring node), the address is not a register, the register is read-only, or the write was refused (table of registers). A write that the core answered too late may still take effect, which can happen only with ``clk`` far below its frequency
 
 Bytes 2 to 5 of a read answered with error are passed unchanged. A ring reset clears the node: frames in flight are lost, ``ring_out_frame`` stays low, and after the reset the node ignores ``ring_in`` until it has seen ``ring_in_frame`` low for one cycle, so a frame cut by the reset is never parsed. A core reset alone leaves the ring forwarding. Every access that meets a core reset is answered with error. An access is never made twice.
 
@@ -266,6 +269,8 @@ Partition ports
      - scan chains
 
 Every partition port is registered on both sides: each output comes from a flip-flop, and each input goes to flip-flops through no more than a few gates.
+
+The top hands a job only to a partition whose ``dispatch_ready`` is high (specification, section Beam dispatcher), so a partition raises ``dispatch_ready`` whenever it can take a job, without waiting for ``dispatch_valid``. ``map_write_ready`` rises on the first ``clk`` edge after ``rst_n`` rises and stays high until the next reset, because a map word always drains in the next cycle.
 
 .. list-table:: Partition word formats (most significant field first)
    :header-rows: 1

@@ -205,7 +205,7 @@ Ring node
 
 The ``ring_clk`` half of the node holds the ten-cycle delay line, the frame parser and the pending access. The core half hands each access to ``control_registers``. Only a request level and an acknowledge level cross between them, each through a ``sync_cell``. The address, write data and read data are held in registers without reset, and they stay unchanged from the request until the acknowledge, so a reset of either domain never changes a word while the other domain captures it.
 
-The node raises its request on the edge after byte 6 of a frame has arrived, so a frame cut short never starts an access. Byte 2 of the answer leaves ten cycles after byte 2 of the frame arrived, so the acknowledge must reach the first synchronizer flop within three ring cycles (120 ns) of the request. The core needs up to three ``clk`` cycles for the request synchronizer and two for the access, about 45 ns, which leaves a margin of about 75 ns at 118 MHz. An access whose acknowledge misses the window is answered with error, and the handshake stays busy until the acknowledge arrives. A write answered in this way may still take effect. This can happen only with ``clk`` far below its functional frequency or stopped.
+The node raises its request on the edge after byte 6 of a frame has arrived, so a frame cut short never starts an access. The answer is decided in the cycle in which byte 2 reaches the last stage of the delay line, and the acknowledge comes to that decision through the two flops of its synchronizer, so it must reach the first synchronizer flop within two ring cycles (80 ns) of the request. The core raises the acknowledge on the third ``clk`` edge after the request, within 25.4 ns at 118 MHz, which leaves a margin of about 55 ns. With ``clk`` at a period of 26 ns every access is answered in time, and from 27 ns some are not. An access whose acknowledge misses the window is answered with error, and the handshake stays busy until the acknowledge arrives. A write answered in this way may still take effect. This can happen only with ``clk`` far below its functional frequency or stopped.
 
 Memories
 --------
