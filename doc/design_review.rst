@@ -436,3 +436,44 @@ Release 1.5 adds ``STATUS.dropout_seen`` as a metal-only change of release 1.4's
      - minor
      - The bench takes a list of tests in one run, each after the first from a core reset, and the dropout run also runs ``dropout_seen``.
      - Sign-off's design and bench checks of the top.
+
+
+Changes after release 1.5
+-------------------------
+
+The benches gained tests for the survivors of sign-off's mutant draws that the ports can show. The points below came up while writing them. The design and the layouts did not change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - The specification gave the ring's answer window as three ring cycles (120 ns) from the request and the core's answer as up to five ``clk`` cycles. The node in fact waits two ring cycles from the request, and the core answers on the third ``clk`` edge. Counted from the edge that takes byte 6, the window is the stated 120 ns.
+     - minor
+     - The specification (section Ring node), the interface note's status table and the integration notes (section Clocks) give the window from the request and the lowest ``clk`` for register accesses, 38 MHz (26 ns) instead of about 42 MHz.
+     - Top bench, run errors (72 accesses with ``clk`` at 14.87 ns, all answered done; sign-off's top mutant 99 of seed 3 fails it); run record "Mutants: tests after release 1.5".
+   * - H2
+     - The interface note gave no load rate. The loader takes one word a cycle but drops ``load_ready`` for one cycle after the first word of a load whose type differs from the last word counted, and a loader at half rate passed every run.
+     - minor
+     - The rate and the idle cycle are stated (interface note, section Load stream). The integration notes no longer say that a full map-write port can slow a map load, which cannot happen.
+     - Every back-to-back load in every top run (``load rate`` line); sign-off's top mutant 0 of seed 3 fails it.
+   * - H3
+     - The conventions did not say that a sender raises valid without waiting for ready, so no sink of the benches could wait for valid. A weight stream that waits for ``weight_ready`` (top mutant 103 of seed 2) was caught only by release 1.5's run dropout_seen. The dispatcher does wait for ``dispatch_ready``, as the specification asks.
+     - minor
+     - The rule is stated, with the dispatch port as its one exception (interface note, sections Conventions and Partition ports).
+     - Top bench, run scorer (a weight sink that raises ready only after valid); partition bench, runs backpressure (a result sink that does the same) and the ``dispatch_ready`` check at every drain.
+   * - H4
+     - A ring reset during a scan with ``dropout_seen`` set was not tested.
+     - minor
+     - The run ``dropout_seen`` gives three ring resets in a scan with late dropouts: before the first dropout result, after it with jobs still traced, and while the weight stream waits.
+     - Top bench, run dropout (``dropout_seen``); a copy of the design that clears the flag on a ring reset fails it.
+   * - H5
+     - The partition bench was said never to write map word 0 after a setting word. Its run map_write did so four times by chance.
+     - minor
+     - Six rounds now write a setting word, then map words 0, 1, 2, 4 to 1,024 and 0 again, and hold the jobs that stop at the maximum range to at least 10 of 60 each.
+     - Partition bench, run map_write; a copy of the map-write path that loads the maximum range from map word 0 fails it.
