@@ -196,6 +196,8 @@ Checks
   on the working build of commit ade5a4a, whose layouts are those of release 1.5): SIGNOFF PASS at the
   partition (30 checks) and the top (32, frozen included). Gatesim passed every run on both netlists
   of each level, 20 of 20 and 24 of 24 items. The top's bench took 18.2 s of simulation there, its
-  workload 25,224 cycles, and the power, slack and mutant figures are release 1.5's.
+  workload 25,224 cycles, and the power, slack and mutant figures are release 1.5's. All 18 steps of
+  ``make signoff`` passed, and the generated records that it rewrote differed from release 1.5's only in
+  the commit that they name, so they were kept as release 1.5 left them.
 - ``make bench-checkers``, ``make own-dropout-self-test`` and ``make own-dropout-seen-self-test``
   passed on the new benches.

@@ -281,3 +281,11 @@ cell area without fill.
      - 0
      - 0
      - partition 390,375 um2 (release 1.4's layout), top 318,986 um2 (6 of 540 spare cells used)
+   * - after release 1.5: benches with tests for the mutant survivors that the ports can show, on release 1.5's layouts; ``make signoff`` on the working build of commit ade5a4a (run record "Mutants: tests after release 1.5")
+     - whole sign-off of both levels (SIGNOFF PASS at each, frozen check of the top 5 of 5)
+     - partition +0.924, top +1.716
+     - 0
+     - partition +0.031, top +0.127
+     - 0
+     - 0
+     - release 1.5's layouts
