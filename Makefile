@@ -507,6 +507,8 @@ ci:
 	@$(call ci_step,bench_checkers_self_test,$(CI_MAKE) own-bench-checkers-self-test)
 	@$(call ci_step,dropout_self_test,$(CI_MAKE) own-dropout-self-test)
 	@$(call ci_step,dropout_seen_self_test,$(CI_MAKE) own-dropout-seen-self-test)
+	@$(call ci_step,mutant_proofs,$(CI_MAKE) mutant-proofs)
+	@$(call ci_step,mutant_proofs_self_test,$(CI_MAKE) mutant-proofs-self-test)
 	@$(call ci_step,partition_flow,$(CI_MAKE) ci-flow)
 	@$(call ci_step,partition_equivalence,$(CI_MAKE) partition-equivalence)
 	@$(call ci_step,partition_floorplan,$(CI_MAKE) partition-floorplan-check)
@@ -984,6 +986,7 @@ include flow/hold_budgets.mk
 include flow/power_breakdown.mk
 include flow/density_rules.mk
 include flow/dropout_seen_self_test.mk
+include flow/mutant_proofs.mk
 
 # PORT PATH
 # One partition port's paths, setup at slow and hold at fast, on the routed netlist with sign-off's
