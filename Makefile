@@ -931,7 +931,7 @@ targets:
 
 own-self-test: own-dropout-seen-self-test own-scan-self-test own-four-state-self-test own-flat-timing-self-test own-clock-latency-self-test own-hold-share-self-test \
 	own-outline-self-test own-bench-checkers-self-test own-dropout-self-test own-partition-budgets-self-test own-current-density-self-test \
-	own-power-breakdown-self-test own-hold-budgets-self-test own-spare-map-self-test
+	own-power-breakdown-self-test own-hold-budgets-self-test own-spare-map-self-test mutant-proofs-self-test
 
 .PHONY: partition-scan-sim top-scan-sim four-state-sim flat-timing clock-latency partition-clock-latency hold-share \
 	region-utilization targets own-self-test own-scan-self-test own-four-state-self-test own-flat-timing-self-test \
