@@ -477,3 +477,8 @@ The benches gained tests for the survivors of sign-off's mutant draws that the p
      - minor
      - Six rounds now write a setting word, then map words 0, 1, 2, 4 to 1,024 and 0 again, and hold the jobs that stop at the maximum range to at least 10 of 60 each.
      - Partition bench, run map_write; a copy of the map-write path that loads the maximum range from map word 0 fails it.
+   * - H6
+     - Survivors of sign-off's draws that change no output were held equivalent by argument alone, and sign-off's own attempt stays undecided within its minute.
+     - minor
+     - ``make mutant-proofs`` proves top 98, 3, 7 and 104 equivalent after the specified reset, on a model of both copies with one shared start state. The lanes' busy flops stay argued, since their proofs at the partition did not end.
+     - ``make mutant-proofs`` and its self-test (a ``weight_valid`` without reset gives a counterexample), CI steps; run record "Mutants: tests after release 1.5", section Proofs.

@@ -149,6 +149,69 @@ Findings
   already caught by release 1.5's run ``dropout_seen``, so the new weight sink catches no new mutant
   of these draws.
 
+Proofs
+------
+
+``make mutant-proofs`` proves that four survivors change no output after the specified reset, and is a
+CI step. For each it copies the RTL of the unit into ``build/mutant_proofs/``, makes the mutant by
+scripted edits (``tests/cases/mutant_proofs.toml``), and builds one model with both copies on shared
+inputs. Every flop of the mutant starts with the value of the original's flop of the same name, so the
+original cannot differ from itself. Reset is held from the first cycle, and every reset for at least 18
+cycles (160 ns), and every output is compared in every cycle after the first reset has ended. SRAMs are
+cut out at their pins, and their writes must match in every cycle, their read addresses whenever both
+copies read. Clock gates become flop enables. ABC's PDR after signal correspondence must end with a
+proof within 900 s; an undecided or timed-out run fails the step.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 30 20
+
+   * - survivor
+     - unit
+     - assumptions beyond the reset
+     - result
+   * - top 98 (default), the scorer's choice with no valid buffer
+     - ``beam_scorer``
+     - none
+     - proved, 16 to 23 s
+   * - top 7 (seed 3), the dispatcher's particle counter without reset
+     - ``beam_dispatcher``
+     - reset of at least 4 cycles, which 18 covers; the counters of the idle dispatcher and of empty stages may differ (proved as invariants with the outputs)
+     - proved, 72 to 117 s
+   * - top 104 (seed 3), the dispatcher's stage 2 valid bit without reset
+     - ``beam_dispatcher``
+     - none
+     - proved, 43 to 76 s
+   * - top 3 (seed 2), a result slot's valid bit without reset
+     - ``result_queue`` with five lanes
+     - no result is pushed while reset is held, since the lanes share the reset (interface note, section Conventions: no port accepts a transfer while the logic behind it is in reset)
+     - proved, 22 to 28 s
+   * - top 100 (default), partition 107 (default) and 94 (seeds 1 and 3), a lane's busy bit without reset
+     - ``raycast_partition``, the mutant in one lane
+     - reset of at least 4 cycles
+     - undecided after 1,200 s in each of two runs, left out of the step
+   * - top 16 (seed 1), the ring synchronizer's first flop without reset
+     - not tried
+     - needs both clock domains and a ratio of their edges
+     - not proved
+
+A lane alone is not equivalent: the mutant's lane clock ticks once more in reset, which rotates the
+contexts of idle stages, and their data then shows on ``result_word`` and ``request_address``. The
+partition hides it, but its proof did not end, and a bounded check of 8 cycles found no difference,
+which is not a proof. ``make mutant-proofs-self-test`` runs the same construction on a
+``weight_valid`` that loses its reset, which keeps a word offered across a reset, and must find a
+counterexample:
+
+::
+
+   mutant proof scorer_idle_choice proved after 16 s: top 98 (default), rtl/beam_scorer.v:107, the choice with no valid buffer is 1 instead of 0
+   mutant proof result_slot_valid proved after 28 s: top 3 (seed 2), rtl/result_queue.v:131, u_partition_nw.u_results.slot_valid is never reset
+   mutant proof scorer_weight_valid: counterexample in cycle 18: if (checking) assert (original_weight_valid == mutant_weight_valid);
+
+The model of a lost reset is sign-off's: the flop keeps clocking while reset is held. The helper
+conditions of the dispatcher case are written by hand; a wrong one can only make the proof fail. The
+kit's gate model in ``tests/models`` is taken to see a low clock phase before its first edge.
+
 Survivors without a test
 ------------------------
 
@@ -161,9 +224,9 @@ Survivors without a test
    * - top 11 (default)
      - The likelihood table's gate clocked half a cycle early. No port shows it, and ``table_write_checker``
        in ``make bench-checkers`` catches it.
-   * - top 98 (default)
-     - Equivalent by argument: it changes the scorer's choice only when no buffer is valid.
-   * - top 100 (default), 7 and 104 (seed 3), 16 (seed 1), 3 (seed 2); partition 107 (default), 94 (seeds 1 and 3)
+   * - top 98 (default), 7 and 104 (seed 3), 3 (seed 2)
+     - Proved equivalent after the specified reset (section Proofs).
+   * - top 100 (default), 16 (seed 1); partition 107 (default), 94 (seeds 1 and 3)
      - A flop with no reset, reasoned equivalent under the specified reset of 160 ns with both clocks
        running (run record "Mutants: tests for the survivors of release 1.3"). Not proved.
    * - top 14 (seed 3)
@@ -201,3 +264,5 @@ Checks
   the commit that they name, so they were kept as release 1.5 left them.
 - ``make bench-checkers``, ``make own-dropout-self-test`` and ``make own-dropout-seen-self-test``
   passed on the new benches.
+- ``make mutant-proofs mutant-proofs-self-test`` at commit c1b92d2: four proofs and the self-test's
+  counterexample, 4 min 41 s on seven cores.
