@@ -93,7 +93,8 @@ Top bench:
   ``weight_valid``, which the new sender rule allows (interface note, section Conventions).
 - The ``dropout_seen`` test gives three ring resets in a scan with late dropouts: before the first
   dropout result can be scored, after the flag is set with jobs still traced, and while the weight stream
-  waits. The flag and the scan must be unchanged by each.
+  waits. The flag and the scan must be unchanged by each. The run now makes 120 checks of ``STATUS`` bit 7, against 116
+  in release 1.5.
 
 Partition bench:
 
@@ -264,5 +265,7 @@ Checks
   the commit that they name, so they were kept as release 1.5 left them.
 - ``make bench-checkers``, ``make own-dropout-self-test`` and ``make own-dropout-seen-self-test``
   passed on the new benches.
+- ``make ci`` on a clean checkout of commit df381ac with an empty HOME: 18 of 18 steps, the two new
+  proof steps included (256 s and 36 s).
 - ``make mutant-proofs mutant-proofs-self-test`` at commit c1b92d2: four proofs and the self-test's
   counterexample, 4 min 41 s on seven cores.
