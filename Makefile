@@ -716,6 +716,30 @@ partition-clock-latency:
 	    LIMIT_SCALE=$(LIMIT_SCALE))
 	@grep -q '^clock latency: [0-9]* passed, 0 failed$$' $(OWN)/partition_clock_latency/clock_latency.rpt
 
+# CLOCK ROUTE PROBE
+# The partition's clock arrivals at the clock tree stage and on the final layout with the flow's
+# extraction, the same with the technology LEF's cut resistances, and sign-off's extraction, with the
+# clock nets' routed lengths: run record "Clock routes of the partition: probe".
+CLOCK_PROBE_DIR := $(OWN)/clock_probe
+CLOCK_PROBE_RECORD ?= runs/clock_routes_probe.rst
+clock_probe_run = $(PARTITION_ENV) STAGE_INPUT=$(2) SDC_FILE=$(PARTITION_SDC) PROBE_PARASITICS=$(1) \
+	PROBE_OUT=$(CLOCK_PROBE_DIR)/$(1).txt $(3) $(call layout,flow/probes/clock_routes.tcl,$(CLOCK_PROBE_DIR)/$(1).log)
+
+clock-route-probe:
+	$(call own_need,$(P)/cts/cts.odb $(P)/final/final.odb $(P)/final/final.def $(P)/extract/verdict.txt \
+	    $(call partition_spef,slow) $(call partition_spef,typ) $(call partition_spef,fast))
+	rm -rf $(CLOCK_PROBE_DIR) && mkdir -p $(CLOCK_PROBE_DIR)
+	$(call clock_probe_run,estimate,$(P)/cts/cts.odb)
+	$(call clock_probe_run,flow,$(P)/final/final.odb)
+	$(call clock_probe_run,lef_cuts,$(P)/final/final.odb,PROBE_NETS=1)
+	$(call clock_probe_run,spef,$(P)/final/final.odb,PROBE_SPEF_SLOW=$(call partition_spef,slow) PROBE_SPEF_FAST=$(call partition_spef,fast))
+	python3 scripts/clock_probe.py $(foreach k,estimate flow lef_cuts spef,--$(k) $(CLOCK_PROBE_DIR)/$(k).txt) \
+	    --flow-spef $(CLOCK_PROBE_DIR)/flow.txt.spef --lef-cuts-spef $(CLOCK_PROBE_DIR)/lef_cuts.txt.spef \
+	    --signoff-spef $(call partition_spef,typ) --def $(P)/final/final.def --level-dir $(P) \
+	    --commit $$(git rev-parse --short HEAD) --out $(CLOCK_PROBE_RECORD)
+
+.PHONY: clock-route-probe
+
 # Limits at a fifth must fail. Release 1.3's partition tree, at about 1.4 ns, passes limits at a third.
 own-clock-latency-self-test:
 	if $(MAKE) --no-print-directory partition-clock-latency LIMIT_SCALE=0.2 > $(OWN)/clock_latency_scaled.log 2>&1; then \
