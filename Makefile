@@ -722,6 +722,7 @@ partition-clock-latency:
 # clock nets' routed lengths: run record "Clock routes of the partition: probe".
 CLOCK_PROBE_DIR := $(OWN)/clock_probe
 CLOCK_PROBE_RECORD ?= runs/clock_routes_probe.rst
+CLOCK_PROBE_TITLE ?= Clock routes of the partition: probe
 clock_probe_run = $(PARTITION_ENV) STAGE_INPUT=$(2) SDC_FILE=$(PARTITION_SDC) PROBE_PARASITICS=$(1) \
 	PROBE_OUT=$(CLOCK_PROBE_DIR)/$(1).txt $(3) $(call layout,flow/probes/clock_routes.tcl,$(CLOCK_PROBE_DIR)/$(1).log)
 
@@ -735,7 +736,7 @@ clock-route-probe:
 	$(call clock_probe_run,spef,$(P)/final/final.odb,PROBE_SPEF_SLOW=$(call partition_spef,slow) PROBE_SPEF_FAST=$(call partition_spef,fast))
 	python3 scripts/clock_probe.py $(foreach k,estimate flow lef_cuts spef,--$(k) $(CLOCK_PROBE_DIR)/$(k).txt) \
 	    --flow-spef $(CLOCK_PROBE_DIR)/flow.txt.spef --lef-cuts-spef $(CLOCK_PROBE_DIR)/lef_cuts.txt.spef \
-	    --signoff-spef $(call partition_spef,typ) --def $(P)/final/final.def --level-dir $(P) \
+	    --signoff-spef $(call partition_spef,typ) --def $(P)/final/final.def --level-dir $(P) --title "$(CLOCK_PROBE_TITLE)" \
 	    --commit $$(git rev-parse --short HEAD) --out $(CLOCK_PROBE_RECORD)
 
 .PHONY: clock-route-probe
