@@ -482,3 +482,8 @@ The benches gained tests for the survivors of sign-off's mutant draws that the p
      - minor
      - ``make mutant-proofs`` proves top 98, 3, 7 and 104 equivalent after the specified reset, on a model of both copies with one shared start state. The lanes' busy flops stay argued, since their proofs at the partition did not end.
      - ``make mutant-proofs`` and its self-test (a ``weight_valid`` without reset gives a counterexample), CI steps; run record "Mutants: tests after release 1.5", section Proofs.
+   * - H7
+     - The partition's clock tree spreads 0.341 ns at sign-off against 0.173 ns on the tree stage's estimate (release 1.3: 0.202 and 0.132). The flow's extraction of routed wires takes 2 ohm a cut on Via1 to Via4 where the technology LEF and sign-off take 20, so the route stage's hold repair reads the tree early, and 14 trunk nets join sinks of channels that a bank separates, which the router takes round the banks at two to three times their estimated length.
+     - major
+     - Open: found by ``make clock-route-probe``; eight trials of fixes on scratch copies, none taken, since each is a new partition layout that would replace release 1.5's base and none reached release 1.3's figures.
+     - Run records "The partition's clock tree after routing", "Clock routes of the partition: probe" and "Clock routes of the partition: probe of release 1.3".

@@ -289,3 +289,11 @@ cell area without fill.
      - 0
      - 0
      - release 1.5's layouts
+   * - after release 1.5: eight partition trials on scratch copies of commit 69f235d, against the causes of release 1.4's wider partition tree, none taken (run record "The partition's clock tree after routing")
+     - GDS of the partition, sign-off's slack check alone
+     - partition +0.144 to +0.920
+     - 0
+     - partition +0.054 to +0.131
+     - 0
+     - not checked
+     - partition 384,981 to 399,070 um2
