@@ -37,9 +37,10 @@ East of the logic strip the clock sinks lie in three channels between the four b
 cannot take a clock wire across a bank, so a trunk net whose pins lie in two channels goes round the
 banks' east ends. The tree builder estimates it as a straight line. Release 1.4's tree has 14 trunk
 nets that span channels (release 1.3's had 8); the worst, ``clkbuf_3_1_0_clk``, joins all three
-channels and is routed 1,911 um for a half perimeter of 838 um, and eight more are routed at two to
-three times theirs. These nets lie on the branches that feed the crossbar registers and banks 2 and
-3.
+channels and is routed 1,911 um for a half perimeter of 838 um, and seven more are routed at two to
+three times theirs. Five of the worst ten lie on the one branch that feeds the crossbar registers of
+the middle channel and the north band and the clock pins of banks 2 and 3, three lie behind the
+lanes' clock gates, and two on other branches of the main tree.
 
 .. list-table::
    :header-rows: 1
