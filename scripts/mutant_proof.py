@@ -29,35 +29,26 @@ def run(command, log, cwd=None, limit=None):
 
 
 # MUTANT COPY
-# A lane's busy flop that loses its reset, in one lane only. The other lanes keep theirs.
-def lost_busy_edits(lane, stage):
+# A lane's busy flop that loses its reset. The copy is one lane, whose outputs are compared where
+# the partition reads them.
+def lost_busy_edits(stage):
     flop = f"s{stage}_busy"
     previous = f"s{stage - 1}_busy"
     return [
-        {"file": "rtl/raycast_partition.v", "find": "        trace_lane u_lane (\n",
-         "replace": f"        trace_lane #(.LOST_RESET(lane == {lane})) u_lane (\n"},
-        {"file": "rtl/trace_lane.v", "find": "module trace_lane (\n",
-         "replace": "module trace_lane #(\n    parameter LOST_RESET = 0\n) (\n"},
-        {"file": "rtl/trace_lane.v", "find": f"reg              {flop};\n",
-         "replace": f"reg              {flop}_reset;\nreg              {flop}_lost;\n"
-                    f"wire             {flop} = LOST_RESET ? {flop}_lost : {flop}_reset;\n"},
-        {"file": "rtl/trace_lane.v", "find": f"        {flop} <= 1'b0;\n", "replace": f"        {flop}_reset <= 1'b0;\n"},
-        {"file": "rtl/trace_lane.v", "find": f"        {flop} <= {previous};\n", "replace": f"        {flop}_reset <= {previous};\n"},
+        {"file": "rtl/trace_lane.v", "find": f"        {flop} <= 1'b0;\n", "replace": ""},
+        {"file": "rtl/trace_lane.v", "find": f"        {flop} <= {previous};\n", "replace": ""},
         {"file": "rtl/trace_lane.v", "find": "\nendmodule",
-         "replace": f"\nalways @(posedge lane_clk)\n    {flop}_lost <= {previous};\n\nendmodule"},
+         "replace": f"\nalways @(posedge lane_clk)\n    {flop} <= {previous};\n\nendmodule"},
     ]
 
 
-# Registers of that lane that differ from the original's while their stage is idle.
-def lost_busy_conditions(lane, stage):
-    prefix = f"lanes\\[{lane}\\]\\.u_lane\\."
-    busy = lambda number: [f"lanes[{lane}].u_lane.s{number}_busy"]
-    rules = [{"register": f"{prefix}s{stage}_busy", "when": ["checking"]}]
-    rules += [{"register": f"{prefix}s{number}_context", "when": busy(number)} for number in range(1, 7)]
-    rules += [{"register": f"{prefix}s4_clearance", "when": busy(4)}]
-    rules += [{"register": f"{prefix}s5_(hit|distance|past_max|step_x|step_y)", "when": busy(5)}]
-    rules += [{"register": f"u_crossbar\\.stage{number}_offset", "bits": [3 * lane, 3 * lane + 2], "when": busy(number)}
-              for number in (2, 3)]
+# Registers of the lane that differ from the original's while their stage is idle.
+def lost_busy_conditions(stage):
+    busy = lambda number: [f"s{number}_busy"]
+    rules = [{"register": f"s{stage}_busy", "when": ["checking"]}]
+    rules += [{"register": f"s{number}_context", "when": busy(number)} for number in range(1, 7)]
+    rules += [{"register": "s4_clearance", "when": busy(4)}]
+    rules += [{"register": "s5_(hit|distance|past_max|step_x|step_y)", "when": busy(5)}]
     return rules
 
 
@@ -69,15 +60,19 @@ def make_copies(case, folder):
 
     edits = list(case.get("edit", []))
     if "lost_busy" in case:
-        edits += lost_busy_edits(case["lost_busy"]["lane"], case["lost_busy"]["stage"])
+        edits += lost_busy_edits(case["lost_busy"]["stage"])
     for edit in edits:
-        target = os.path.join(folder, "mutant", os.path.basename(edit["file"]))
-        text = open(target).read()
-        found = text.count(edit["find"])
-        if found != 1:
-            fail(f"{case['name']}: the edit's text occurs {found} times in {edit['file']}, not once: {edit['find']!r}")
-        open(target, "w").write(text.replace(edit["find"], edit["replace"]))
+        for side in ("original", "mutant") if edit.get("both") else ("mutant",):
+            target = os.path.join(folder, side, os.path.basename(edit["file"]))
+            text = open(target).read()
+            found = text.count(edit["find"])
+            if found != 1:
+                fail(f"{case['name']}: the edit's text occurs {found} times in {edit['file']}, not once: {edit['find']!r}")
+            open(target, "w").write(text.replace(edit["find"], edit["replace"]))
 
+    # A cut case compares two equal copies whose cut instances may differ at their pins.
+    if "cut" in case:
+        return
     for path in case["files"]:
         name = os.path.basename(path)
         if open(os.path.join(folder, "original", name)).read() != open(os.path.join(folder, "mutant", name)).read():
@@ -87,8 +82,8 @@ def make_copies(case, folder):
 
 # ONE COPY, FLATTENED
 # The clock gates become enables of their flops and the asynchronous resets act on the next clock
-# edge, so the copy runs on the one global clock of the proof. Blackboxed SRAM wrappers are turned
-# into ports of the copy.
+# edge, so the copy runs on the one global clock of the proof. Blackboxed modules (SRAM wrappers and
+# cut instances) are turned into ports of the copy.
 def flatten_copy(case, folder, side):
     top = case["top"]
     sources = " ".join(os.path.join(side, os.path.basename(path)) for path in case["files"])
@@ -184,8 +179,36 @@ def write_wrapper(case, folder, original, mutant):
     inputs = [name for name, port in ports.items() if port["direction"] == "input" and name not in ("clk", "rst_n") and name not in ties]
     outputs = [name for name, port in ports.items() if port["direction"] == "output"]
     width = {name: len(port["bits"]) for name, port in ports.items()}
-    memory_lines, memory_checks = memory_model(ports)
-    memories = [name for name in ports if "." in name]
+    reading = case.get("reading_rule", {})
+    read_when = reading.get("when", {})
+    in_reset = reading.get("reset", [])
+    cut = re.compile(case["cut"]) if "cut" in case else None
+    instance = lambda name: name.rsplit(".", 1)[0]
+    pin = lambda name: name.rsplit(".", 1)[1]
+    cuts = [name for name in ports if "." in name and cut and cut.fullmatch(instance(name))]
+    function = re.compile(case["function"]) if "function" in case else None
+    functions = [name for name in ports if "." in name and function and function.fullmatch(instance(name))]
+    memories = [name for name in ports if "." in name and name not in cuts + functions]
+    memory_lines, memory_checks = memory_model({name: ports[name] for name in memories})
+    if cut and not cuts:
+        fail(f"{case['name']}: no instance matches the cut {case['cut']}")
+
+    # A lane pin is compared after the first reset, or in every cycle when the reading compares it or
+    # its qualifier in reset too.
+    def shown(name, prefix):
+        qualifier = read_when.get(name)
+        always = name in in_reset or qualifier in in_reset
+        condition = "1'b1" if always else "checking"
+        if qualifier:
+            condition += f" & (|{local(prefix + qualifier)})"
+        return condition
+
+    # The mutant's copy takes a cut pin from an input of its own wherever the reading leaves the pin
+    # free, and a product from one of its own wherever the operands differ.
+    free = [name for name in cuts if ports[name]["direction"] == "input" and pin(name) not in in_reset]
+    free += [name for name in functions if ports[name]["direction"] == "input"]
+    inputs += [f"{name}.free" for name in free]
+    width.update({f"{name}.free": width[name] for name in free})
 
     lines = ["module proof_top ("]
     lines += ["    input wire clk,", "    input wire rst_n" + ("," if inputs else "")]
@@ -219,6 +242,17 @@ def write_wrapper(case, folder, original, mutant):
         for name in outputs:
             lines.append(f"wire [{width[name]-1}:0] {side}_{local(name)};")
     lines.append("")
+    if free:
+        lines.append("// CUT INSTANCES")
+    for name in free:
+        if name in cuts:
+            condition = shown(pin(name), instance(name) + ".")
+        else:
+            arguments = [other for other in functions if instance(other) == instance(name) and ports[other]["direction"] == "output"]
+            condition = " & ".join(f"(original_{local(other)} == mutant_{local(other)})" for other in arguments)
+        lines.append(f"wire [{width[name]-1}:0] mutant_{local(name)} = ({condition}) ? {local(name)} : {local(name + '.free')};")
+    if free:
+        lines.append("")
     if memories:
         lines += ["// MEMORIES"] + memory_lines
     for side in ("original", "mutant"):
@@ -230,6 +264,8 @@ def write_wrapper(case, folder, original, mutant):
                 source = f"{width[name]}'d{ties[name]}"
             elif ports[name]["direction"] == "input" and name in memories:
                 source = f"{side}_{local(name)}"
+            elif side == "mutant" and name in free:
+                source = f"mutant_{local(name)}"
             elif ports[name]["direction"] == "input":
                 source = local(name)
             else:
@@ -242,8 +278,10 @@ def write_wrapper(case, folder, original, mutant):
     lines += ["// OUTPUTS", "always @* begin"]
     lines += [f"    {check}" for check in memory_checks]
     for name in outputs:
-        if name not in memories:
-            lines.append(f"    if (checking) assert (original_{local(name)} == mutant_{local(name)});")
+        if name in memories + functions or (name in cuts and pin(name) == "clk"):
+            continue
+        condition = "1'b1" if name in cuts else shown(name, "original_")
+        lines.append(f"    if ({condition}) assert (original_{local(name)} == mutant_{local(name)});")
     lines += ["end", "", "endmodule"]
     open(os.path.join(folder, "proof_top.sv"), "w").write("\n".join(lines) + "\n")
 
@@ -264,8 +302,8 @@ def add_helpers(case, module, flops, keys, next_bit):
 
     conditions = list(case.get("condition", []))
     if "lost_busy" in case:
-        conditions += lost_busy_conditions(case["lost_busy"]["lane"], case["lost_busy"]["stage"])
-    rules = [(re.compile(rule["register"]), rule["when"], rule.get("bits")) for rule in conditions]
+        conditions += lost_busy_conditions(case["lost_busy"]["stage"])
+    rules = [(re.compile(rule["register"]), rule["when"]) for rule in conditions]
     used = set()
     width = lambda count: format(count, "032b")
 
@@ -280,16 +318,14 @@ def add_helpers(case, module, flops, keys, next_bit):
             names = [key for key in keys(bit, "mutant") if key in original]
             if not names:
                 continue
-            chosen, when, group = names[0], None, ""
-            for pattern, condition, span in rules:
-                matched = [key for key in names if pattern.fullmatch(re.sub(r"\[\d+\]$", "", key))
-                           and (span is None or span[0] <= int(re.search(r"\[(\d+)\]$", key).group(1)) <= span[1])]
+            chosen, when = names[0], None
+            for pattern, condition in rules:
+                matched = [key for key in names if pattern.fullmatch(re.sub(r"\[\d+\]$", "", key))]
                 if matched:
                     chosen, when = matched[0], condition
-                    group = "" if span is None else f"[{span[1]}:{span[0]}]"
                     used.add(pattern.pattern)
                     break
-            register = re.sub(r"\[\d+\]$", "", chosen) + group
+            register = re.sub(r"\[\d+\]$", "", chosen)
             registers.setdefault(register, []).append((original[chosen], bit))
             register_conditions[register] = when
 
@@ -335,7 +371,7 @@ def add_helpers(case, module, flops, keys, next_bit):
                                   "port_directions": {"A": "input", "EN": "input"},
                                   "connections": {"A": holds, "EN": ["1"]}}
 
-    for pattern, _, _ in rules:
+    for pattern, _ in rules:
         if pattern.pattern not in used:
             fail(f"{case['name']}: the condition for {pattern.pattern} matches no flop")
     return next_bit
@@ -505,10 +541,15 @@ def main():
     parser.add_argument("--expect", choices=["proved", "counterexample"], default="proved")
     arguments = parser.parse_args()
 
-    cases = {case["name"]: case for case in tomllib.load(open(arguments.cases, "rb"))["proof"]}
+    document = tomllib.load(open(arguments.cases, "rb"))
+    cases = {case["name"]: case for case in document["proof"]}
     if arguments.name not in cases:
         fail(f"no case {arguments.name} in {arguments.cases}")
     case = cases[arguments.name]
+    if "reading" in case:
+        case["reading_rule"] = document.get("reading", {}).get(case["reading"])
+        if case["reading_rule"] is None:
+            fail(f"{case['name']}: no reading {case['reading']} in {arguments.cases}")
     folder = os.path.abspath(os.path.join(arguments.build, case["name"]))
     shutil.rmtree(folder, ignore_errors=True)
     os.makedirs(folder)
@@ -528,7 +569,7 @@ def main():
         fail(f"{case['name']}: yosys failed on the proof wrapper, see {folder}/combined_yosys.log")
     share_start(case, folder)
 
-    verdict, seconds = prove(case, folder, arguments.time_limit, arguments.engine)
+    verdict, seconds = prove(case, folder, min(arguments.time_limit, case.get("time_limit", arguments.time_limit)), arguments.engine)
     result = "proved" if verdict == "proved" else "failed"
     print(f"mutant proof {case['name']} {result} after {seconds:.0f} s: {case['survivor']}")
     if result != "proved":
