@@ -153,8 +153,8 @@ Findings
 Proofs
 ------
 
-``make mutant-proofs`` proves that four survivors change no output after the specified reset, and is a
-CI step. For each it copies the RTL of the unit into ``build/mutant_proofs/``, makes the mutant by
+``make mutant-proofs`` proves that eight survivors change no output after the specified reset, and is a
+CI step. The four lane cases were added after commit 34cba38. For each it copies the RTL of the unit into ``build/mutant_proofs/``, makes the mutant by
 scripted edits (``tests/cases/mutant_proofs.toml``), and builds one model with both copies on shared
 inputs. Every flop of the mutant starts with the value of the original's flop of the same name, so the
 original cannot differ from itself. Reset is held from the first cycle, and every reset for at least 18
@@ -187,27 +187,52 @@ proof within 900 s; an undecided or timed-out run fails the step.
      - ``result_queue`` with five lanes
      - no result is pushed while reset is held, since the lanes share the reset (interface note, section Conventions: no port accepts a transfer while the logic behind it is in reset)
      - proved, 22 to 28 s
-   * - top 100 (default), partition 107 (default) and 94 (seeds 1 and 3), a lane's busy bit without reset
-     - ``raycast_partition``, the mutant in one lane
-     - reset of at least 4 cycles
-     - undecided after 1,200 s in each of two runs, left out of the step
+   * - top 100 (default), partition 107 (default) and 94 (seeds 1 and 3), a lane's busy bit without reset (stages 6, 3, 2 and 4)
+     - ``trace_lane``, its outputs compared where the partition reads them
+     - reset of at least 4 cycles; ``result_word`` compared under ``result_push``, the request address and offset under a request bit, the valid and request bits in every cycle; the two products cut out and shared where their operands match; the registers of an idle stage may differ (proved as invariants with the outputs)
+     - proved, 16 to 23 s each
+   * - the partition's reading of its lanes, which the lane proofs assume
+     - ``raycast_partition`` with its five lanes cut out
+     - reset of at least 4 cycles; the mutant's copy takes each lane's data from free inputs wherever the reading leaves it unread, and its valid bits too while reset is held; every lane input, every output and the SRAM pins must match in every cycle
+     - proved, 86 to 111 s
    * - top 16 (seed 1), the ring synchronizer's first flop without reset
      - not tried
      - needs both clock domains and a ratio of their edges
      - not proved
 
 A lane alone is not equivalent: the mutant's lane clock ticks once more in reset, which rotates the
-contexts of idle stages, and their data then shows on ``result_word`` and ``request_address``. The
-partition hides it, but its proof did not end, and a bounded check of 8 cycles found no difference,
-which is not a proof. ``make mutant-proofs-self-test`` runs the same construction on a
-``weight_valid`` that loses its reset, which keeps a word offered across a reset, and must find a
-counterexample:
+contexts of idle stages, and their data then shows on ``result_word`` and ``request_address`` with no
+valid or request bit set. The proof at the partition did not end in 1,200 s. The lane cases therefore
+prove two statements that hold together. At the lane, from one shared start state and with every input
+free, the valid and request bits and ``slot_free`` match in every cycle after the first reset, and the
+data outputs match under the bits that qualify them. At the partition, with the lanes cut out, a lane
+whose data differs only where it is unread changes no lane input, output or SRAM pin. Every lane output
+but ``slot_free`` is a register, and ``slot_free`` follows the result queue's registered
+``slot_full``, so the two proofs compose cycle by cycle into the statement at the partition. That
+composition is argued in the case file, and no tool checks it. The multipliers are cut out of the lane
+proofs, since PDR was still undecided after 300 s with them in.
+
+``make mutant-proofs-self-test`` runs the same constructions on three mutants that show where they are
+compared, and each must give a counterexample: a ``weight_valid`` that loses its reset, which keeps a
+word offered across a reset, a lane whose stage 3 busy flop is stuck at 1, and a crossbar that grants a
+lane without its request, which reads an idle lane's address. The lane proof without its reading rule
+gives a counterexample on ``result_word`` in cycle 4, and the partition's reading proof with a time
+limit of 5 s ends undecided and fails.
 
 ::
 
    mutant proof scorer_idle_choice proved after 16 s: top 98 (default), rtl/beam_scorer.v:107, the choice with no valid buffer is 1 instead of 0
-   mutant proof result_slot_valid proved after 28 s: top 3 (seed 2), rtl/result_queue.v:131, u_partition_nw.u_results.slot_valid is never reset
+   mutant proof result_slot_valid proved after 23 s: top 3 (seed 2), rtl/result_queue.v:131, u_partition_nw.u_results.slot_valid is never reset
+   mutant proof lane_1_stage_6_busy proved after 18 s: top 100 (default), rtl/trace_lane.v:203, u_partition_sw.lanes[1].u_lane.s6_busy is never reset
+   mutant proof partition_lane_reading proved after 86 s: the partition reads a lane's data only under its valid and request bits
    mutant proof scorer_weight_valid: counterexample in cycle 18: if (checking) assert (original_weight_valid == mutant_weight_valid);
+   mutant proof lane_stage_3_stuck: counterexample in cycle 8: if (checking) assert (original_slot_free == mutant_slot_free);
+   mutant proof partition_idle_address: counterexample in cycle 0: if (1'b1) assert (original_lanes_3__u_lane_granted == mutant_lanes_3__u_lane_granted);
+
+The lane proofs hold whichever lane holds the mutant, since they prove ``trace_lane`` itself. They tie
+the lane's ``test_mode`` to 0, and the partition's proof ties the partition's. The lane's pin is wired
+straight from the partition's port, which the partition's proof shows only as equal pins in both
+copies.
 
 The model of a lost reset is sign-off's: the flop keeps clocking while reset is held. The helper
 conditions of the dispatcher case are written by hand; a wrong one can only make the proof fail. The
@@ -225,11 +250,12 @@ Survivors without a test
    * - top 11 (default)
      - The likelihood table's gate clocked half a cycle early. No port shows it, and ``table_write_checker``
        in ``make bench-checkers`` catches it.
-   * - top 98 (default), 7 and 104 (seed 3), 3 (seed 2)
+   * - top 98 (default), 7 and 104 (seed 3), 3 (seed 2), 100 (default); partition 107 (default), 94 (seeds 1 and 3)
      - Proved equivalent after the specified reset (section Proofs).
-   * - top 100 (default), 16 (seed 1); partition 107 (default), 94 (seeds 1 and 3)
-     - A flop with no reset, reasoned equivalent under the specified reset of 160 ns with both clocks
-       running (run record "Mutants: tests for the survivors of release 1.3"). Not proved.
+   * - top 16 (seed 1)
+     - The ring synchronizer's first flop with no reset, reasoned equivalent under the specified reset
+       of 160 ns with both clocks running (run record "Mutants: tests for the survivors of release
+       1.3"). Not proved.
    * - top 14 (seed 3)
      - The ring reset synchronizer's first flop has no reset, so the ring half leaves reset a ring cycle
        earlier, which the specification leaves free.
@@ -269,3 +295,6 @@ Checks
   proof steps included (256 s and 36 s).
 - ``make mutant-proofs mutant-proofs-self-test`` at commit c1b92d2: four proofs and the self-test's
   counterexample, 4 min 41 s on seven cores.
+- ``make mutant-proofs`` with the lane cases, on the commit that adds them: nine proofs (eight
+  survivors and the partition's reading) in 2 min 53 s with four at a time on eight cores, and
+  ``make mutant-proofs-self-test``: its three counterexamples in 31 s.
