@@ -480,7 +480,7 @@ The benches gained tests for the survivors of sign-off's mutant draws that the p
    * - H6
      - Survivors of sign-off's draws that change no output were held equivalent by argument alone, and sign-off's own attempt stays undecided within its minute.
      - minor
-     - ``make mutant-proofs`` proves top 98, 3, 7 and 104 equivalent after the specified reset, on a model of both copies with one shared start state. Since commit 34cba38 it also proves the lanes' busy flops (top 100, partition 107 and 94): at the lane, with its data outputs compared where the partition reads them, and at the partition, that it reads no more of its lanes. Their composition is argued in the case file.
+     - ``make mutant-proofs`` proves top 98, 3, 7 and 104 equivalent after the specified reset, on a model of both copies with one shared start state. Since commit e8ec8f1 it also proves the lanes' busy flops (top 100, partition 107 and 94): at the lane, with its data outputs compared where the partition reads them, and at the partition, that it reads no more of its lanes. Their composition is argued in the case file.
      - ``make mutant-proofs`` and its self-test (a ``weight_valid`` without reset gives a counterexample), CI steps; run record "Mutants: tests after release 1.5", section Proofs.
    * - H7
      - The partition's clock tree spreads 0.341 ns at sign-off against 0.173 ns on the tree stage's estimate (release 1.3: 0.202 and 0.132). The flow's extraction of routed wires takes 2 ohm a cut on Via1 to Via4 where the technology LEF and sign-off take 20, so the route stage's hold repair reads the tree early, and 14 trunk nets join sinks of channels that a bank separates, which the router takes round the banks at two to three times their estimated length.

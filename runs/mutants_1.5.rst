@@ -154,7 +154,7 @@ Proofs
 ------
 
 ``make mutant-proofs`` proves that eight survivors change no output after the specified reset, and is a
-CI step. The four lane cases were added after commit 34cba38. For each it copies the RTL of the unit into ``build/mutant_proofs/``, makes the mutant by
+CI step. The four lane cases came with commit e8ec8f1. For each it copies the RTL of the unit into ``build/mutant_proofs/``, makes the mutant by
 scripted edits (``tests/cases/mutant_proofs.toml``), and builds one model with both copies on shared
 inputs. Every flop of the mutant starts with the value of the original's flop of the same name, so the
 original cannot differ from itself. Reset is held from the first cycle, and every reset for at least 18
