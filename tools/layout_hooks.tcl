@@ -25,3 +25,8 @@ proc wiring_check {} {
 proc joint_inputs {reading} {
     set_joint_inputs [dict get {together 1 apart 0} $reading]
 }
+
+# Evens out the standing clock tree on the current estimates, judged by skew alone.
+proc even_clock_tree {max_skew} {
+    repair_clock_tree -no_timing -max_skew $max_skew
+}
