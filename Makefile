@@ -97,7 +97,7 @@ $(P)/place/global.odb $(P)/place/placed.def: $(P)/place/placed.odb
 PARTITION_SCENES := $(PARTITION_FLOW)/scenes.tcl $(PARTITION_FLOW)/reports.tcl
 
 $(P)/cts/inputs.sha256: $(P)/place/placed.odb FORCE
-	$(call stamp,$< $(PARTITION_SDC) $(PARTITION_FLOW)/cts.tcl $(PARTITION_SCENES) $(PARTITION_INPUTS))
+	$(call stamp,$< $(PARTITION_SDC) $(PARTITION_FLOW)/cts.tcl flow/cut_resistance.tcl $(PARTITION_SCENES) $(PARTITION_INPUTS))
 
 $(P)/cts/cts.odb: $(P)/cts/inputs.sha256
 	$(PARTITION_ENV) STAGE_DIR=$(@D) STAGE_INPUT=$(P)/place/placed.odb SDC_FILE=$(PARTITION_SDC) \
@@ -107,7 +107,7 @@ $(P)/cts/cts.odb: $(P)/cts/inputs.sha256
 ROUTE_THREADS ?= 8
 
 $(P)/route/inputs.sha256: $(P)/cts/cts.odb FORCE
-	$(call stamp,$< $(PARTITION_SDC) $(PARTITION_FLOW)/route.tcl $(PARTITION_SCENES) $(PARTITION_INPUTS))
+	$(call stamp,$< $(PARTITION_SDC) $(PARTITION_FLOW)/route.tcl flow/cut_resistance.tcl $(PARTITION_SCENES) $(PARTITION_INPUTS))
 
 $(P)/route/route.odb: $(P)/route/inputs.sha256
 	mkdir -p $(@D)/global
@@ -115,7 +115,7 @@ $(P)/route/route.odb: $(P)/route/inputs.sha256
 	$(call layout,$(PARTITION_FLOW)/route.tcl,$(@D)/route.log)
 
 $(P)/final/inputs.sha256: $(P)/route/route.odb FORCE
-	$(call stamp,$< $(PARTITION_SDC) $(PARTITION_FLOW)/final.tcl $(PARTITION_SCENES) $(PARTITION_INPUTS))
+	$(call stamp,$< $(PARTITION_SDC) $(PARTITION_FLOW)/final.tcl flow/cut_resistance.tcl $(PARTITION_SCENES) $(PARTITION_INPUTS))
 
 $(P)/final/final.odb: $(P)/final/inputs.sha256
 	$(PARTITION_ENV) STAGE_DIR=$(@D) STAGE_INPUT=$(P)/route/route.odb SDC_FILE=$(PARTITION_SDC) \
@@ -362,7 +362,7 @@ $(T)/cts/cts.odb: $(T)/cts/inputs.sha256
 	$(call layout,$(TOP_FLOW)/cts.tcl,$(@D)/cts.log)
 
 $(T)/route/inputs.sha256: $(T)/cts/cts.odb FORCE
-	$(call stamp,$< $(TOP_SDC) $(TOP_FLOW)/route.tcl $(TOP_SCENES) $(TOP_INPUTS))
+	$(call stamp,$< $(TOP_SDC) $(TOP_FLOW)/route.tcl flow/cut_resistance.tcl $(TOP_SCENES) $(TOP_INPUTS))
 
 $(T)/route/route.odb: $(T)/route/inputs.sha256
 	$(TOP_ENV) ROUTE_THREADS=$(ROUTE_THREADS) STAGE_DIR=$(@D) STAGE_INPUT=$(T)/cts/cts.odb SDC_FILE=$(TOP_SDC) \
@@ -387,7 +387,7 @@ $(T_BASE)/final/final.odb: FORCE
 $(T_BASE)/final/final.def $(T_BASE)/place/placed.def: $(T_BASE)/final/final.odb
 
 $(T)/eco/inputs.sha256: $(T_BASE)/final/final.odb $(T)/synth/synth.v FORCE
-	$(call stamp,$(T_BASE)/final/final.def $(T_BASE)/final/final.v $(T)/synth/synth.v $(TOP_SDC) $(TOP_FLOW)/eco.tcl \
+	$(call stamp,$(T_BASE)/final/final.def $(T_BASE)/final/final.v $(T)/synth/synth.v $(TOP_SDC) $(TOP_FLOW)/eco.tcl flow/cut_resistance.tcl \
 	    scripts/status_select.py $(TOP_SCENES) $(TOP_INPUTS))
 
 # The STATUS select is found in the start's read multiplexer by simulation; sign-off's equivalence
@@ -402,7 +402,7 @@ TOP_PLACED_DEF := $(T)/place/placed.def
 endif
 
 $(T)/final/inputs.sha256: $(TOP_FINAL_INPUT) FORCE
-	$(call stamp,$< $(TOP_SDC) $(TOP_FLOW)/final.tcl $(TOP_SCENES) $(TOP_INPUTS))
+	$(call stamp,$< $(TOP_SDC) $(TOP_FLOW)/final.tcl flow/cut_resistance.tcl $(TOP_SCENES) $(TOP_INPUTS))
 
 $(T)/final/final.odb: $(T)/final/inputs.sha256
 	$(TOP_ENV) STAGE_DIR=$(@D) STAGE_INPUT=$(TOP_FINAL_INPUT) SDC_FILE=$(TOP_SDC) \

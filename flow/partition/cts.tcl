@@ -60,6 +60,21 @@ foreach net [$block getNets] {
     }
 }
 puts "clock trunk: $trunk_nets nets with the rule clock_trunk"
+
+# TREE ON ROUTED ESTIMATES
+# The tree builder joins sinks in two channels across a bank by straight lines, but the router takes
+# those trunk nets round the banks' east ends at two to three times their length, and the branches
+# behind them came up to 0.24 ns late at sign-off (release 1.4). The tree is therefore routed globally,
+# with the vias at the technology LEF's resistance, and evened out on that estimate.
+source [file dirname [info script]]/../cut_resistance.tcl
+kit_via_estimates
+global_route
+estimate_parasitics -global_routing
+clock_reports $::env(STAGE_DIR)/tree_routed
+even_clock_tree 0.15
+estimate_parasitics -global_routing
+clock_reports $::env(STAGE_DIR)/tree_evened
+estimate_parasitics -placement
 report_cts -out_file $::env(STAGE_DIR)/cts.rpt
 
 # Port budgets count from the registers' mean clock arrival, so the constraints are read again once

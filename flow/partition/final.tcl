@@ -15,6 +15,8 @@ check_antennas -report_file $reports/antenna.rpt
 detailed_route -check_only -output_drc $reports/drc.rpt
 
 # EXTRACTED TIMING
+source [file dirname [info script]]/../cut_resistance.tcl
+kit_cut_resistances
 extract_routed_wires
 write_spef $reports/final.spef
 clock_reports $reports/clock

@@ -31,7 +31,10 @@ detailed_route -output_drc $reports/route_drc.rpt
 # ROUTED REPAIR
 # Extraction moves the banks' clock pins later than the tree's estimate, which eats the hold margin
 # at their data pins, so hold is repaired again on extracted wires, with the routing rerun each round.
-# Sign-off's extraction takes up to 0.06 ns more from endpoints under 0.2 ns, so 0.1 ns is kept.
+# Sign-off's extraction takes up to 0.06 ns more from endpoints under 0.2 ns, so 0.1 ns is kept. The
+# extraction takes the technology LEF's cut resistances, as sign-off's does.
+source [file dirname [info script]]/../cut_resistance.tcl
+kit_cut_resistances
 routed_hold_repair 0.1 $reports/route_drc.rpt
 set_thread_count $::env(THREADS)
 check_antennas -report_file $reports/antenna.rpt

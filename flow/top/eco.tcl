@@ -312,6 +312,8 @@ foreach net $touched {
 close $report
 
 # TIMING
+source [file dirname [info script]]/../cut_resistance.tcl
+kit_cut_resistances
 extract_routed_wires
 stage_reports $reports
 set patch_names [lmap inst [list $response $following $read_gate] {$inst getName}]

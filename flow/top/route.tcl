@@ -80,6 +80,8 @@ detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1
 # Extraction moves clock pins later than the placement estimate, which eats the hold margin at the
 # memories and the partition buses, so hold is repaired again on extracted wires. Sign-off's
 # extraction takes up to 0.06 ns more from endpoints under 0.2 ns, so 0.1 ns is kept.
+source [file dirname [info script]]/../cut_resistance.tcl
+kit_cut_resistances
 routed_hold_repair 0.1 $reports/route_drc.rpt
 set_thread_count $::env(THREADS)
 check_antennas -report_file $reports/antenna.rpt
