@@ -36,6 +36,13 @@ detailed_route -output_drc $reports/route_drc.rpt
 source [file dirname [info script]]/../cut_resistance.tcl
 kit_cut_resistances
 routed_hold_repair 0.1 $reports/route_drc.rpt
+
+# ANTENNAS AFTER REPAIR
+# The repair's rounds reroute nets, and the router reads a net's antenna ratio up to 14 % under
+# sign-off's (179 against 204 on a bank address net, over the limit of 200), so every net within 15 %
+# of the limit gets a diode or a bridge on its routes.
+repair_antennas sg13g2_antennanp -ratio_margin 15
+detailed_route -output_drc $reports/route_drc.rpt
 set_thread_count $::env(THREADS)
 check_antennas -report_file $reports/antenna.rpt
 wiring_check
