@@ -435,7 +435,7 @@ $(T)/final/raycast_top.png: $(T)/final/picture.sha256
 # PATCHED PATHS
 # Setup and hold into each pin that release 1.5's patch wired, on the final layout.
 $(T)/final/patch_paths.sha256: $(T)/final/final.odb FORCE
-	$(call stamp,$< $(TOP_SDC) scripts/patch_paths.tcl $(TOP_SCENES) $(TOP_INPUTS))
+	$(call stamp,$< $(TOP_SDC) scripts/patch_paths.tcl flow/cut_resistance.tcl $(TOP_SCENES) $(TOP_INPUTS))
 
 $(T)/final/patch_paths.rpt: $(T)/final/patch_paths.sha256
 	$(TOP_ENV) STAGE_INPUT=$(T)/final/final.odb SDC_FILE=$(TOP_SDC) PATCH_REPORT=$@ \

@@ -175,6 +175,41 @@ proc reconnect {inst pin net} {
     lappend touched $net
 }
 
+# FANOUT ROOM
+# A net that the patch taps must stay within the fanout limit of 8. Where it already drives 8 pins,
+# the group's buffer takes the new pin and the net's load nearest the group, so that the net keeps 8.
+set buffer_used 0
+proc fanout_room {net} {
+    global block group buffer_used
+    if {[loads $net] < 8} {
+        return $net
+    }
+    if {$buffer_used} {
+        error "eco: two nets that the patch taps drive 8 pins, and the group has one buffer"
+    }
+    set buffer_used 1
+    set buffer [find_inst spare_${group}_buf0]
+    set nearest {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set cost [distance [$iterm getInst] $buffer]
+        if {$nearest eq {} || $cost < [lindex $nearest 0]} {
+            set nearest [list $cost $iterm]
+        }
+    }
+    set moved [lindex $nearest 1]
+    set branch [new_net [$net getName]_eco_branch]
+    reconnect $buffer A $net
+    reconnect $buffer X $branch
+    reconnect [$moved getInst] [[$moved getMTerm] getName] $branch
+    puts "eco: [$net getName] drives 8 pins, so [$buffer getName] takes [[$moved getInst] getName] and the new pin"
+    return $branch
+}
+set table_valid [fanout_room $table_valid]
+set table_dropout [fanout_room $table_dropout]
+set scan_start [fanout_room $scan_start]
+set status_select [fanout_room $status_select]
+
 # Next state: cleared by a scan start, set by a scored dropout, held otherwise.
 set flag [new_net eco_dropout_seen]
 set hold_or_set [new_net eco_dropout_seen_keep_n]
@@ -304,6 +339,10 @@ foreach kind $needed {
     puts $report [format "  %-22s %-22s at %9.2f %9.2f" [$spare($kind) getName] [[$spare($kind) getMaster] getName] \
         [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
+if {$buffer_used} {
+    lassign [centre [find_inst spare_${group}_buf0]] x y
+    puts $report [format "  %-22s %-22s at %9.2f %9.2f" spare_${group}_buf0 sg13g2_buf_2 [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
 puts $report "chain: [$previous getName] -> [$flop getName] -> [$following getName]"
 puts $report "clock [$clock_leaf getName], reset [$reset getName], scan enable [$enable getName], select [$status_select getName]"
 foreach net $touched {
@@ -319,6 +358,9 @@ stage_reports $reports
 set patch_names [lmap inst [list $response $following $read_gate] {$inst getName}]
 foreach kind $needed {
     lappend patch_names [$spare($kind) getName]
+}
+if {$buffer_used} {
+    lappend patch_names spare_${group}_buf0
 }
 set patch_pins [get_pins -of_objects [get_cells $patch_names]]
 report_checks -path_delay max -scenes {func_slow shift_slow} -through $patch_pins -group_path_count 8 -digits 3 > $reports/patch_setup.rpt
