@@ -441,7 +441,7 @@ Release 1.5 adds ``STATUS.dropout_seen`` as a metal-only change of release 1.4's
 Changes after release 1.5
 -------------------------
 
-The benches gained tests for the survivors of sign-off's mutant draws that the ports can show. The points below came up while writing them. The design and the layouts did not change.
+The benches gained tests for the survivors of sign-off's mutant draws that the ports can show, and the flow's extraction and the partition's tree were mended. The points below came up while doing so. The design did not change.
 
 .. list-table::
    :header-rows: 1
@@ -485,5 +485,10 @@ The benches gained tests for the survivors of sign-off's mutant draws that the p
    * - H7
      - The partition's clock tree spreads 0.341 ns at sign-off against 0.173 ns on the tree stage's estimate (release 1.3: 0.202 and 0.132). The flow's extraction of routed wires takes 2 ohm a cut on Via1 to Via4 where the technology LEF and sign-off take 20, so the route stage's hold repair reads the tree early, and 14 trunk nets join sinks of channels that a bank separates, which the router takes round the banks at two to three times their estimated length.
      - major
-     - Open: found by ``make clock-route-probe``; eight trials of fixes on scratch copies, none taken, since each is a new partition layout that would replace release 1.5's base and none reached release 1.3's figures.
-     - Run records "The partition's clock tree after routing", "Clock routes of the partition: probe" and "Clock routes of the partition: probe of release 1.3".
+     - Found by ``make clock-route-probe``. Since commit 48885e5 every extraction of routed wires at both levels takes the LEF's cut resistances, and the partition's tree is evened out on a global route with those vias before its repairs; since commit 72015f9 the partition's route stage repairs antennas again after its hold repair (specification, section Extraction and the partition's tree). The trunk nets still join channels, and the partition's setup stays under release 1.3's.
+     - ``make signoff`` on the layouts of commit 72015f9 (run record "Layouts after release 1.5"); run records "The partition's clock tree after routing", "Clock routes of the partition: probe" (the current layout), "... probe of release 1.4" and "... probe of release 1.3".
+   * - H8
+     - The patch stage tapped four nets of the start without checking their fanout, and the patch paths check named group 15's pins. On the start that the current flow builds, the STATUS select already drove 8 pins, and sign-off's electrical check failed it at 9.
+     - minor
+     - Since commit dac5b6c a tapped net that drives 8 pins hands the new pin and its nearest load to the group's buffer, and the patch paths check finds the used spare flop, its chain neighbour and the buffer's loads in the database.
+     - ``make signoff`` on the layouts after release 1.5, electrical and frozen checks of the top and the step ``patch_paths`` (run record "Layouts after release 1.5").

@@ -439,7 +439,7 @@ The engine has full scan with six chains. In ``shift`` both clocks run at 25 MHz
      - 230
      - the ring node's ``ring_clk`` flops
 
-The partition's chains are stitched by location after placement. From release 1.4 the top's chains 4 and 5 are stitched again once its clock tree is built, depth first along the tree, so that neighbours in a chain share their clock leaf or nearest branch point. The order is that of the final netlist. From release 1.5 chain 4 holds the dropout flag, a used spare flop (``spare_15_flop``), between ``u_scorer.outstanding[7]`` and ``u_scorer.outstanding[8]``. The lengths above were traced by the scan check on the final netlists of both levels, and the scan shift simulation shifted a pattern through all six chains in the release 1.5 run of ``make signoff`` (``make top-scan-sim``). They must be traced again on any netlist delivered later.
+The partition's chains are stitched by location after placement. From release 1.4 the top's chains 4 and 5 are stitched again once its clock tree is built, depth first along the tree, so that neighbours in a chain share their clock leaf or nearest branch point. The order is that of the final netlist. From release 1.5 chain 4 holds the dropout flag, a used spare flop. In release 1.5 it is ``spare_15_flop``, between ``u_scorer.outstanding[7]`` and ``u_scorer.outstanding[8]``. On the layouts after release 1.5 (commit 72015f9 and later) the patch takes ``spare_14_flop``, between ``u_load.armed`` and ``u_load.queue_count[0]``. The lengths above were traced by the scan check on the final netlists of both levels, and the scan shift simulation shifted a pattern through all six chains in the release 1.5 run of ``make signoff`` and in the run on the later layouts (``make top-scan-sim``; run record "Layouts after release 1.5"). They must be traced again on any netlist delivered later.
 
 Spare cells
 -----------

@@ -773,6 +773,15 @@ The top's tree is built the same way, with inverters alone and its gates at thei
 
 In release 1.3's layout the partition's tree has 844 inverters and 9 to 11 cells from the pin to a sink at the clock tree stage. In the routed partition the registers are clocked between 1.204 and 1.378 ns at slow and 0.520 and 0.593 ns at fast, and the banks' clock pins between 1.209 and 1.246 ns at slow, with a transition of at most 0.077 ns and a lead of 0.070 to 0.115 ns over their capture flops (clock report of ``make partition-final``). At the top the partitions' clock pins are reached at 0.468 ns and the top's own registers at 1.715 to 2.011 ns at slow, against 1.697 to 1.900 ns for the partitions' registers as their views give them. The top's tree balances its sinks to the latest partition register of the view rather than the mean, so the top's port registers are clocked about 0.15 ns after the partition's (clock report of ``make top-final``). The top's SRAM clock pins are reached at 1.715 to 1.857 ns with a transition of at most 0.085 ns at slow, inside the 0.2 ns limit, in the same report.
 
+Extraction and the partition's tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The platform's wire settings give each cut on Via1 to Via4 2 ohm, where the technology LEF gives 20 (TopVia1 0.4 against 4, TopVia2 0.22 against 2.2), and the database keeps their figure. Sign-off sets every cut layer to the LEF's figure before it extracts. Up to release 1.5 the flow's extraction of routed wires did not, so it read about a sixth of sign-off's resistance on a typical net, and the route stage repaired hold on a partition tree that sign-off reads up to 0.1 ns later in the channels between the banks. Every extraction of routed wires at both levels now takes the LEF's cut resistances first: the route stage's hold repair, the final reports and the patch stage.
+
+East of the logic strip the partition's clock sinks lie in three channels between the banks, and the router cannot take a wire across a bank. The tree builder estimates a trunk net that joins two channels as a straight line, and the router takes it round the banks' east ends at two to three times that length, so the branches behind such nets came up to 0.24 ns later than the tree's estimate (release 1.4, 14 such nets). The partition's tree is therefore routed globally once it stands, with the vias at the LEF's resistance, and evened out on that estimate, judged by skew with the same 0.15 ns aim, before the timing and hold repairs. The global route read a spread of 0.42 ns at slow on the tree that the builder had balanced to 0.17 ns, and the evened tree reads 0.32 ns there. The top's tree is built as before (run record "The partition's clock tree after routing").
+
+The router reads a net's antenna ratio up to 14 % under sign-off's, and the hold repair's rounds reroute nets after the route stage's first antenna repair, which keeps a margin of 10 %. The partition's route stage therefore repairs antennas again after its hold repair, within 15 % of the limit.
+
 Power
 -----
 
@@ -1188,3 +1197,5 @@ Result, from sign-off's frozen check of the top (run record "Release 1.5"):
      - within. These are the patch's own nets; the router moved no neighbour, and its first pass left no violation.
 
 The spares used are group 15's flop, A21OI_1, NOR2_1, both NAND2_1 and one INV_1, east of the scorer's stage 2 registers. The farthest cell that one of them is wired to lies 221 um away (Manhattan, centre to centre), the read gate ``_07668_``. The flag's data path has 6.263 ns of setup slack at slow and its own hold loop 0.252 ns at fast, its reset 6.651 and 0.484 ns, bit 7 of the read data 4.779 and 0.292 ns, and the new scan segment 0.214 ns of hold into the flag and 0.190 ns out of it (``make top-patch-paths``). No repair was needed, so the delay cell and buffer of the group stay free. Group 15 keeps seven free gates but no free flop, so the farthest standard cell now lies 219.4 um from a free spare flop, against 142.0 um before the patch and the 250 um of section Spare cells (``make spare-maps``).
+
+On the layouts after release 1.5 (commit dac5b6c) the patch stage made the same change on the new start, on spare group 14. The STATUS select net of that start already drove 8 pins, so the group's buffer takes the new pin and the select's nearest load, and the net keeps the fanout limit of 8. Sign-off's frozen check counted 0 cells added, removed, resized or moved and 20 nets rerouted, within the bound above. The AOI21 lies 873 um from ``u_scorer.table_valid``, and that path keeps 6.08 ns of setup slack (run record "Layouts after release 1.5").

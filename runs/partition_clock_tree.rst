@@ -3,11 +3,12 @@ The partition's clock tree after routing
 
 Release 1.4 gave up partition figures against release 1.3: at sign-off, setup +0.924 against +1.022
 ns, hold +0.031 against +0.068 ns, and a wider spread of clock arrival. This record finds where that
-spread comes from, on the layouts that release 1.5 keeps, and lists trials of fixes that were made on
-scratch copies and not taken. The design, the flow and the layouts did not change.
+spread comes from, on the layouts that release 1.5 keeps, lists the trials of fixes that were made on
+scratch copies, and gives the fix that commit 48885e5 takes into the flow (section The fix taken). The
+design did not change.
 
 The figures of the first two sections come from ``make clock-route-probe`` on release 1.4's partition
-(run record "Clock routes of the partition: probe") and on release 1.3's partition, built from a
+(run record "Clock routes of the partition: probe of release 1.4") and on release 1.3's partition, built from a
 checkout of tag ``release-1.3`` (run record "Clock routes of the partition: probe of release 1.3",
 final DEF SHA-256 2e1b08ffde6a, which is release 1.3's). Arrivals are over the 3,828 register and bank
 clock pins of ``clk`` at slow, in ns.
@@ -92,9 +93,8 @@ Trials, not taken
 
 Each trial is a scratch copy of commit 69f235d with one change, laid out from synthesis with the
 pinned 8 threads, timed by sign-off's slack check alone (``signoff run --only slack``). The spreads
-come from the probe on each trial's layout, and hold cells from the final stage's hold share. None of
-them was signed off in full or taken: every one is a new partition layout, which would replace release
-1.5's base, and none reaches release 1.3's figures.
+come from the probe on each trial's layout, and hold cells from the final stage's hold share. Trial K
+is the partition of commit 48885e5, and no other trial was taken.
 
 .. list-table::
    :header-rows: 1
@@ -160,6 +160,30 @@ them was signed off in full or taken: every one is a new partition layout, which
      - not probed
      - 
      - 1,517
+   * - L
+     - A, and a global route of the standing tree at the clock tree stage, with the vias at the LEF's resistance, before the repairs
+     - +0.829, +0.063
+     - 0.335, 0.226
+     - 1.168
+     - 823
+   * - K
+     - L, and the tree evened out on that estimate by the router's own repair of a standing tree, judged by skew, aiming at 0.15 ns
+     - +0.959, +0.125
+     - 0.232, 0.167
+     - 1.206
+     - 863
+   * - K2
+     - K, but the repair judged by the worst slack, with 0.1 ns of skew to spend on timing
+     - +0.900, +0.135
+     - 0.268, 0.217
+     - 1.203
+     - 937
+   * - K3
+     - K, and buffers ahead of a bank's capture gate until its clock pin leads its capture flops by 0.15 ns on that estimate
+     - +1.240, +0.094
+     - 0.634, 0.320
+     - 1.225
+     - 910
    * - 
      - release 1.3
      - +1.022, +0.068
@@ -186,13 +210,92 @@ them was signed off in full or taken: every one is a new partition layout, which
   ps skew on its estimate (248 ps with the buffers free to size, tree stage only), so it does not build
   a channel's subtree behind a buffer of the design.
 
-What a new partition layout needs, from these: extraction with the LEF's cut resistances wherever the
-flow repairs on routed wires (the route stage and the final reports), a tree whose trunk keeps each
-channel's sinks apart from the others' (a tree for each channel on its own net, or an own trunk), and
-the SRAM clock pins early against their capture flops. The second was not found in this session.
+- L shows the tree as routed before any repair: its global route reads a spread of 0.423 ns at slow,
+  against 0.174 ns on the tree builder's estimate. K's repair cuts that to 0.320 ns in two rounds, and
+  on the final layout sign-off reads 0.232 ns. The trunk nets keep their routes round the banks (14
+  span channels, as before); the repair balances the branches behind them instead.
+- K2 spends skew on the worst paths and loses setup on others.
+- K3's lead works on setup, but the estimate at the clock tree stage misreads it: the banks came out
+  with leads of 0.26 to 0.36 ns, their capture flops up to 0.45 ns after the mean, and the spread
+  grew to 0.634 ns.
+
+The top was laid out on the views of K's partition, with the flow of commit 69f235d (trial T0) and with
+the LEF's cut resistances in its own extractions as well (T1), and T1 again with its tree evened out on
+a global route as K's (T2). Sign-off's slack check alone, and ``make clock-latency`` and ``make
+flat-timing`` on those runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 18 18 18 18
+
+   * - trial
+     - top setup, hold
+     - top hold cells
+     - insertion, skew (slow)
+     - flat setup, hold
+     - taken
+   * - T0
+     - +1.502, +0.121
+     - 173
+     - 2.140, 0.478
+     - +0.954, +0.121
+     - no
+   * - T1
+     - +1.502, +0.119
+     - 170
+     - 2.140, 0.478
+     - +0.954, +0.119
+     - its flow
+   * - T2
+     - +1.553, +0.123
+     - 181
+     - 2.173, 0.514
+     - +0.954, +0.123
+     - no
+   * - release 1.5
+     - +1.716, +0.127
+     - 249
+     - 2.268, 0.532
+     - +0.925, +0.032
+     - 
+   * - release 1.3
+     - +1.013, +0.088
+     - 464
+     - 2.069, 0.327
+     - +1.013, +0.068
+     - 
+
+The top on K3's views came out at setup +0.510 ns, since the top's tree follows the partitions'
+views, so a partition change is judged with the top laid out on it.
+
+The fix taken
+-------------
+
+Commit 48885e5 takes K into the partition's flow and T1 into the top's: every extraction of routed
+wires at both levels (the route stage's hold repair, the final reports and the patch stage) sets the
+technology LEF's cut resistances first, and the partition's tree is routed globally with the vias at
+the LEF's resistance and evened out on that estimate before its repairs (specification, section
+Extraction and the partition's tree).
+
+Sign-off's whole run then failed the partition's antenna check on one net, a bank address net
+(``banks[2].u_bank.u_sram.u_macro/A_ADDR[2]``) at a ratio of 203.97 on Metal3 against the limit of 200.
+The router's own check reads the same net at 178.87, since it counts less of its Metal2, and the route
+stage's antenna repair keeps a margin of 10 % before detailed routing, so the net passed it. The hold
+repair's rounds reroute nets after that repair. Commit 72015f9 repairs antennas again after the hold
+repair, within 15 % of the limit, which put bridges on 16 nets, and sign-off's antenna check then
+passes. It left the partition's setup and hold at sign-off as they were (+0.959 and +0.125 ns) but
+moved its timing views by under 1 ps, and the top laid out on them came out at setup +1.543 ns and hold
++0.127 ns with 102 hold cells (sign-off's slack check alone). Those are the layouts of the current
+checkout: final DEF SHA-256 d3565159a6c9 for the partition and becc357d2776 for the top, whose start,
+built from release 1.4's RTL, is b4e6cd643950. Their whole sign-off is in the run record "Layouts after
+release 1.5".
 
 Not done
 --------
 
-- No trial was signed off in full, nor was the top laid out again on any trial's views.
+- The tree still has trunk nets that join channels across a bank. A tree for each channel on its own
+  net, or an own trunk, was not built; trial H's buffers at the channels' mouths were not taken.
+- The read lead of banks 2 and 3 was not mended, so the partition's setup stays under release 1.3's.
+- The trials were timed by sign-off's slack check alone. Only the layouts of commit 72015f9 had the
+  whole sign-off (run record "Layouts after release 1.5").
 - The probe times the partition alone; the top's tree was not probed.

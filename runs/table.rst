@@ -297,3 +297,11 @@ cell area without fill.
      - 0
      - not checked
      - partition 384,981 to 399,070 um2
+   * - after release 1.5: the flow's extraction with the LEF's cut resistances at both levels, the partition's tree evened out on a global route, a second antenna repair, the patch made again on the new start; ``make signoff`` on the working build of commit dac5b6c (run record "Layouts after release 1.5")
+     - GDS, whole sign-off of both levels (SIGNOFF PASS at each, frozen check of the top: 0 cells changed, 20 nets rerouted), own checks 18 of 18
+     - partition +0.959, top +1.543
+     - 0
+     - partition +0.125, top +0.127
+     - 0
+     - 0
+     - partition 391,620 um2, top 319,108 um2 (7 of 540 spare cells used)
