@@ -24,9 +24,9 @@ sdc = ["constraints/raycast_partition.sdc"]
 vars = { MODE = "shift" }
 
 # Port budgets of the partition, counted from the mean clock arrival at its port registers.
-# Both sides are registered, so each side gets about half of the period. The minimum budgets are derived
-# from flat timing of both levels (the specification, section Partition ports), and the result outputs
-# hold the outside to a later hold requirement.
+# Both sides are registered, so each side gets about half of the period. The minimum budgets are the
+# specification's (section Timing budgets, Partition ports), derived from flat timing of both levels,
+# and equal the constraints' figures.
 [[timing.port]]
 name = "*"
 input_ns = [-0.1, 4.2]
@@ -34,9 +34,11 @@ output_ns = [-0.15, 4.2]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
+# The result outputs need -0.55 ns, since the top's scorer clocks their result buffers later than
+# the partition's port registers.
 [[timing.port]]
 name = "result_*"
-output_ns = [-0.4, 4.2]
+output_ns = [-0.55, 4.2]
 
 [[allow]]
 what = "constant_output"
