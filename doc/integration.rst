@@ -5,7 +5,7 @@ The engine is delivered as one hard block, ``raycast_top``, which contains four 
 
 Coordinates below are in um, in each level's own frame (R0), with the origin at the outline's south-west corner. Figures of the layout come from the final databases and abstracts of the layouts signed off at commit 86cfe29.
 
-Release 1.3 changes no function, port or outline. It recovers power: the lanes keep the fixed fields of each beam in place behind clock gates, the scorer's first-hit flags are clock-gated in groups, both clock trees are built again, and the partition's minimum port budgets are derived again from flat timing. Both levels are laid out again from their RTL, so every view of both levels must be taken again, the partition's chains are shorter (1,900 flops each) and the clock arrivals below have moved. Release 1.2 changed only the scoring of dropout beams (interface note, section Scan). It is a patch of release 1.1's routed top: 24 cells in former fill sites of the spine, with no placed cell moved and the clock tree not rebuilt. The pins, the outline, the supply and every port budget are those of release 1.1, and so is the partition with its views. The top's GDS, netlist, SPEF and timing views must be taken again. The top's own scan chain (chain 4) is one flop longer.
+Release 1.3 changes no function, port or outline. It recovers power: the lanes keep the fixed fields of each beam in place behind clock gates, the scorer's first-hit flags are clock-gated in groups, both clock trees are built again, and the partition's minimum port budgets are derived again from flat timing. Both levels are laid out again from their RTL, so every view of both levels must be taken again, the partition's chains are shorter (section Scan) and the clock arrivals below have moved. Release 1.2 changed only the scoring of dropout beams (interface note, section Scan). It is a patch of release 1.1's routed top: 24 cells in former fill sites of the spine, with no placed cell moved and the clock tree not rebuilt. The pins, the outline, the supply and every port budget are those of release 1.1, and so is the partition with its views. The top's GDS, netlist, SPEF and timing views must be taken again. The top's own scan chain (chain 4) is one flop longer.
 
 Pins
 ----
@@ -433,13 +433,13 @@ The engine has full scan with six chains. In ``shift`` both clocks run at 25 MHz
    * - 4
      - ``clk``
      - 3,340
-     - the top's own ``clk`` flops (3,338 before release 1.2, 3,339 before release 1.5)
+     - the top's own ``clk`` flops
    * - 5
      - ``ring_clk``
      - 230
      - the ring node's ``ring_clk`` flops
 
-The partition's chains are stitched by location after placement. From release 1.4 the top's chains 4 and 5 are stitched again once its clock tree is built, depth first along the tree, so that neighbours in a chain share their clock leaf or nearest branch point. The order is that of the final netlist. From release 1.5 chain 4 holds the dropout flag, a used spare flop. In release 1.5 it is ``spare_15_flop``, between ``u_scorer.outstanding[7]`` and ``u_scorer.outstanding[8]``. On the layouts after release 1.5 (commit 72015f9 and later) the patch takes ``spare_14_flop``, between ``u_load.armed`` and ``u_load.queue_count[0]``. The lengths above were traced by the scan check on the final netlists of both levels, and the scan shift simulation shifted a pattern through all six chains in the release 1.5 run of ``make signoff`` and in the run on the later layouts (``make top-scan-sim``; run record "Layouts after release 1.5"). They must be traced again on any netlist delivered later.
+The partition's chains are stitched by location after placement. From release 1.4 the top's chains 4 and 5 are stitched again once its clock tree is built, depth first along the tree, so that neighbours in a chain share their clock leaf or nearest branch point. The order is that of the final netlist. From release 1.5 chain 4 holds the dropout flag, a used spare flop. In release 1.5 it is ``spare_15_flop``, between ``u_scorer.outstanding[7]`` and ``u_scorer.outstanding[8]``. On the layouts after release 1.5 (commit 72015f9 and later) the patch takes ``spare_14_flop``, between ``u_load.armed`` and ``u_load.queue_count[0]``. The lengths above are those that the scan check traces on the final netlists of both levels of the current layouts, which release 1.5's share, and the scan shift simulation shifted a pattern through all six chains in the release 1.5 run of ``make signoff`` and in the run on the current layouts (``make partition-scan-sim``, ``make top-scan-sim``; run record "Layouts after release 1.5, signed off again"). They must be traced again on any netlist delivered later.
 
 Spare cells
 -----------

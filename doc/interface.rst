@@ -170,7 +170,7 @@ Every frame addressed to the node gets exactly one answer, ten cycles after it a
    * - 0x02 error
      - the access was not made: the core is in reset or was reset during the access, the previous access to this node has not finished, the core did not answer within three ``ring_clk`` cycles of the edge that took byte 6 (specification, section Ring node), the address is not a register, the register is read-only, or the write was refused (table of registers). A write that the core answered too late may still take effect, which can happen only with ``clk`` far below its frequency
 
-Bytes 2 to 5 of a read answered with error are passed unchanged. A ring reset clears the node: frames in flight are lost, ``ring_out_frame`` stays low, and after the reset the node ignores ``ring_in`` until it has seen ``ring_in_frame`` low for one cycle, so a frame cut by the reset is never parsed. A core reset alone leaves the ring forwarding. Every access that meets a core reset is answered with error. An access is never made twice.
+Bytes 2 to 5 of a read answered with error are passed unchanged. A ring reset clears the node: frames in flight are lost, ``ring_out_frame`` stays low, and after the reset the node ignores ``ring_in`` until it has seen ``ring_in_frame`` low for one cycle, so a frame cut by the reset is never parsed. A frame that begins within three ``ring_clk`` cycles after ``ring_rst_n`` rises is lost whole, as is one cut by the reset. A core reset alone leaves the ring forwarding. An access that meets a core reset is answered with error, unless the core acknowledged it before the reset reached the ring half; that access is answered done. An access is never made twice.
 
 Registers
 ---------
@@ -196,11 +196,11 @@ Registers are in the core clock domain and are reset by ``rst_n``.
    * - 0x02
      - ``STATUS``
      - R
-     - bit 0 ``armed``, 1 ``pending``, 2 ``running`` (scan start to the last weight word), 3 ``map_loaded``, 4 ``ranges_loaded``, 5 ``poses_loaded``, 6 ``directions_loaded``, 7 ``dropout_seen`` (from release 1.5); ``[27:16]`` ``remaining``, words left in the armed load
+     - bit 0 ``armed``, 1 ``pending``, 2 ``running`` (scan start to the last weight word), 3 ``map_loaded``, 4 ``ranges_loaded``, 5 ``poses_loaded``, 6 ``directions_loaded``, 7 ``dropout_seen`` (from release 1.5); ``[27:16]`` ``remaining``, words left in the armed load. ``remaining`` reads 0 while no load is armed; ``pending`` and ``running`` are never 1 together
    * - 0x03
      - ``LOAD``
      - RW
-     - ``[11:0]`` ``count`` (1 to 2,048), ``[23:12]`` ``base``, ``[25:24]`` ``type``; a write arms the load
+     - ``[11:0]`` ``count`` (1 to 2,048), ``[23:12]`` ``base``, ``[25:24]`` ``type``; a write arms the load; reads back the last accepted write (reset 0)
    * - 0x04
      - ``PARTICLES``
      - RW
@@ -212,7 +212,7 @@ Registers are in the core clock domain and are reset by ``rst_n``.
    * - 0x06
      - ``BEAM_ANGLE``
      - RW
-     - ``[15:0]`` ``start``, angle of beam 0; ``[31:16]`` ``increment``, angle between beams
+     - ``[15:0]`` ``start``, angle of beam 0; ``[31:16]`` ``increment``, angle between beams (reset 0)
    * - 0x07
      - ``MAX_RANGE``
      - RW
@@ -228,7 +228,7 @@ Unused bits read as 0 and are ignored on write. A refused write changes nothing,
 - ``CONTROL`` start while a start is pending or a scan is running;
 - ``PARTICLES`` and ``BEAMS`` outside their ranges, and writes of ``PARTICLES``, ``BEAMS``, ``BEAM_ANGLE`` and ``MAX_RANGE`` while a start is pending or a scan is running.
 
-The loaded flags of ``STATUS`` are cleared by a core reset, since a core reset leaves every SRAM's content undefined. A flag is set when a load of its type ends (for type 3, a load that writes an address below 256 sets the directions flag). A flag says that a load ended, not that every address was written. The likelihood table is cleared to 0 by a core reset. A start waits, pending, until no load is armed and every map write has reached the partitions. The scan then begins if all four flags are set. Otherwise the start is dropped and ``ERROR.start_dropped`` is set.
+The loaded flags of ``STATUS`` are cleared by a core reset, since a core reset leaves every SRAM's content undefined. A flag is set when a load of its type ends (for type 3, a load that writes an address below 256 sets the directions flag). A flag says that a load ended, not that every address was written. The likelihood table is cleared to 0 by a core reset. A start waits, pending, until no load is armed and every map write has reached the partitions. On the first ``clk`` edge at which both hold, ``pending`` falls and, if all four flags are set, ``running`` rises. Otherwise the start is dropped and ``ERROR.start_dropped`` is set.
 
 Scan
 ----
@@ -270,7 +270,7 @@ Partition ports
 
 Every partition port is registered on both sides: each output comes from a flip-flop, and each input goes to flip-flops through no more than a few gates.
 
-The top hands a job only to a partition whose ``dispatch_ready`` is high (specification, section Beam dispatcher), so a partition raises ``dispatch_ready`` whenever it can take a job, without waiting for ``dispatch_valid``. ``map_write_ready`` rises on the first ``clk`` edge after ``rst_n`` rises and stays high until the next reset, because a map word always drains in the next cycle.
+The top hands a job only to a partition whose ``dispatch_ready`` is high (specification, section Beam dispatcher), so a partition raises ``dispatch_ready`` whenever it can take a job, without waiting for ``dispatch_valid``. Beyond its contexts it holds up to three accepted jobs, and ``dispatch_ready`` is low only while those three wait. ``map_write_ready`` rises on the first ``clk`` edge after ``rst_n`` rises and stays high until the next reset, because a map word always drains in the next cycle.
 
 .. list-table:: Partition word formats (most significant field first)
    :header-rows: 1
@@ -291,11 +291,11 @@ Outcomes where requests meet inside a partition:
 
 - Two lanes that read one bank in one cycle at different words: one is granted by rotating priority and the other retries six cycles later. Its result does not change.
 - Two lanes that read the same word of one bank in one cycle, at any offsets: both are granted, and each gets its own byte.
-- A map write against lane reads: the map write wins the bank, and the lanes retry. A job accepted four or more cycles after a map or setting write was accepted sees the new word and setting. A job in flight at that time may see either. The top never writes the map during a scan.
+- A map write against lane reads: the map write wins the bank, and the lanes retry. A job accepted four or more cycles after a map or setting write was accepted sees the new word and setting. A job in flight at that time may see either at each of its steps. The top never writes the map during a scan.
 - A full result queue: a finished job keeps its result and holds its lane context until the queue takes it. Nothing is lost, and throughput falls.
 - ``result_ready`` low holds ``result_valid`` and ``result_data``.
 
 Scan chains
 -----------
 
-Full scan, with chains kept within one clock domain. In the shift mode ``scan_en`` and ``test_mode`` are high. A partition has two chains, ``scan_in[c]`` to ``scan_out[c]``. At the top, chain j for j = 0 to 3 runs through partition j (``u_partition_nw``, ``u_partition_sw``, ``u_partition_ne``, ``u_partition_se``), its chain 0 and then its chain 1. Chain 4 holds the top's own ``clk`` flip-flops and chain 5 its ``ring_clk`` flip-flops. Chain lengths are given by the netlist and reported by the scan check.
+Full scan, with chains kept within one clock domain. In the shift mode ``scan_en`` and ``test_mode`` are high. A partition has two chains, ``scan_in[c]`` to ``scan_out[c]``. At the top, chain j for j = 0 to 3 runs through partition j (``u_partition_nw``, ``u_partition_sw``, ``u_partition_ne``, ``u_partition_se``), its chain 0 and then its chain 1. Chain 4 holds the top's own ``clk`` flip-flops and chain 5 its ``ring_clk`` flip-flops. Chain lengths are given by the netlist and reported by the scan check; the integration notes (section Scan) give them for the current layouts.

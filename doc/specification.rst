@@ -186,7 +186,7 @@ Each bank takes at most one access a cycle. Its arbiter decides as follows:
 Result queue
 ~~~~~~~~~~~~
 
-The barrel cannot stall, so a finished context never drops its result. If the result queue cannot take the result when a context reaches stage 6 with it, the context keeps the result, stays busy and offers it again on its next turn. It is released to the allocator only once its result is in the queue. A context that waits in this way costs lane turns but loses nothing.
+The barrel cannot stall, so a finished context never drops its result. If the result queue cannot take the result when a context reaches stage 6 with it, the context keeps the result, stays busy and offers it again on its next turn. It is released to the allocator only once its result is in the queue. A context that waits in this way costs lane turns but loses nothing. A waiting context gets no place in line, so it can wait as long as other results keep coming.
 
 Scorer
 ~~~~~~
@@ -365,14 +365,14 @@ What a reset of one domain alone does:
      - Frames in flight are lost and ``ring_out_frame`` stays low. An access that the core half has already taken is made in full or not at all, and gets no answer.
    * - ports
      - ``load_ready``, ``weight_valid`` and the partitions' ready and valid outputs are low until two ``clk`` cycles after release.
-     - After release the node ignores ``ring_in`` until ``ring_in_frame`` has been low for one cycle.
+     - After release the node ignores ``ring_in`` until ``ring_in_frame`` has been low for one cycle. A frame that begins within three ``ring_clk`` cycles after ``ring_rst_n`` rises is lost whole, as is one cut by the reset.
 
 The SRAM contents are undefined because the request registers drive the address and enable pins through logic only. An asynchronous clear can move them inside the SRAM's setup or hold window (hold reaches 1.12 ns at slow) and disturb a stored word. With the loaded flags cleared, the start rule of the interface note (section Registers) drops every start after a core reset, and sets ``ERROR.start_dropped``, until the map, ranges, poses and directions have each been loaded again.
 
 Reset length and release
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each reset must be held low for at least 160 ns, which is four ``ring_clk`` periods. The slower domain sets the length. A core reset reaches the ring half through two synchronizer flops, which takes up to three ``ring_clk`` edges, and the clear takes one more. Four periods therefore make sure that the ring half has dropped its request before the core reset ends, so the core never sees a stale request after release. A ring reset reaches the core half in the same way within four ``clk`` cycles, about 35 ns. Both clocks must run while a reset is held, because each clear acts on the other domain's clock. The resets may be released in either order and at any time.
+Each reset must be held low for at least 160 ns, which is four ``ring_clk`` periods. The slower domain sets the length. A core reset reaches the ring half through two synchronizer flops, which takes up to three ``ring_clk`` edges, and the clear takes one more. Four periods therefore make sure that the ring half has dropped its request before the core reset ends, so the core never sees a stale request after release. A ring reset reaches the core half in the same way within four ``clk`` cycles, about 35 ns. Both clocks must run while a reset is held, because each clear acts on the other domain's clock. Either clock may stop while no reset is held, and the other domain goes on. The resets may be released in either order and at any time.
 
 After the release of ``rst_n``, the node answers with error until it sees the release through its synchronizer, at most three ``ring_clk`` cycles later. The core's own ``reset_sync`` has released two ``clk`` cycles after ``rst_n`` rose, so the first request after that is served normally.
 
@@ -408,34 +408,9 @@ We time two modes, ``func`` and ``shift``.
 
 Every flop is a scan flop, and the chains are joined as the interface note gives in its last section. Each chain stays within one clock domain, so the ``ring_clk`` flops form chain 5 alone. Partition chains are ports of the partition's RTL, and the top joins them in the order given there. Clock gates are ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with the test enable (``SCE``) on ``test_mode``, so every gate is open during scan test.
 
-The chains as the scan shift simulation traced them:
+The chains' lengths, as the scan check traces them on the final netlists of the current layouts, are in the integration notes (section Scan), with the order of each top chain.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 20 20 20 40
-
-   * - level
-     - chain
-     - clock
-     - flops
-   * - partition
-     - 0, 1
-     - ``clk``
-     - 1,977 and 1,978
-   * - top
-     - 0 to 3
-     - ``clk``
-     - 3,955 each, through one partition's chains 0 and 1
-   * - top
-     - 4
-     - ``clk``
-     - 3,338, the top's own flops
-   * - top
-     - 5
-     - ``ring_clk``
-     - 230
-
-The scan shift simulation (``make partition-scan-sim`` and ``make top-scan-sim``, steps of ``make signoff``) shifts a pattern through both chains of the partition alone and through all six chains of the top, on the final netlists. Both passed in the run of release 1.0 (run record "Release 1.0").
+The scan shift simulation (``make partition-scan-sim`` and ``make top-scan-sim``, steps of ``make signoff``) shifts a pattern through both chains of the partition alone and through all six chains of the top, on the final netlists. Both passed in the run of ``make signoff`` on the current layouts (run record "Layouts after release 1.5, signed off again").
 
 Floorplan
 ---------
@@ -921,7 +896,7 @@ Releases 1.1 and 1.2 have 1,012 hold cells in the partition, 3.16 % of its cell 
 
 Hold is repaired at the clock tree stage with 0.1 ns in hand on the placement estimate, and again after detailed routing on the flow's extraction. Routing lowered the partition's worst hold slack by up to 0.145 ns in release 1.2, which the second repair mends. Sign-off's extraction takes up to 0.099 ns from an endpoint's hold slack at fast against the flow's, and up to 0.061 ns among endpoints under 0.2 ns, so the repair after routing keeps 0.1 ns in hand from release 1.3 on, where it kept 0.05 ns (``make hold-margins``; run record "Partition hold budgets and repair margins"). The hold cells of release 1.3 by group are in the run record "Power breakdown of release 1.3".
 
-Release 1.3 raised the top's hold cells from 71 to 464, 332 of them on the scan data pins of its own chains. A chain stitched by place alone joins registers on far branches of the tree. Each clock path carries a 5 % derate either way, and a hold check gives back only the part that launch and capture share, so such a step loses up to 0.12 ns at fast even where the registers' mean arrivals match. From release 1.4 the top's chains are stitched again once the tree stands. The flops are taken depth first along the tree, so that neighbours share their leaf or the nearest branch point, and the branches below each point are taken nearest first to keep the chain short. Chain 4's 3,339 registers lie 91.6 mm apart from flop to flop, against 66.1 mm in release 1.3's order by place (lower left corners, Manhattan, final layouts). The scan check and the shift simulation trace the chains from the netlist, so they follow the new order. The top then has 249 hold cells: 195 on SRAM pins, 54 on register data pins of short pipelines (the dispatcher's queue slots and stage registers) and none on scan data pins (power breakdown in the run record "Release 1.4"). The tree's target for the top's own registers was not changed. A trial that stitched the partition's chains the same way cut its hold cells from 642 to 431, but the top's tree builder answered the partition's new views, whose clock paths moved by under 5 ps, with a trunk 0.3 ns slower, and the top's setup slack fell from +1.55 to +0.42 ns. The partition's chains therefore keep their stitch by place.
+Release 1.3 raised the top's hold cells from 71 to 464, 332 of them on the scan data pins of its own chains. A chain stitched by place alone joins registers on far branches of the tree. Each clock path carries a 5 % derate either way, and a hold check gives back only the part that launch and capture share, so such a step loses up to 0.12 ns at fast even where the registers' mean arrivals match. From release 1.4 the top's chains are stitched again once the tree stands. The flops are taken depth first along the tree, so that neighbours share their leaf or the nearest branch point, and the branches below each point are taken nearest first to keep the chain short. On release 1.4's final layout chain 4's registers lie 91.6 mm apart from flop to flop, against 66.1 mm in release 1.3's order by place (lower left corners, Manhattan, final layouts). The scan check and the shift simulation trace the chains from the netlist, so they follow the new order. The top then has 249 hold cells: 195 on SRAM pins, 54 on register data pins of short pipelines (the dispatcher's queue slots and stage registers) and none on scan data pins (power breakdown in the run record "Release 1.4"). The tree's target for the top's own registers was not changed. A trial that stitched the partition's chains the same way cut its hold cells from 642 to 431, but the top's tree builder answered the partition's new views, whose clock paths moved by under 5 ps, with a trunk 0.3 ns slower, and the top's setup slack fell from +1.55 to +0.42 ns. The partition's chains therefore keep their stitch by place.
 
 Timing views
 ~~~~~~~~~~~~
