@@ -305,3 +305,11 @@ cell area without fill.
      - 0
      - 0
      - partition 391,620 um2, top 319,108 um2 (7 of 540 spare cells used)
+   * - the layouts after release 1.5 signed off again with the partition's result-output port entry at -0.55 ns; ``make signoff`` at commit aaa8c45 from an empty build folder (run record "Layouts after release 1.5, signed off again")
+     - GDS, whole sign-off of both levels (SIGNOFF PASS at each, record check passed: 15 of 15 and 17 of 17 figures), own checks 18 of 18; final DEFs equal to the row above byte for byte
+     - partition +0.959, top +1.543
+     - 0
+     - partition +0.125, top +0.127
+     - 0
+     - 0
+     - partition 391,620 um2, top 319,108 um2 (7 of 540 spare cells used)
